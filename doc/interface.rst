@@ -1,0 +1,159 @@
+Gelnor-CSX interface
+====================
+
+This is what a user of ``csx`` sees at its ports and registers. The
+arithmetic behind every field is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+=======================  =====  =========  ============  ======================================================
+port                     dir    width      clock         function
+=======================  =====  =========  ============  ======================================================
+``clk_core``             in     1                        core clock, 1.1 GHz
+``rst_core_n``           in     1                        core reset, active low, asynchronous
+``curve_valid``          in     1          clk_core      a curve is offered
+``curve_ready``          out    1          clk_core      the block takes the curve (registered)
+``curve_points``         in     512        clk_core      four points of FP32 x, y, z and radius
+``curve_id``             in     32         clk_core      curve ID, copied to the frame word
+``curve_strand_start``   in     1          clk_core      the curve starts a strand
+``curve_mode``           in     1          clk_core      0 for swept spheres, 1 for boxes
+``rec_valid``            out    2          clk_core      records offered: 2'b01 one, 2'b11 two
+``rec_ready``            in     1          clk_core      the consumer takes the offered records
+``rec_data``             out    256        clk_core      bits 127:0 hold the older record
+``frame_valid``          out    1          clk_core      a frame word is offered
+``frame_ready``          in     1          clk_core      the consumer takes the frame word
+``frame_data``           out    128        clk_core      frame word
+``clk_cfg``              in     1                        register clock, 250 MHz, asynchronous to ``clk_core``
+``rst_cfg_n``            in     1                        register reset, active low, asynchronous
+``cfg_req``              in     1          clk_cfg       four-phase request
+``cfg_write``            in     1          clk_cfg       1 for a write
+``cfg_addr``             in     8          clk_cfg       word address
+``cfg_wdata``            in     32         clk_cfg       write data
+``cfg_ack``              out    1          clk_cfg       four-phase acknowledge (registered)
+``cfg_rdata``            out    32         clk_cfg       read data, valid while ``cfg_ack`` is high
+``scan_en``              in     1                        scan shift enable, 0 in functional mode
+``scan_in``              in     32                       scan chain inputs
+``scan_out``             out    32                       scan chain outputs, low until the chains are stitched
+=======================  =====  =========  ============  ======================================================
+
+Streams
+-------
+
+All three streams transfer at a rising ``clk_core`` edge where valid and ready
+are both high.
+
+* ``curve_ready`` does not depend on ``curve_valid``. The curve's fields are
+  sampled at the transfer.
+* Once ``rec_valid[0]`` or ``frame_valid`` is high, it stays high and its data
+  stays unchanged until the transfer. ``rec_valid`` is 2'b01 or 2'b11, never
+  2'b10, and one ``rec_ready`` takes both records.
+* Records leave in slot order, which is the order of the curves' acceptance and
+  parametric order inside a curve. Each curve gives ``2^depth`` records in a row.
+  Frame words leave in the order of acceptance, one per curve.
+* There is no ordering between the record and frame ports. Each can be held off
+  alone. A held-off frame port stops the acceptance of curves once the frame
+  buffer and the words in flight fill four entries. A held-off record port stops
+  it once the 256 reorder-buffer slots are taken. The other port keeps
+  delivering what it already has.
+* With ``rec_ready`` and ``frame_ready`` held high, the record of an unsplit
+  curve accepted by an idle block transfers at most 20 cycles after the curve.
+  Two lanes sustain a curve every four cycles when every curve has depth 2.
+
+Register port
+-------------
+
+A request is a four-phase handshake on ``clk_cfg``. The requester raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The
+block performs the access and raises ``cfg_ack`` one or two cycles later, with
+``cfg_rdata`` valid for a read. The requester then lowers ``cfg_req``, and the
+block lowers ``cfg_ack`` in the cycle after it sees the request low. A write
+takes effect in the register file when ``cfg_ack`` rises. ``cfg_ack`` never
+waits on the core clock. ``cfg_rdata`` is zero while ``cfg_ack`` is low.
+
+Registers
+---------
+
+=========  ===========  ======  ==============  ==============================================================
+address    name         access  reset           content
+=========  ===========  ======  ==============  ==============================================================
+0x00       ``ID``       RO      0x43535802      ``"CSX"`` and the lane count in bits 7:0
+0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``; other bits read as zero
+0x02       ``TOL``      RW      0x00000000      tolerance, FP32 (0.0 splits every curved segment three times)
+0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``
+0x04       ``CURVES``   RO      0               curves accepted since the last core reset, modulo 2^32
+0x05       ``RECORDS``  RO      0               records transferred since the last core reset, modulo 2^32
+other      none         RO      0               reads return zero, writes are ignored
+=========  ===========  ======  ==============  ==============================================================
+
+Writes to read-only registers are ignored. ``STATUS.core_alive`` is the core's
+running state, synchronized into ``clk_cfg``: it is 0 while the core is in reset
+and until about three ``clk_cfg`` cycles after the core's reset ends.
+``STATUS.pending`` is 1 from the cycle of a write to ``CTRL`` or ``TOL`` (before
+its ``cfg_ack``), and while ``core_alive`` is 0, until the core has
+acknowledged a copy of the registers taken after that write. It reads 1 after a
+configuration reset until the reset values have landed.
+
+``CURVES`` and ``RECORDS`` are copies of core counters. A read returns a value
+that the core counter held at some time in the last 64 ``clk_cfg`` cycles, and
+never a mix of two values. Once the streams are idle for 64 ``clk_cfg`` cycles,
+both are exact.
+
+When control values take effect
+-------------------------------
+
+A curve is issued with the control values that the core holds when the curve
+reaches the depth decision, about five cycles after its acceptance. A curve
+accepted after a read of ``STATUS`` that returns ``pending = 0`` uses the values
+of every write acknowledged before that read. For a curve accepted while
+``pending`` is 1, either the old or the new values may apply, so software that
+changes ``TOL`` or ``CTRL`` between two batches of curves waits for
+``pending = 0`` before it sends the second batch.
+
+Resets
+------
+
+The minimum lengths and the windows in which ports go quiet are given in the
+specification. Either reset can be asserted at any time, alone or together
+with the other.
+
+Core reset alone (``rst_core_n``):
+
+* Every curve in the core is dropped. The slot counter, the strand index, the
+  lanes, the reorder buffer, the frame buffer and the core counters are
+  cleared. Records and frame words still offered at the fall may leave in the
+  window before the ports go quiet, and are then correct.
+* ``curve_ready``, ``rec_valid`` and ``frame_valid`` stay low during the reset.
+  After it, ``curve_ready`` rises once the configuration side has sent the
+  register values again, which takes about 20 ``clk_cfg`` cycles.
+* On the configuration side, ``STATUS.core_alive`` reads 0 and
+  ``STATUS.pending`` reads 1 until the values have landed. A register access in
+  flight completes normally. ``CURVES`` and ``RECORDS`` keep their last copies
+  until the core sends new ones, which start from zero.
+
+Configuration reset alone (``rst_cfg_n``):
+
+* ``cfg_ack`` stays low, and the register file, the counter copies and the
+  crossing's configuration side return to their reset values. A request raised
+  before or during the reset is answered after it, if ``cfg_req`` is still
+  high, as a new access.
+* The core keeps its control values and keeps running. When the reset ends,
+  the configuration side sends the reset values (``TOL`` = 0.0,
+  ``max_depth`` = 3), which the core then uses. Curves accepted before they land
+  may use either set.
+
+Both resets together: every state above is cleared, and ``curve_ready`` rises
+after both resets have ended and the reset values have landed.
+
+Shared resources
+----------------
+
+* Two records for one reorder-buffer bank in the same cycle: one is written, the
+  other waits a cycle. The output order never changes.
+* A register write while control values are crossing to the core: the transfer
+  in flight completes with the held copy taken at its start, and a second
+  transfer with the new value follows. ``pending`` stays 1 until that second
+  one is acknowledged.
+* A register read or write during a core reset completes normally. During a
+  configuration reset it is not acknowledged.
+* Back-pressure on one output port alone: see Streams.

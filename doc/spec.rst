@@ -1,0 +1,389 @@
+Gelnor-CSX specification
+========================
+
+Gelnor-CSX is the hair-curve swept-primitive expander of one builder slice. It
+accepts one cubic Bézier curve per cycle, converts its control points into a
+power-of-two frame of its own as fixed point, chooses a subdivision depth from
+the curve's largest second difference, splits it depth-first in one of two
+lanes and writes one bounding primitive for every subsegment into a reorder
+buffer. The buffer drains in order, two 128-bit records per cycle. A 128-bit
+frame word leaves on a port of its own for every curve, so that a consumer can
+scale the records back into world space.
+
+The block is one flat hard macro on ASAP7, top module ``csx``. The ports, the
+registers and every visible ordering rule are given in the interface
+description (doc/interface.rst). This document fixes the arithmetic, the
+pipeline, the memories, clocking and reset, and the floorplan. The reference
+model (``model/csx_model_pkg.sv``) follows this document bit for bit.
+
+Numbers
+-------
+
+Curve input
+~~~~~~~~~~~
+
+A curve carries four control points ``P0`` to ``P3``. Each point has four FP32
+components in the order x, y, z, radius. Component ``c`` of point ``i`` sits in
+``curve_points[32*(4*i+c) +: 32]``, so ``P0.x`` is bits 31 to 0 and ``P3.r`` is
+bits 511 to 480.
+
+Each FP32 value is read as follows.
+
+============================  =======================================================
+biased exponent ``e``          value read
+============================  =======================================================
+0 (zero or subnormal)          zero
+1 to 254                       ``(-1)^s * m * 2^(e-150)``, with ``m = 2^23 + fraction``
+255 (infinity or NaN)          zero, and the curve's ``special`` flag is set
+============================  =======================================================
+
+The sign of a radius is ignored, so a negative radius is read as its magnitude.
+
+Curve frame
+~~~~~~~~~~~
+
+The frame exponent ``F`` is the largest biased exponent among the sixteen
+values, where a value read as zero counts as exponent 0. Every value then
+satisfies ``|v| < 2^(F-126)``, and every sum of a coordinate and a radius stays
+below ``2^(F-125)``. A curve whose values are all read as zero has ``F = 0``.
+
+Each value is converted to a 30-bit two's-complement integer ``X``::
+
+    X = RNE( m * 2^(e - F + 5) ),  negated when s = 1 (coordinates only)
+
+For ``e - F + 5 >= 0`` this is an exact left shift. For a negative shift amount
+``k = F - e - 5`` the mantissa is shifted right by ``k`` and rounded to nearest,
+ties to even, which gives zero for ``k >= 25``. Values read as zero convert to
+0. Because ``m < 2^24`` and the shift is at most 5, ``|X| < 2^29``, and radii
+are never negative. One unit of ``X`` is worth ``2^(F-155)`` in world space.
+
+Depth
+~~~~~
+
+The issue stage computes the largest second difference of the converted curve
+over all four components::
+
+    D = max over c in {x, y, z, r} and j in {0, 1} of |X[j].c - 2*X[j+1].c + X[j+2].c|
+
+``D`` is below ``2^31``. The tolerance register ``TOL`` holds an FP32 value. It
+is converted into the same frame, truncated toward zero and saturated to 32 bits.
+With ``et`` and ``mt`` its exponent and mantissa::
+
+    et = 0        T = 0
+    et = 255      T = 2^32 - 1
+    otherwise     t = et - F + 5
+                  t >= 9:       T = 2^32 - 1
+                  0 <= t <= 8:  T = mt << t
+                  t < 0:        T = mt >> -t   (0 when -t >= 24)
+
+The sign of ``TOL`` is ignored. The depth is the smallest ``d`` of 0, 1 and 2
+with ``D <= T * 4^d``, and 3 when there is none. It is then limited to
+``CTRL.max_depth``. A curve of depth ``d`` gives ``n = 2^d`` subsegments. Every
+midpoint split divides the second differences by four, so ``d`` is the depth at
+which the subsegments first meet the tolerance.
+
+Slots and strand-local indices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Curves are numbered in the order in which they are accepted. Two running
+counters are kept, both cleared by a core reset.
+
+* The slot counter ``S`` (8 bits). A curve takes slots ``S`` to ``S+n-1``
+  (modulo 256) and ``S`` advances by ``n``.
+* The strand index ``I`` (16 bits). A curve with ``strand_start`` set takes the
+  base index 0, any other curve takes ``I``. ``I`` then becomes base plus ``n``
+  (modulo 65,536).
+
+Subsegment ``k`` of a curve (``k`` from 0 to ``n-1``, in parametric order) has
+slot ``first_slot + k`` and strand-local index ``base + k``. Records leave in
+slot order, which is the order of acceptance and, inside a curve, parametric
+order.
+
+Subdivision
+~~~~~~~~~~~
+
+A split takes a segment ``Q0`` to ``Q3`` and gives a left half
+``(L0, L1, L2, M)`` and a right half ``(M, R1, R2, R3)``. Each of the four
+components is computed alone with integer sums and a rounding right shift,
+``rnd_k(s) = (s + 2^(k-1)) >>> k`` (round half up)::
+
+    L0 = Q0                         R3 = Q3
+    L1 = rnd_1(Q0 + Q1)             R2 = rnd_1(Q2 + Q3)
+    L2 = rnd_2(Q0 + 2*Q1 + Q2)      R1 = rnd_2(Q1 + 2*Q2 + Q3)
+    M  = rnd_3(Q0 + 3*Q1 + 3*Q2 + Q3)
+
+Both halves share the rounded ``M``, so the pieces stay joined. Each output is
+a weighted mean of the inputs, so it lies between the smallest and the largest
+input of its component. ``|X| < 2^29`` and non-negative radii therefore hold at
+every depth.
+
+A curve of depth ``d`` is split ``d`` times along every path. Leaf ``k`` is the
+segment reached by reading the ``d`` bits of ``k`` from the most significant
+one, taking the left half for a 0 and the right half for a 1.
+
+Primitives
+~~~~~~~~~~
+
+Each leaf ``P0`` to ``P3`` gives one 128-bit record. Its kind follows the
+curve's ``mode`` bit: 0 for a linear swept sphere and 1 for an axis-aligned box.
+The 16-bit grid has a step of ``2^17`` units of ``X``, so a grid value ``q`` is
+worth ``q * 2^(F-138)`` in world space and spans eight times the largest input
+value. The three guard bits hold the box extents and the widened radius without
+saturation or wrap.
+
+Linear swept sphere. The sphere runs from ``P0`` to ``P3``. Its radius at each
+end is the control radius widened by a bound on the subsegment's distance from
+its chord::
+
+    G.c = max(|P0.c - 2*P1.c + P2.c|, |P1.c - 2*P2.c + P3.c|)    for c in x, y, z, r
+    W   = G.x + G.y + G.z + G.r
+    H   = W - (W >> 2)                                             (ceil(3W/4))
+    r0' = P0.r + H,   r1' = P3.r + H
+
+``H`` bounds the distance between the curve at parameter ``t`` and the straight
+line at ``t`` (three quarters of the largest second difference, summed over the
+axes), and the radius's own deviation from linear. The centres are rounded to
+nearest (``rnd_17``), which moves them by at most ``sqrt(3)/2`` grid steps, so
+each radius is rounded up and then increased by one step::
+
+    x0 = rnd_17(P0.x)    y0 = rnd_17(P0.y)    z0 = rnd_17(P0.z)
+    x1 = rnd_17(P3.x)    y1 = rnd_17(P3.y)    z1 = rnd_17(P3.z)
+    q(r') = ((r' + 2^17 - 1) >> 17) + 1
+
+The centres are signed and fit in 14 bits. The radii are unsigned and stay
+below 47,107, because ``r' < 11.5 * 2^29``.
+
+Axis-aligned box. The box bounds every control sphere, which bounds the swept
+curve because the Bernstein weights are non-negative and sum to one::
+
+    lo.c = min over j of (Pj.c - Pj.r)        min.c = lo.c >>> 17               (round down)
+    hi.c = max over j of (Pj.c + Pj.r)        max.c = (hi.c + 2^17 - 1) >>> 17  (round up)
+
+for c in x, y, z. Both fit in 15 signed bits, and ``min.c <= max.c`` always.
+
+Record formats
+~~~~~~~~~~~~~~
+
+=========  ==========================  ==========================
+bits       sphere (mode 0)             box (mode 1)
+=========  ==========================  ==========================
+15:0       ``x0`` (signed)             ``min.x`` (signed)
+31:16      ``y0``                      ``min.y``
+47:32      ``z0``                      ``min.z``
+63:48      ``q(r0')`` (unsigned)       ``max.x``
+79:64      ``x1``                      ``max.y``
+95:80      ``y1``                      ``max.z``
+111:96     ``z1``                      strand-local index
+127:112    ``q(r1')`` (unsigned)       slot in bits 119:112, zero above
+=========  ==========================  ==========================
+
+Frame word
+~~~~~~~~~~
+
+==========  ===========================================================
+bits        field
+==========  ===========================================================
+31:0        ``curve_id``
+63:32       ``D``, the largest second difference
+71:64       ``F``, the frame exponent
+79:72       first slot
+95:80       first strand-local index (the base)
+97:96       depth ``d``
+98          ``mode``
+99          ``strand_start``
+100         ``special``: some input value was an infinity or a NaN
+127:101     zero
+==========  ===========================================================
+
+Pipeline
+--------
+
+The datapath runs on ``clk_core``. No ready signal crosses the die inside one
+cycle: every stage that can stall holds a skid buffer or works from a
+registered space flag or credit count.
+
+===============  ======================================  =====================================================
+unit             module                                  function
+===============  ======================================  =====================================================
+input stage      ``csx_curve_in``                        two-entry skid buffer, registered ``curve_ready``
+converter        ``csx_convert``, 16 ``csx_fp_to_fixed``  ``F`` and the sixteen conversions, two stages
+issue            ``csx_issue``                           second differences, ``T``, depth, two stages
+slot allocator   ``csx_slot_alloc``                      slot and index counters, room check, frame word
+frame buffer     ``csx_frame_buf``                       four entries at the east edge, credits to the allocator
+dispatch         ``csx_dispatch``                        lanes in turn, registered at the lane's edge
+split lane       ``csx_lane`` x ``LANES``                segment store, queue, pending-half stack, split network
+emitter          ``csx_emit`` x ``LANES``                chord bound, sphere or box, quantization, three stages
+reorder buffer   ``csx_rob``                             even and odd banks, write arbitration, in-order drain
+register file    ``csx_regs``                            register port, control values and counters across clocks
+wrappers         ``csx_seg_sram``, ``csx_rob_rf``,       macros, integrated clock gate, synchronizers
+                 ``csx_clock_gate``, ``csx_sync``,
+                 ``csx_reset_sync``
+===============  ======================================  =====================================================
+
+The slot allocator keeps its own count of free reorder-buffer slots. It
+subtracts ``n`` when a curve passes and adds the number of records drained,
+which the reorder buffer reports from a register one cycle after the transfer.
+A curve waits in the allocator until the free count is at least ``n``, the
+frame buffer has a credit, and the dispatch register can take it. The offset
+addition and the room check happen in the same cycle.
+
+Dispatch sends curves to the lanes in turn. A lane without room is skipped, and
+the turn then passes to the lane after the one that received the curve. A lane
+reports room while it can accept two more curves, so its registered flag is
+never late by a curve.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Each lane holds a current-segment register, a leaf-hold register, a write
+register and a segment store of 64 words of 512 bits (two ``fakeram7_64x256``
+macros, one access per cycle). A store word holds 480 bits of control points
+and a 27-bit tag (slot, strand-local index, remaining depth and mode); bits 511
+to 507 are zero.
+
+* Words 0 to 60 form a circular queue of curves waiting for the lane. The queue
+  never holds more than 61 curves.
+* Words 61 and 62 form the stack of pending right halves. Depth-first order
+  never needs more than two at depth 3.
+* Word 63 is not used.
+
+In each cycle the segment in the current-segment register is either split or
+emitted. A split keeps the left half in the current-segment register. A right
+half that is itself a leaf goes to the leaf-hold register and is emitted next.
+A right half that must be split again goes through the write register to the
+stack in the next cycle. The store's read data is registered before use, so
+each macro path is register to macro or macro to register, and the loop from
+the current-segment register through the split network back to itself is the
+lane's critical path. A curve that reaches an idle lane with an empty queue
+skips the store and goes straight to the current-segment register.
+
+Store accesses per curve: a queued curve of depth ``d`` needs ``2^d`` accesses
+(its queue write and read, plus a write and a read for each stored right half),
+and the lane needs about ``2^d + d + 1`` cycles. Two lanes therefore take a
+depth-2 curve every four cycles.
+
+Emitter
+~~~~~~~
+
+The emitter computes both primitive kinds in three stages and selects by
+``mode``. Its record goes into the reorder buffer's input register for that
+lane, which reports space from a register. The lane and the emitter each have
+their own clock gate, open while they hold work or while the core reset is
+asserted.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The buffer has 256 slots. Even slots live in the even bank and odd slots in the
+odd bank, each 128 words of 128 bits built from two ``fakeregfile_128x64``
+macros with one write and one read port, both on ``clk_core``. The valid bits
+are flip-flops. When records from both emitters target one bank in the same
+cycle, the lane that lost the previous conflict on that bank wins, and the
+other record waits in its input register. The drain reads the slot at the head
+and the next one, and presents one or both in order. The second record leaves
+only together with the first.
+
+Registers and crossings
+-----------------------
+
+The register file lives in the ``clk_cfg`` domain and always acknowledges a
+request without waiting on the core. Control values (``TOL`` and
+``CTRL.max_depth``, 34 bits) reach the core through a held copy qualified by a
+four-phase request and acknowledge, each through a two-flop synchronizer.
+
+* The configuration side sends the registers after every write, after its own
+  reset, and whenever the core-alive bit, synchronized into ``clk_cfg``, rises.
+  It reloads the held copy only when it starts a transfer, and it holds the
+  request low while core-alive is low, so a transfer that the core could not
+  have taken is dropped and sent again.
+* The core copies the held data when its synchronized request is high and its
+  acknowledge is low, then raises the acknowledge, and lowers it after the
+  request falls. ``curve_ready`` stays low after a core reset until the first
+  copy has landed.
+* ``STATUS.pending`` is set in the cycle of every control write, before its
+  ``cfg_ack``, and while core-alive is low. It clears when a transfer that
+  started after the last write has been acknowledged. A curve accepted after a
+  read that returns ``pending = 0`` is issued with the values of every control
+  write acknowledged before that read.
+
+The core counters (``CURVES`` and ``RECORDS``) reach the register file the same
+way in the other direction. The core's held copy has no reset, so a reset of
+either side cannot tear a value that the other side is sampling. Only the
+request, the acknowledge and the receiving copy are reset.
+
+Clocks and resets
+-----------------
+
+===============  ===========  ==================================================================
+name             value        use
+===============  ===========  ==================================================================
+``clk_core``     0.909 ns     datapath, segment stores, reorder buffer, core side of the crossings
+``clk_cfg``      4.0 ns       register port and register file; asynchronous to ``clk_core``
+``rst_core_n``   active low   asynchronous input, synchronized into ``clk_core``
+``rst_cfg_n``    active low   asynchronous input, synchronized into ``clk_cfg``
+===============  ===========  ==================================================================
+
+In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is high.
+In functional mode ``scan_en`` is low.
+
+Every flip-flop has a synchronous reset or none, because the kit's scan
+flip-flop has no asynchronous reset. Each reset input passes through a two-flop
+synchronizer (``csx_reset_sync``) and is then pipelined to its loads, two
+stages in the core and one in the configuration domain. While a domain's
+synchronized reset is asserted, every clock gate of that domain is open, so
+gated flops see the reset. Datapath registers that are always qualified by a
+valid bit have no reset.
+
+Reset lengths and windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ======================================  ========================================
+reset             minimum assertion                       ports quiet from
+================  ======================================  ========================================
+``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       the 6th rising ``clk_core`` edge
+                  cycles, both                            after the fall
+``rst_cfg_n``     8 ``clk_cfg`` cycles                    the 5th rising ``clk_cfg`` edge
+                                                          after the fall
+================  ======================================  ========================================
+
+The core minimum covers the synchronizer and its two pipeline stages (up to six
+cycles), the clock gates, and one round of the control handshake: core-alive
+falls, the configuration side sees it through two flops within three
+``clk_cfg`` cycles and lowers its request, and the core's synchronizer sees the
+low request within three ``clk_cfg`` and three ``clk_core`` cycles more. This is
+about 25 ns at the nominal clocks, against 36 ns for 40 core cycles. Without it a
+request raised before the reset could still be high when the core leaves reset,
+and stale values would be copied. The configuration reset needs no core cycles,
+because the configuration side waits for the acknowledge to fall before it
+starts a transfer.
+
+Quiet ports are ``curve_ready``, ``rec_valid`` and ``frame_valid`` for the core
+and ``cfg_ack`` for the configuration side. Between the reset's fall and that
+edge, transfers may still complete. Records and frame words that leave there
+are correct results. Curves accepted there are lost with the rest of the core's
+state. The effect of each reset on the other domain is given in the interface
+description.
+
+Memories
+--------
+
+==================  ==========================  =======  ==========================================================
+use                 macro                       count    organization
+==================  ==========================  =======  ==========================================================
+segment store       ``fakeram7_64x256``         4        two per lane, 64 x 512 bits, single port
+reorder buffer      ``fakeregfile_128x64``      4        two per bank, 128 x 128 bits, one write and one read port
+==================  ==========================  =======  ==========================================================
+
+The kit ships no usable behavioural model of either macro. The project's models
+(``rtl/macros``) have the pins of the kit's abstracts and behave as follows.
+
+* ``fakeram7_64x256``: at a rising ``clk`` with ``ce_in`` high, ``we_in`` high
+  writes ``wd_in`` to ``addr_in`` and leaves ``rd_out`` unchanged, and ``we_in``
+  low loads ``rd_out`` from ``addr_in``.
+* ``fakeregfile_128x64``: at a rising ``wclk`` with ``wen_in`` high, the bits of
+  ``wdata_in`` selected by ``wmask_in`` are written to ``waddr_in``. At a rising
+  ``rclk`` with ``ren_in`` high, ``rdata_out`` is loaded from ``raddr_in``. The
+  design never reads a word in the cycle in which it is written.
+
+The macros have typical timing views only (clock to output 218 ps, setup and
+hold 50 ps), so they carry a 10% derate.
