@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Each finding below was fixed in the plan or
+the specification before the RTL was written, and each names the test or run
+that covers it. Test names are the testbench's runs (``+test=NAME``).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A box-mode curve at x = 1.9995 with r = 0.001 has its box maximum one
+       step beyond a 16-bit grid that spans only the coordinates, so it wraps or
+       saturates. A widened sphere radius can exceed such a grid several times.
+     - serious
+     - The frame exponent bounds every value, and the 16-bit grid is
+       ``2^17`` fixed-point units, three guard bits above the largest value.
+       Negative radii are read as their magnitude.
+     - ``special``: directed cases at +-(2 - r), the largest exponent with the
+       widest chord bound, subnormals, infinities and NaNs, bit-exact against
+       the model and with min <= max on every box
+   * - DR2
+     - A lane's store full of queued curves leaves no word for a pending right
+       half, so the lane, the reorder buffer's head and the block deadlock.
+     - serious
+     - The queue holds at most 61 curves. Words 61 and 62 are the stack.
+     - ``fill``: one lane's queue filled under record back-pressure, then
+       depth-3 curves, with the watchdog
+   * - DR3
+     - After a core reset alone the core's copy of ``TOL`` returns to its reset
+       value, so curves get the wrong depth.
+     - serious
+     - The configuration side resends after each write, after its own reset
+       and when core-alive rises. ``curve_ready`` stays low until the values
+       land.
+     - ``reset``: core reset alone, then a curve in the first accepted cycle
+       checked against the model with the written ``TOL``
+   * - DR4
+     - A closed clock gate hides the core reset from an emitter that holds a
+       stale record, which is written after the reset.
+     - serious
+     - The synchronized reset opens every clock gate of its domain, and the
+       gates are counted in the minimum reset length.
+     - ``reset``: core reset while an emitter is stalled by record
+       back-pressure; the four-state simulation starts gated flops at X
+   * - DR5
+     - Ports keep handshaking between the reset pin and the synchronized reset,
+       so accepted curves are silently lost.
+     - minor
+     - The window is specified (quiet from the 6th core edge and the 5th
+       configuration edge).
+     - ``reset``: every reset test checks the window
+   * - DR6
+     - A core reset clears a counter while the configuration side samples it,
+       giving a torn value.
+     - minor
+     - The sending side's held copy has no reset.
+     - ``reset``: counter reads while the core resets, in each cycle of the
+       transfer
+   * - DR7
+     - Dispatch to the first lane with room starves the second lane, giving
+       about eight cycles per hair curve.
+     - serious
+     - Curves go to the lanes in turn, skipping a lane without room.
+     - ``workload``: ``FIGURE hair_cycles_per_curve`` against the goal of at
+       most 8 for cycles times lanes
+   * - DR8
+     - The south band's macro orientations turned both pin edges away from the
+       lane's columns.
+     - minor
+     - North band west MY and east R0, south band west R180 and east MX.
+     - The floorplan check in CI (orientation and pin side of every macro)
+   * - DR9
+     - Reading a segment and writing its right half back in the next cycle put
+       the macro's clock to output, a mux, the network and the write mux into
+       one cycle.
+     - serious
+     - Leaf-hold register, registered store read data, write register. The
+       loop is register to register through the network.
+     - Placed timing at SS (runs/), and ``workload``'s throughput figure
+   * - DR10
+     - ``frame_ready`` and the reorder buffer's head pointer drove issue stalls
+       across the die within one cycle.
+     - serious
+     - A four-entry frame buffer at the east edge with registered credits, a
+       skid buffer at every stalling stage, and the allocator's own free-slot
+       count.
+     - ``signoff run --early`` port budgets, and placed timing of every ready
+       input
+   * - DR11
+     - The grid skipped M7, so current reached M6 from M8 only through via
+       stacks.
+     - minor
+     - Sparse M7 straps, deck-clean cut pitches, ``set_layer_rc`` for M8 and
+       M9.
+     - Sign-off grid and ir at SS
+   * - DR12
+     - The lane-count rule could add a third lane that the floorplan cannot
+       hold.
+     - minor
+     - Eight macros mean two lanes. LANES changes only outside 35,000 to
+       70,000 cells.
+     - The trial synthesis record in runs/
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The configuration side leaves reset first and raises its request with
+       reset values while the core is still in reset. A write of ``TOL`` is
+       acknowledged but waits behind that request. When the core leaves reset
+       it copies the stale reset values and accepts curves with them.
+     - serious
+     - The request is held low while core-alive is low, the held copy is
+       loaded only when a transfer starts, and the core reset is long enough
+       for an old request to be withdrawn.
+     - ``reset``: configuration reset released first, ``TOL`` written while the
+       core is in reset, then the core released; every curve uses the written
+       value
+   * - R2
+     - Software cannot tell when an acknowledged ``TOL`` write takes effect in
+       the core, so a curve sent right after it can be split with the old value.
+     - minor
+     - ``STATUS.pending`` is set before the write's acknowledge and cleared
+       once the core has acknowledged a copy taken after the write. Curves
+       accepted after a read of ``pending = 0`` use the new values.
+     - ``registers``: two batches with a ``TOL`` change between them, the
+       second sent as soon as ``pending`` reads 0
