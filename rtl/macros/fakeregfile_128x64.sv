@@ -1,0 +1,33 @@
+module fakeregfile_128x64 (
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in,
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out
+);
+
+    logic [63:0] mem [128];
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // a read of the word being written returns unknown data; with one clock on
+    // both ports the write enable and address are sampled here at the same edge
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            if (wen_in && (waddr_in == raddr_in)) begin
+                rdata_out <= 'x;
+            end else begin
+                rdata_out <= mem[raddr_in];
+            end
+        end
+    end
+
+endmodule
