@@ -1,0 +1,100 @@
+module csx_convert (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         advance,
+    input  logic         in_valid,
+    input  logic [511:0] in_points,
+    input  logic [31:0]  in_id,
+    input  logic         in_strand_start,
+    input  logic         in_mode,
+    output logic         out_valid,
+    output logic [479:0] out_points,
+    output logic [7:0]   out_frame,
+    output logic         out_special,
+    output logic [31:0]  out_id,
+    output logic         out_strand_start,
+    output logic         out_mode
+);
+
+    logic [7:0]  exponent [16];
+    logic [15:0] special;
+    logic [7:0]  level1 [8];
+    logic [7:0]  level2 [4];
+    logic [7:0]  level3 [2];
+    logic [7:0]  largest;
+
+    logic        s1_valid;
+    logic [7:0]  s1_frame;
+    logic        s1_special;
+    logic [31:0] s1_id;
+    logic        s1_strand_start;
+    logic        s1_mode;
+
+    // converters in value order
+    for (genvar k = 0; k < 16; k++) begin : g_value
+        csx_fp_to_fixed #(
+            .RADIUS ((k % 4) == 3)
+        ) u_fixed (
+            .clk      (clk),
+            .advance  (advance),
+            .value    (in_points[32*k +: 32]),
+            .exponent (exponent[k]),
+            .special  (special[k]),
+            .frame    (s1_frame),
+            .fixed    (out_points[30*k +: 30])
+        );
+    end
+
+    // frame exponent
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            level1[k] = (exponent[2*k] > exponent[2*k+1]) ? exponent[2*k] : exponent[2*k+1];
+        end
+        for (int k = 0; k < 4; k++) begin
+            level2[k] = (level1[2*k] > level1[2*k+1]) ? level1[2*k] : level1[2*k+1];
+        end
+        for (int k = 0; k < 2; k++) begin
+            level3[k] = (level2[2*k] > level2[2*k+1]) ? level2[2*k] : level2[2*k+1];
+        end
+        largest = (level3[0] > level3[1]) ? level3[0] : level3[1];
+    end
+
+    // stage 1
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+        end else if (advance) begin
+            s1_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            s1_frame <= largest;
+            s1_special <= |special;
+            s1_id <= in_id;
+            s1_strand_start <= in_strand_start;
+            s1_mode <= in_mode;
+        end
+    end
+
+    // stage 2
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+        end else if (advance) begin
+            out_valid <= s1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            out_frame <= s1_frame;
+            out_special <= s1_special;
+            out_id <= s1_id;
+            out_strand_start <= s1_strand_start;
+            out_mode <= s1_mode;
+        end
+    end
+
+endmodule
