@@ -58,7 +58,8 @@ are both high.
   delivering what it already has.
 * With ``rec_ready`` and ``frame_ready`` held high, the record of an unsplit
   curve accepted by an idle block transfers at most 20 cycles after the curve.
-  Two lanes sustain a curve every four cycles when every curve has depth 2.
+  With one lane, the block sustains a curve about every six cycles when every
+  curve has depth 2.
 
 Register port
 -------------
@@ -77,7 +78,7 @@ Registers
 =========  ===========  ======  ==============  ==============================================================
 address    name         access  reset           content
 =========  ===========  ======  ==============  ==============================================================
-0x00       ``ID``       RO      0x43535802      ``"CSX"`` and the lane count in bits 7:0
+0x00       ``ID``       RO      0x43535801      ``"CSX"`` and the lane count in bits 7:0
 0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``; other bits read as zero
 0x02       ``TOL``      RW      0x00000000      tolerance, FP32 (0.0 splits every curved segment three times)
 0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``

@@ -4,8 +4,8 @@ Gelnor-CSX specification
 Gelnor-CSX is the hair-curve swept-primitive expander of one builder slice. It
 accepts one cubic Bézier curve per cycle, converts its control points into a
 power-of-two frame of its own as fixed point, chooses a subdivision depth from
-the curve's largest second difference, splits it depth-first in one of two
-lanes and writes one bounding primitive for every subsegment into a reorder
+the curve's largest second difference, splits it depth-first in a split
+lane and writes one bounding primitive for every subsegment into a reorder
 buffer. The buffer drains in order, two 128-bit records per cycle. A 128-bit
 frame word leaves on a port of its own for every curve, so that a consumer can
 scale the records back into world space.
@@ -232,14 +232,26 @@ the turn then passes to the lane after the one that received the curve. A lane
 reports room while it can accept two more curves, so its registered flag is
 never late by a curve.
 
+Lane count
+~~~~~~~~~~
+
+The number of lanes is the parameter ``LANES`` of ``csx`` (1 to 3). Each lane
+brings two store macros and an emitter, about 24,000 cells. The lane count
+follows the cell count of the first synthesis: it stays at two unless two lanes
+give under 35,000 or over 70,000 cells and another count lies nearer the
+planned 50,000. That synthesis counted 77,711 cells at two lanes and 53,876 at
+one (runs/synth-trial.rst), so ``LANES`` is 1 and the block holds six macros.
+One lane takes a depth-2 curve in about 5.6 cycles, inside the goal of eight
+cycles per curve for each lane. The ``ID`` register reports the lane count.
+
 Lane schedule
 ~~~~~~~~~~~~~
 
 Each lane holds a current-segment register, a leaf-hold register, a write
-register and a segment store of 64 words of 512 bits (two ``fakeram7_64x256``
-macros, one access per cycle). A store word holds 480 bits of control points
-and a 27-bit tag (slot, strand-local index, remaining depth and mode); bits 511
-to 507 are zero.
+register, a read register, an input skid register and a segment store of 64
+words of 512 bits (two ``fakeram7_64x256`` macros, one access per cycle). A
+store word holds 480 bits of control points and a 27-bit tag (slot,
+strand-local index, remaining depth and mode). Bits 511 to 507 are zero.
 
 * Words 0 to 60 form a circular queue of curves waiting for the lane. The queue
   never holds more than 61 curves.
@@ -251,16 +263,20 @@ In each cycle the segment in the current-segment register is either split or
 emitted. A split keeps the left half in the current-segment register. A right
 half that is itself a leaf goes to the leaf-hold register and is emitted next.
 A right half that must be split again goes through the write register to the
-stack in the next cycle. The store's read data is registered before use, so
-each macro path is register to macro or macro to register, and the loop from
-the current-segment register through the split network back to itself is the
-lane's critical path. A curve that reaches an idle lane with an empty queue
-skips the store and goes straight to the current-segment register.
+stack in the next cycle. When that right half is also the next segment to
+split, it is taken from the write register directly, and the store write still
+happens. The store's read data is copied into the read register in every cycle,
+and reads are issued one segment ahead, so each macro data path is register to
+macro or macro to register. The loop from the current-segment register through
+the split network back to itself is the lane's critical path. A curve that
+reaches an idle lane with an empty queue skips the store and goes straight to
+the current-segment register. A curve that arrives while the write register
+holds a pending half waits in the skid register.
 
 Store accesses per curve: a queued curve of depth ``d`` needs ``2^d`` accesses
-(its queue write and read, plus a write and a read for each stored right half),
-and the lane needs about ``2^d + d + 1`` cycles. Two lanes therefore take a
-depth-2 curve every four cycles.
+(its queue write and read, plus a write and a read for each stored right half).
+The lane's unit check measured 1.0, 3.3, 5.6 and 12.6 cycles per curve at
+depths 0 to 3 with curves offered back to back.
 
 Emitter
 ~~~~~~~
