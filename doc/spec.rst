@@ -386,7 +386,7 @@ Memories
 ==================  ==========================  =======  ==========================================================
 use                 macro                       count    organization
 ==================  ==========================  =======  ==========================================================
-segment store       ``fakeram7_64x256``         4        two per lane, 64 x 512 bits, single port
+segment store       ``fakeram7_64x256``         2        two per lane, 64 x 512 bits, single port
 reorder buffer      ``fakeregfile_128x64``      4        two per bank, 128 x 128 bits, one write and one read port
 ==================  ==========================  =======  ==========================================================
 
