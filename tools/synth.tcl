@@ -1,0 +1,46 @@
+lassign $argv out lanes sdc
+set sources [lrange $argv 3 end]
+set_thread_count 4
+
+# libraries
+# The macros' Liberty is in ns and pF, so it comes after the cells, which set the units.
+read_liberty $::env(CELL_LIBS)
+read_liberty $::env(MACRO_LIBS)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram7_64x256.lef $platform/lef/fakeregfile_128x64.lef
+
+# cells kept out
+# Every flop must have a scan twin for the swap after the floorplan, and only
+# the LVT flavour gives flops and clock gates.
+set_dont_use {
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
+    *DFF*_ASAP7_75t_SL *DFF*_ASAP7_75t_R
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# design
+read_rtl -top csx -parameter LANES=$lanes $sources
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+read_sdc -read_dir /opt/signoff $sdc
+
+# The lane and emitter clock gates are instantiated and must stay as written.
+set_dont_touch [get_cells -hierarchical *u_clock_gate*]
+
+synthesize -stages $out/stages
+write_netlist $out/csx.v
+
+# reports
+report_checks -path_count 20 > $out/paths.rpt
+report_checks -path_count 20000 -format end > $out/endpoints.rpt
+report_wns -digits 1 > $out/wns.rpt
+report_tns -digits 1 >> $out/wns.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_design_area > $out/area.rpt
