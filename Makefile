@@ -1,0 +1,132 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench mutants check signoff clean FORCE
+
+LANES ?= 1
+SYNTH_DIR ?= build/synth
+SIGNOFF = signoff run signoff/csx.toml -j $(THREADS)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+include tools/tools.mk
+include flow/flow.mk
+
+all: synth
+
+# A stage's stamp holds the hashes of its inputs and settings, and its file is
+# rewritten only when they change, so stages rerun on content and never on dates.
+define stamp
+mkdir -p $(@D)
+{ echo '$(strip $2)'; sha256sum $1; } > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_DIR)/csx.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) $(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/csx.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# equivalence of the synthesized netlist with the RTL
+equiv: $(SYNTH_DIR)/equiv.pass
+
+$(SYNTH_DIR)/equiv.sha: FORCE
+	@$(call stamp,$(SYNTH_DIR)/csx.v $(EQUIV_RUN),$(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/csx.v $(SYNTH_DIR)/equiv.sha
+	rm -f $@
+	$(EQUIV_RUN) $(SYNTH_DIR)/csx.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/equiv $(LANES) $(RTL) \
+		> $(SYNTH_DIR)/equiv.log 2>&1 || { tail -20 $(SYNTH_DIR)/equiv.log; exit 1; }
+	tail -3 $(SYNTH_DIR)/equiv.log > $@
+
+# placement, through the layout stages
+place: $(PLACED_DEF)
+
+# equivalence of the placed netlist, with its scan chains, with the RTL
+PLACED_NETLIST := $(SYNTH_DIR)/placed/csx.v
+
+equiv-place: $(SYNTH_DIR)/placed/equiv.pass
+
+$(PLACED_NETLIST): $(PNR_DIR)/10_detail_place.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	$(PNR) -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(SYNTH_DIR)/placed/equiv.sha: FORCE
+	@$(call stamp,$(PLACED_NETLIST) $(EQUIV_RUN),LANES=$(LANES) $(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/placed/equiv.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/placed/equiv.sha
+	rm -f $@
+	$(EQUIV_RUN) --scan $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/placed/equiv $(LANES) $(RTL) \
+		> $(SYNTH_DIR)/placed/equiv.log 2>&1 || { tail -20 $(SYNTH_DIR)/placed/equiv.log; exit 1; }
+	tail -3 $(SYNTH_DIR)/placed/equiv.log > $@
+
+# constraints and taps before routing
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
+
+early-synth: synth
+	$(SIGNOFF) --early $(SYNTH_DIR)/csx.v --out build/signoff-early-synth
+
+# testbench runs in the simulator, one for each entry of the design's bench
+DESIGN_FIELD = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_FILES = $(shell $(DESIGN_FIELD) '" ".join(d["files"] + d["bench"]["files"])')
+BENCH_TOP = $(shell $(DESIGN_FIELD) 'd["bench"]["top"]')
+BENCH_TIMESCALE = $(shell $(DESIGN_FIELD) 'd["bench"]["timescale"]')
+STDCELL_MODELS := $(ASAP7)/verilog/stdcell
+SIM_CELLS := build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
+
+# The kit models its clock gate in the RVT flavour only. A renamed copy gives
+# the simulator the LVT cell that the RTL instantiates.
+build/sim/cells/%.v:
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_$*_RVT_TT_*.v) > $@
+
+sim: $(SIM_CELLS)
+	rm -f build/sim/failed
+	$(DESIGN_FIELD) '"\n".join(d["bench"]["plusargs"])' > build/sim/runs.txt
+	while read -r run; do \
+		log=build/sim/$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+		$(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(addprefix -v ,$(SIM_CELLS)) \
+			$(BENCH_FILES) $$run +period_ns=0.909 > $$log 2>&1 || true; \
+		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass $$run"; \
+		else \
+			echo "FAIL $$run ($$log)"; touch build/sim/failed; \
+		fi; \
+	done < build/sim/runs.txt
+	if [ -e build/sim/failed ]; then rm build/sim/failed; exit 1; fi
+
+# reference model against its directed cases
+model-check:
+	mkdir -p build/model
+	$(SIM_RUN) --top csx_model_check model/csx_model_pkg.sv model/csx_model_check.sv > build/model/check.log 2>&1 \
+		|| { tail -20 build/model/check.log; exit 1; }
+	grep -E '^[1-9][0-9]* passed, 0 failed' build/model/check.log
+
+# sign-off checks on the sources alone
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants
+
+# the set that CI runs
+check: model-check bench synth equiv place equiv-place early floor-check
+
+# the whole sign-off from a clean build
+signoff:
+	$(if $(FINAL_GDS),,$(error the layout stages define no FINAL_GDS yet))
+	$(MAKE) synth $(FINAL_GDS)
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/*
+
+FORCE:

@@ -1,0 +1,64 @@
+include = "signoff/csx.limits.toml"
+design = "design.json"
+
+[vars]
+synth = "build/synth/csx.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[files]
+synth = "$synth"
+def = "$def"
+gds = "$gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop after the floorplan, and the chains are stitched by location after the first global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_req", "u_regs.ctrl_ack", "u_regs.count_req", "u_regs.count_ack", "u_regs.core_alive"]
+reason = "request, acknowledge and core-alive bits of the register crossings, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_held"]
+to = ["u_regs.tol", "u_regs.max_depth"]
+reason = "control values held on the configuration side from the start of a transfer, copied by the core only while its synchronized request is high and its acknowledge low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_held"]
+to = ["u_regs.curves_copy", "u_regs.records_copy"]
+reason = "counter values held on the core side from the start of a transfer, copied by the configuration side only while its synchronized request is high and its acknowledge low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
