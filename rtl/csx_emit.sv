@@ -15,6 +15,12 @@ module csx_emit (
     logic gated_clk;
     logic clock_enable;
 
+    logic                  s0_valid;
+    logic [479:0]          s0_points;
+    logic [15:0]           s0_index;
+    logic [7:0]            s0_slot;
+    logic                  s0_mode;
+
     logic                  s1_valid;
     logic [3:0][30:0]      s1_bend;
     logic [1:0][29:0]      s1_radius;
@@ -22,14 +28,6 @@ module csx_emit (
     logic [15:0]           s1_index;
     logic [7:0]            s1_slot;
     logic                  s1_mode;
-
-    logic                  s1_spare_valid;
-    logic [3:0][30:0]      s1_spare_bend;
-    logic [1:0][29:0]      s1_spare_radius;
-    logic [5:0][14:0]      s1_spare_ends;
-    logic [15:0]           s1_spare_index;
-    logic [7:0]            s1_spare_slot;
-    logic                  s1_spare_mode;
 
     logic                  s2_valid;
     logic [32:0]           s2_chord;
@@ -43,17 +41,27 @@ module csx_emit (
     logic [127:0]          s3_data;
     logic [7:0]            s3_slot;
 
+    logic                  s3_spare_valid;
+    logic [127:0]          s3_spare_data;
+    logic [7:0]            s3_spare_slot;
+
     logic accept;
     logic s1_load;
     logic s2_load;
+    logic s2_advance;
+    logic s2_to_spare;
     logic s3_load;
-    logic spare_valid_next;
+    logic s0_valid_next;
+    logic s1_valid_next;
+    logic s2_valid_next;
+    logic s3_valid_next;
+    logic s3_spare_valid_next;
     logic unused_depth;
 
     // clock gate
     // an arriving leaf opens the gate for its own capture edge, and a low in_ready
     // keeps it open after reset until the space flag has been raised
-    assign clock_enable = rst | in_valid | ~in_ready | s1_valid | s2_valid | s3_valid;
+    assign clock_enable = rst | in_valid | ~in_ready | s0_valid | s1_valid | s2_valid | s3_valid | s3_spare_valid;
 
     csx_clock_gate u_clock_gate (
         .clk         (clk),
@@ -65,7 +73,7 @@ module csx_emit (
     // leaf values, [point][axis]
     logic [3:0][3:0][29:0] value;
 
-    assign value = in_points;
+    assign value = s0_points;
 
     // second differences and their per-axis maxima
     logic [3:0][30:0] bend_next;
@@ -168,70 +176,64 @@ module csx_emit (
     // centres and box extents share one field from here on
     logic [5:0][14:0] ends_next;
 
-    assign ends_next = in_tag[26] ? extent : centre;
+    assign ends_next = s0_mode ? extent : centre;
 
     // a leaf has no splits left
     assign unused_depth = ^in_tag[25:24];
 
     // handshake
+    // the skid entry is kept behind stage 3, where a record is narrowest, and the
+    // upper stages close up on any bubble, so in_ready drops only when all five places fill
     assign accept = in_valid & in_ready;
     assign s3_load = ~s3_valid | out_ready;
-    assign s2_load = ~s2_valid | s3_load;
+    assign s2_advance = s3_load | ~s3_spare_valid;
+    assign s2_to_spare = s3_load == s3_spare_valid;
+    assign s2_load = ~s2_valid | s2_advance;
     assign s1_load = ~s1_valid | s2_load;
-    assign spare_valid_next = ~s1_load & (s1_spare_valid | accept);
+
+    assign s0_valid_next = accept | (s0_valid & ~s1_load);
+    assign s1_valid_next = s1_load ? s0_valid : s1_valid;
+    assign s2_valid_next = s2_load ? s1_valid : s2_valid;
+    assign s3_valid_next = s3_load ? (s3_spare_valid | s2_valid) : s3_valid;
+    assign s3_spare_valid_next = s3_load ? (s3_spare_valid & s2_valid) : (s3_spare_valid | s2_valid);
 
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             in_ready <= 1'b0;
+            s0_valid <= 1'b0;
             s1_valid <= 1'b0;
-            s1_spare_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
+            s3_spare_valid <= 1'b0;
         end else begin
-            in_ready <= ~spare_valid_next;
-            s1_spare_valid <= spare_valid_next;
-            if (s1_load) begin
-                s1_valid <= s1_spare_valid | accept;
-            end
-            if (s2_load) begin
-                s2_valid <= s1_valid;
-            end
-            if (s3_load) begin
-                s3_valid <= s2_valid;
-            end
+            in_ready <= ~(s0_valid_next & s1_valid_next & s2_valid_next & s3_valid_next & s3_spare_valid_next);
+            s0_valid <= s0_valid_next;
+            s1_valid <= s1_valid_next;
+            s2_valid <= s2_valid_next;
+            s3_valid <= s3_valid_next;
+            s3_spare_valid <= s3_spare_valid_next;
+        end
+    end
+
+    // input stage
+    always_ff @(posedge gated_clk) begin
+        if (accept) begin
+            s0_points <= in_points;
+            s0_index <= in_tag[23:8];
+            s0_slot <= in_tag[7:0];
+            s0_mode <= in_tag[26];
         end
     end
 
     // stage 1
     always_ff @(posedge gated_clk) begin
-        if (s1_load & (s1_spare_valid | in_valid)) begin
-            if (s1_spare_valid) begin
-                s1_bend <= s1_spare_bend;
-                s1_radius <= s1_spare_radius;
-                s1_ends <= s1_spare_ends;
-                s1_index <= s1_spare_index;
-                s1_slot <= s1_spare_slot;
-                s1_mode <= s1_spare_mode;
-            end else begin
-                s1_bend <= bend_next;
-                s1_radius <= {value[3][3], value[0][3]};
-                s1_ends <= ends_next;
-                s1_index <= in_tag[23:8];
-                s1_slot <= in_tag[7:0];
-                s1_mode <= in_tag[26];
-            end
-        end
-    end
-
-    // stage 1 skid entry
-    always_ff @(posedge gated_clk) begin
-        if (accept & ~s1_load) begin
-            s1_spare_bend <= bend_next;
-            s1_spare_radius <= {value[3][3], value[0][3]};
-            s1_spare_ends <= ends_next;
-            s1_spare_index <= in_tag[23:8];
-            s1_spare_slot <= in_tag[7:0];
-            s1_spare_mode <= in_tag[26];
+        if (s1_load & s0_valid) begin
+            s1_bend <= bend_next;
+            s1_radius <= {value[3][3], value[0][3]};
+            s1_ends <= ends_next;
+            s1_index <= s0_index;
+            s1_slot <= s0_slot;
+            s1_mode <= s0_mode;
         end
     end
 
@@ -286,9 +288,22 @@ module csx_emit (
     end
 
     always_ff @(posedge gated_clk) begin
-        if (s3_load & s2_valid) begin
-            s3_data <= record;
-            s3_slot <= s2_slot;
+        if (s3_load & (s3_spare_valid | s2_valid)) begin
+            if (s3_spare_valid) begin
+                s3_data <= s3_spare_data;
+                s3_slot <= s3_spare_slot;
+            end else begin
+                s3_data <= record;
+                s3_slot <= s2_slot;
+            end
+        end
+    end
+
+    // stage 3 skid entry
+    always_ff @(posedge gated_clk) begin
+        if (s2_to_spare & s2_valid) begin
+            s3_spare_data <= record;
+            s3_spare_slot <= s2_slot;
         end
     end
 

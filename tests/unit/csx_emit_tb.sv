@@ -4,6 +4,7 @@ module csx_emit_tb;
 
     localparam int RANDOM_LEAVES = 20000;
     localparam longint LARGEST = (64'sd1 << 29) - 1;
+    localparam longint LATENCY = 4;
 
     logic         clk = 1'b0;
     logic         rst = 1'b1;
@@ -36,6 +37,7 @@ module csx_emit_tb;
     typedef struct packed {
         logic [127:0] data;
         logic [7:0]   slot;
+        longint       accepted_at;
     } expected_t;
 
     expected_t expected[$];
@@ -135,7 +137,8 @@ module csx_emit_tb;
             in_valid <= 1'b0;
         end else begin
             if (in_valid & in_ready) begin
-                expected.push_back('{emit_record(in_points, in_tag[26], in_tag[7:0], in_tag[23:8]), in_tag[7:0]});
+                expected.push_back('{emit_record(in_points, in_tag[26], in_tag[7:0], in_tag[23:8]), in_tag[7:0],
+                                     longint'($time)});
                 accepted++;
                 accepted_mode[in_tag[26]]++;
             end
@@ -159,6 +162,9 @@ module csx_emit_tb;
     logic [127:0] held_data;
     logic [7:0]   held_slot;
     expected_t    head;
+    longint       shortest = -1;
+    longint       cycles;
+    longint       last_latency = -1;
 
     always @(posedge clk) begin
         if (held_valid && (!out_valid || out_data !== held_data || out_slot !== held_slot)) begin
@@ -176,6 +182,11 @@ module csx_emit_tb;
             end else begin
                 head = expected.pop_front();
                 compared++;
+                // the clock period is two time units
+                cycles = (longint'($time) - head.accepted_at) / 2;
+                if (shortest < 0 || cycles < shortest)
+                    shortest = cycles;
+                last_latency = cycles;
                 if (out_data !== head.data || out_slot !== head.slot) begin
                     errors++;
                     if (errors <= 10)
@@ -249,6 +260,17 @@ module csx_emit_tb;
         end
         wait_drained(10000);
 
+        // lone leaves, so the clock gate closes between them
+        for (int index = 0; index < 40; index++) begin
+            add_leaf(int'($urandom_range(8, 0)), 1'($urandom));
+            wait_drained(40);
+            if (last_latency != LATENCY) begin
+                errors++;
+                $display("lone leaf %0d took %0d cycles", index, last_latency);
+            end
+            repeat (int'($urandom_range(6, 2))) @(posedge clk);
+        end
+
         // reset with records held by back-pressure
         ready_chance = 0;
         for (int index = 0; index < 6; index++)
@@ -286,8 +308,13 @@ module csx_emit_tb;
             add_leaf(0, 1'($urandom));
         wait_drained(10000);
 
-        $display("accepted %0d (%0d spheres, %0d boxes), compared %0d records (%0d boundary leaves), %0d errors",
-                 accepted, accepted_mode[0], accepted_mode[1], compared, boundary_count, errors);
+        if (shortest != LATENCY) begin
+            errors++;
+            $display("shortest latency %0d cycles, expected %0d", shortest, LATENCY);
+        end
+
+        $display("accepted %0d (%0d spheres, %0d boxes), compared %0d records (%0d boundary leaves), latency %0d, %0d errors",
+                 accepted, accepted_mode[0], accepted_mode[1], compared, boundary_count, shortest, errors);
         if (errors != 0 || compared < RANDOM_LEAVES + boundary_count || accepted_mode[0] == 0 || accepted_mode[1] == 0)
             $fatal(1, "csx_emit unit test failed");
         $display("PASS");
