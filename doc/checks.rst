@@ -1,0 +1,123 @@
+Gelnor-CSX own checks
+=====================
+
+The sign-off command covers function, equivalence, timing, the layout and the
+physical rules of ``csx``. Three targets that it does not measure are checked by
+the project's own make targets: the scan chains shift in the stitched netlist,
+no control output is unknown once a reset has acted, and the share of SLVT
+cells stays within the Vt mix target. The targets are defined in
+``tests/checks.mk`` and write only below ``build/checks``.
+
+==============  ==================================  ================================================  ==========================
+target          input                               passes when                                       limit
+==============  ==================================  ================================================  ==========================
+``scan-shift``  placed database and chain report    every chain returns its pattern after exactly     no mismatch, no unknown bit
+                                                    its length, inverted where the chain inverts
+``xprop``       RTL, started unknown                no control output is unknown after the quiet      no unknown bit, ports low
+                                                    window of the first reset, ports quiet in reset   in reset
+``vt-mix``      placed DEF or any netlist           SLVT share of the counted cells within the limit  SLVT at most 35% of cells
+==============  ==================================  ================================================  ==========================
+
+Each target exits non-zero on a failure, on a missing input, and on a run that
+does not print its closing line (``N passed, 0 failed``). A check that could not
+observe what it checks (no record offered, no register read) also fails.
+
+Scan shift
+----------
+
+The placed database of the layout stages (``10_detail_place.odb``) is written
+out as a netlist, and ``tests/scan/chain_table.tcl`` walks every chain back from
+its ``scan_out`` pin to its ``scan_in`` pin. Scan flops, buffers and inverters
+are the only cells allowed on the way. Each scan flop drives the chain from
+``QN``, so it inverts, and an inverter on the path inverts too. The walk fails
+when a chain does not start at the ``scan_in`` of the same index, when its
+length differs from the stitching report (``scan_chains.rpt``), when a
+``scan_out`` port has no chain, or when a scan flop is on no chain. It then
+writes each chain's length and inversion into a package for the testbench.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) simulates the netlist with the
+kit's cell models. It holds ``scan_en`` high and both resets released, so every
+clock gate passes its clock through the test enable alone, and runs
+``clk_core`` and ``clk_cfg`` at 10 ns. A random pattern of the longest chain
+plus 16 bits is shifted into every ``scan_in``. After rising edge *m*, each
+``scan_out`` must show the bit that entered *L* edges before, where *L* is the
+chain's length, inverted if the chain inverts. The first *L* outputs of each
+chain are the unknown start state and are not judged. Every mismatch and every
+unknown bit in the judged window counts, and the chain fails on the first.
+
+The kit models its RVT cells only. Copies with the LVT and SLVT names are
+written below ``build/checks/cells``, and taps and fillers use the kit's empty
+models. The run has no delays, so it checks connectivity and order, not shift
+timing, which the sign-off command checks in the ``shift`` mode. Capture
+through the functional path is not checked.
+
+===================  ==========================================  ===========================================
+variable             default                                     use
+===================  ==========================================  ===========================================
+``SCAN_DB``          the placed database of the layout stages    database whose chains are walked
+``SCAN_REPORT``      the stitching report beside it              chain lengths to compare against
+``SCAN_NETLIST``     the netlist written from ``SCAN_DB``        netlist that is simulated
+===================  ==========================================  ===========================================
+
+Unknown states after reset
+--------------------------
+
+``tests/xprop/xprop_tb.sv`` runs the RTL in four states. Every flop, memory
+and register starts unknown. The reset lengths and quiet windows are those of
+the specification (section Reset lengths and windows).
+
+=================  =============================================  ===========================================
+reset              asserted for                                   judged from
+=================  =============================================  ===========================================
+``rst_core_n``     40 rising ``clk_core`` and 8 rising            the 6th rising ``clk_core`` edge after the
+                   ``clk_cfg`` edges, both                        fall
+``rst_cfg_n``      8 rising ``clk_cfg`` edges                     the 5th rising ``clk_cfg`` edge after the fall
+=================  =============================================  ===========================================
+
+The run first checks that the control outputs are unknown before any reset,
+because a run that starts known proves nothing. Both resets are then applied
+together at their minimum lengths, with the clocks at 0.909 ns and 4.0 ns out of
+phase. Three rounds of 24 random curves and seven register accesses follow,
+with ``rec_ready`` and ``frame_ready`` random. A core reset alone and then a
+configuration reset alone fall during the first round, and both resets together
+during the second. Curve fields are unknown while ``curve_valid`` is low, and
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are unknown while ``cfg_req`` is
+low, so that an output that depends on an unqualified input is found.
+
+From the judged edge of the first reset on, outputs are sampled in the middle
+of each cycle of their clock.
+
+==================================  ========================================================
+output                              must be known
+==================================  ========================================================
+``curve_ready``                     always, and low while ``rst_core_n`` is low
+``rec_valid``                       always, and low while ``rst_core_n`` is low
+``frame_valid``                     always, and low while ``rst_core_n`` is low
+``cfg_ack``                         always, and low while ``rst_cfg_n`` is low
+``rec_data[127:0]``                 while ``rec_valid[0]`` is high
+``rec_data[255:128]``               while ``rec_valid[1]`` is high
+``frame_data``                      while ``frame_valid`` is high
+``cfg_rdata``                       while ``cfg_ack`` is high
+==================================  ========================================================
+
+The run fails on any unknown bit, on a quiet port that is high in reset, and
+on an output that was never sampled in the state that judges it. ``XPROP_RTL``
+replaces the RTL files, for example with a modified copy below
+``build/checks``.
+
+Note that an unknown condition of an ``if`` in RTL simulation takes the
+``else`` branch. A lost reset on a flop that only steers other logic can
+therefore stall a port instead of making it unknown. The run then fails only
+because the port's data was never sampled, and a lost reset whose flop changes
+neither the ports' values nor their traffic is not found by this run.
+
+Vt mix
+------
+
+``scripts/vt_mix.tcl`` counts the cells of a netlist or of a DEF's
+``COMPONENTS`` by the kit's flavour suffix (``_R``, ``_L``, ``_SL``). Taps,
+fillers and decaps carry no logic and are left out, so they cannot dilute the
+SLVT share. Macros are not counted. A kit cell without a flavour suffix, an
+unreadable file or a file without cells fails the check. The script prints the
+count and share of every flavour and fails when SLVT is above 35% of the
+counted cells. ``VT_INPUT`` selects the input, by default the placed DEF.

@@ -1,0 +1,55 @@
+.PHONY: scan-shift xprop vt-mix
+
+CHECKS_DIR := build/checks
+CHECK_CELL_MODELS := $(ASAP7)/verilog/stdcell
+CHECK_CELLS := $(foreach group,SEQ INVBUF SIMPLE AO OA EMPTY,\
+	$(foreach flavour,R L SL,$(CHECKS_DIR)/cells/$(group)_$(flavour).v))
+
+# The kit models only its RVT cells. Renamed copies stand in for the LVT and
+# SLVT cells, which have the same logic. Taps and fillers come from the empty
+# models.
+check_cell_source = $(if $(filter EMPTY,$1),$(CHECK_CELL_MODELS)/empty.v,\
+	$(wildcard $(CHECK_CELL_MODELS)/asap7sc7p5t_$1_RVT_TT_*.v))
+
+$(CHECKS_DIR)/cells/%.v:
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(lastword $(subst _, ,$*))/g' \
+		$(or $(call check_cell_source,$(firstword $(subst _, ,$*))),$(error no cell models for $*)) > $@
+
+# scan shift through every chain of the placed netlist
+SCAN_DB ?= $(PNR_DIR)/10_detail_place.odb
+SCAN_REPORT ?= $(PNR_DIR)/scan_chains.rpt
+SCAN_PLACED := $(CHECKS_DIR)/scan/csx.v
+SCAN_NETLIST ?= $(SCAN_PLACED)
+SCAN_TABLE := $(CHECKS_DIR)/scan/scan_chains_pkg.sv
+
+$(SCAN_PLACED) $(SCAN_TABLE) &: tests/scan/chain_table.tcl $(SCAN_DB) $(SCAN_REPORT)
+	mkdir -p $(@D)
+	SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_NETLIST=$(SCAN_PLACED) SCAN_TABLE=$(SCAN_TABLE) \
+		$(PNR) -no_init -exit tests/scan/chain_table.tcl > $(CHECKS_DIR)/scan/chain_table.log 2>&1 \
+		|| { grep -E '^FAIL|rror' $(CHECKS_DIR)/scan/chain_table.log; rm -f $(SCAN_TABLE); exit 1; }
+	tail -1 $(CHECKS_DIR)/scan/chain_table.log
+
+scan-shift: $(SCAN_TABLE) $(CHECK_CELLS)
+	$(SIM_RUN) --top scan_shift_tb $(addprefix -v ,$(CHECK_CELLS)) rtl/macros/*.sv \
+		$(SCAN_NETLIST) $(SCAN_TABLE) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift.log 2>&1 \
+		|| { grep -E '^ERROR|^scan.shift|rror:' $(CHECKS_DIR)/scan/shift.log | head -40; exit 1; }
+	grep -E '^scan.shift' $(CHECKS_DIR)/scan/shift.log
+	grep -qE '^scan-shift: [1-9][0-9]* passed, 0 failed' $(CHECKS_DIR)/scan/shift.log
+
+# four-state start and resets of the RTL
+XPROP_RTL ?= $(RTL)
+
+xprop: $(CHECKS_DIR)/cells/SEQ_L.v
+	mkdir -p $(CHECKS_DIR)/xprop
+	$(SIM_RUN) --top xprop_tb -G LANES=$(LANES) -v $< rtl/macros/*.sv $(XPROP_RTL) tests/xprop/xprop_tb.sv \
+		> $(CHECKS_DIR)/xprop/xprop.log 2>&1 \
+		|| { grep -E '^ERROR|^xprop|rror:' $(CHECKS_DIR)/xprop/xprop.log | head -30; exit 1; }
+	grep -E '^xprop' $(CHECKS_DIR)/xprop/xprop.log
+	grep -qE '^xprop: [1-9][0-9]* passed, 0 failed' $(CHECKS_DIR)/xprop/xprop.log
+
+# threshold mix of the placed layout
+VT_INPUT ?= $(PLACED_DEF)
+
+vt-mix: $(VT_INPUT)
+	tclsh scripts/vt_mix.tcl $(VT_INPUT)
