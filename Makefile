@@ -11,6 +11,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 all: synth
 

@@ -3,3 +3,6 @@ synth-trial-1,2026-12-22,synthesis,-164.6,-129110,,,,7376,53876,LANES=1 on RTL 8
 synth-trial-2,2026-12-22,synthesis,-182.0,-182586,,,,10620,77711,LANES=2 on RTL 872d476314e7; over 70000 cells so the rule gives LANES=1
 synth-trial-3,2026-12-22,synthesis,-227.7,-329993,,,,13940,103316,LANES=3 on RTL 872d476314e7
 synth-2,2026-12-22,synthesis,-221.7,-206671,,,,11520,85148,LANES=2 on RTL 30738bef4cec; equiv equivalent; early sdc constrained exceptions pass
+place-1a,2026-12-22,detailed placement,-150.7,-111173,11.4,0,,12255,92207,LANES=2 trial netlist; no setup repair; ideal clocks; cells without macros and taps
+place-1b,2026-12-22,detailed placement,-14.0,-637,6.0,0,,12673,90641,LANES=2 trial netlist; repair kept to synthesis cells plus setup repair; ideal clocks
+place-2,2026-12-22,detailed placement,28.9,0,0.1,0,,9086,61652,LANES=1 netlist cd72bf9436a4; north band only; ideal clocks; cells without macros and taps

@@ -1,0 +1,67 @@
+source [file dirname [info script]]/settings.tcl
+open_stage $results/9_scan_stitch.odb
+
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_signal_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# scripted registers
+set scripted {}
+set file [open $results/columns.sites]
+while {[gets $file line] >= 0} {
+    set name [lindex [split $line "\t"] 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scripted register $name is missing"
+    }
+    lappend scripted $inst
+}
+close $file
+
+# Repair may size the scripted registers, so they are released for it. They
+# are held again for legalization, which then moves the logic around them; the
+# column pitch leaves room for the largest scan flop.
+foreach inst $scripted {
+    $inst setPlacementStatus PLACED
+}
+
+# electrical repair
+# This buffers scan_en, the resets and the fanout of the curve input, so the
+# timing below is not read from unbuffered nets.
+estimate_parasitics -placement
+repair_design
+
+foreach inst $scripted {
+    $inst setPlacementStatus FIRM
+}
+set_placement_padding -global -left $pad_left -right $pad_right
+detailed_placement
+
+# setup repair
+# The lane loop's full adders drive fanouts of three to five at slews near
+# 200 ps straight from synthesis, so sizing is repaired here rather than
+# judged after the clock tree.
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+foreach inst $scripted {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# timing at SS
+estimate_parasitics -placement
+set report $results/detail_place.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+
+save_stage 10_detail_place
+
+# congestion
+global_route -verbose -allow_congestion -congestion_report_file $results/congestion.rpt
+report_wire_length -net * -global_route -summary > $results/wire_length.rpt

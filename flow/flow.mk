@@ -1,0 +1,65 @@
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= $(SYNTH_DIR)/csx.v
+PNR_SDC ?= constraints/func.sdc
+PICTURE_TOOL ?= openroad
+PNR_ENV = PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+
+PLACED_DEF := $(PNR_DIR)/10_detail_place.def
+DISPLACEMENT := $(PNR_DIR)/displacement.rpt
+PLACE_PICTURE := $(PNR_DIR)/10_detail_place.png
+FLOOR_CHECK = $(PNR_ENV) $(PNR) -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: place-report floor-check
+
+# Each stage reads the database of the stage before it and writes its own,
+# with a DEF beside it.
+define run_stage
+mkdir -p $(PNR_DIR)
+$(PNR_ENV) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(PNR_NETLIST) $(PNR_SDC)
+	$(call run_stage,floorplan)
+
+$(PNR_DIR)/2_pins.odb: flow/pins.tcl $(PNR_DIR)/1_floorplan.odb
+	$(call run_stage,pins)
+
+$(PNR_DIR)/3_macros.odb: flow/macros.tcl $(PNR_DIR)/2_pins.odb
+	$(call run_stage,macros)
+
+$(PNR_DIR)/4_taps.odb: flow/taps.tcl $(PNR_DIR)/3_macros.odb
+	$(call run_stage,taps)
+
+$(PNR_DIR)/5_grid.odb: flow/grid.tcl $(PNR_DIR)/4_taps.odb
+	$(call run_stage,grid)
+
+$(PNR_DIR)/6_scan_swap.odb: flow/scan_swap.tcl $(PNR_DIR)/5_grid.odb
+	$(call run_stage,scan_swap)
+
+$(PNR_DIR)/7_columns.odb: flow/columns.tcl $(PNR_DIR)/6_scan_swap.odb
+	$(call run_stage,columns)
+
+$(PNR_DIR)/8_global_place.odb: flow/global_place.tcl $(PNR_DIR)/7_columns.odb
+	$(call run_stage,global_place)
+
+$(PNR_DIR)/9_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/8_global_place.odb
+	$(call run_stage,scan_stitch)
+
+$(PNR_DIR)/10_detail_place.odb: flow/detail_place.tcl $(PNR_DIR)/9_scan_stitch.odb
+	$(call run_stage,detail_place)
+
+$(PLACED_DEF): $(PNR_DIR)/10_detail_place.odb ;
+
+$(DISPLACEMENT): flow/report_displacement.tcl $(PNR_DIR)/10_detail_place.odb
+	$(call run_stage,report_displacement)
+
+# The placer draws no pictures, so the open tool renders the DEF.
+$(PLACE_PICTURE): flow/picture.tcl $(PLACED_DEF)
+	$(PNR_ENV) PNR_PICTURE_STAGE=10_detail_place QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+place-report: $(DISPLACEMENT) $(PLACE_PICTURE)
+
+floor-check: $(PLACED_DEF) $(DISPLACEMENT)
+	$(FLOOR_CHECK)

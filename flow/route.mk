@@ -1,0 +1,82 @@
+ROUTE_DIR ?= $(PNR_DIR)
+ROUTE_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+GDS_TOOL ?= klayout
+
+FINAL_ODB := $(ROUTE_DIR)/final.odb
+FINAL_DEF := $(ROUTE_DIR)/final.def
+FINAL_NETLIST := $(ROUTE_DIR)/final.v
+FINAL_GDS := $(ROUTE_DIR)/final.gds
+FINAL_PICTURE := $(ROUTE_DIR)/final.png
+
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach flavour,L SL R,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The memories have no drawn layout, so their cells stay empty.
+GDS_EMPTY := fake.*
+
+.PHONY: route route-picture
+
+route: $(FINAL_GDS) $(FINAL_PICTURE)
+
+route-picture: $(FINAL_PICTURE)
+
+# A separate build folder starts from a copy of the placed database.
+ifneq ($(abspath $(ROUTE_DIR)),$(abspath $(PNR_DIR)))
+$(ROUTE_DIR)/10_detail_place.odb: $(PNR_DIR)/10_detail_place.odb
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(PNR_DIR)/columns.sites $(@D)/columns.sites
+endif
+
+# Each stage is stamped with the hashes of its script, settings, constraints
+# and input database, and reruns only when one of them changes.
+define route_stage
+mkdir -p $(ROUTE_DIR)
+$(ROUTE_ENV) $(PNR) -no_init -exit flow/$(1).tcl > $(ROUTE_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(ROUTE_DIR)/$(1).log; exit 1; }
+endef
+
+ROUTE_COMMON := flow/settings.tcl $(PNR_SDC)
+
+$(ROUTE_DIR)/cts.sha: $(ROUTE_DIR)/10_detail_place.odb FORCE
+	@$(call stamp,flow/cts.tcl $(ROUTE_COMMON) $< $(ROUTE_DIR)/columns.sites,$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/11_cts.odb: $(ROUTE_DIR)/cts.sha
+	$(call route_stage,cts)
+
+$(ROUTE_DIR)/global_route.sha: $(ROUTE_DIR)/11_cts.odb FORCE
+	@$(call stamp,flow/global_route.tcl $(ROUTE_COMMON) $<,$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/12_global_route.odb: $(ROUTE_DIR)/global_route.sha
+	$(call route_stage,global_route)
+
+$(ROUTE_DIR)/detail_route.sha: $(ROUTE_DIR)/12_global_route.odb FORCE
+	@$(call stamp,flow/detail_route.tcl $(ROUTE_COMMON) $< $(ROUTE_DIR)/12_global_route.guide,$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/13_detail_route.odb: $(ROUTE_DIR)/detail_route.sha
+	$(call route_stage,detail_route)
+
+$(ROUTE_DIR)/finish.sha: $(ROUTE_DIR)/13_detail_route.odb FORCE
+	@$(call stamp,flow/finish.tcl $(ROUTE_COMMON) $<,$(TOOL_VERSIONS))
+
+$(FINAL_ODB): $(ROUTE_DIR)/finish.sha
+	$(call route_stage,finish)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
+
+# GDS merge in the open layout viewer, with the platform's layer map
+$(ROUTE_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	@$(call stamp,flow/gds.py $< $(GDS_LEFS) $(GDS_CELLS),$(shell $(GDS_TOOL) -v))
+
+$(FINAL_GDS): $(ROUTE_DIR)/gds.sha
+	$(GDS_TOOL) -zz -r flow/gds.py \
+		-rd tech=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(FINAL_DEF) \
+		-rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+		-rd allow_empty='$(GDS_EMPTY)' -rd out=$@ > $(ROUTE_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/gds.log; exit 1; }
+
+# The placer draws no pictures, so the open tool renders the DEF.
+$(FINAL_PICTURE): flow/picture.tcl $(FINAL_DEF)
+	PNR_RESULTS=$(ROUTE_DIR) PNR_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/final_picture.log 2>&1

@@ -1,0 +1,123 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(PNR_RESULTS)
+set netlist $::env(PNR_NETLIST)
+set sdc_func $::env(PNR_SDC)
+set threads 4
+set_thread_count $threads
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set store_master fakeram7_64x256
+set rob_master fakeregfile_128x64
+set macro_lefs [list $platform/lef/$store_master.lef $platform/lef/$rob_master.lef]
+
+set slow_libs {}
+foreach flavour {LVT SLVT RVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+# The macros' Liberty is in ns and pF, so it is read after the cells, which set the units.
+lappend slow_libs $platform/lib/NLDM/$store_master.lib $platform/lib/NLDM/$rob_master.lib
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set target_utilization 0.56
+set max_aspect 1.3
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_edge_margin 4.32
+
+# macros
+# The store macros of the north band start at the west edge. The lane gap
+# between them takes what the core's width leaves after the east channels.
+set west_strip_share 0.0
+set rob_channel 12.96
+set east_strip 15.12
+set rob_gap 2.16
+set macro_halo 2.16
+
+# grid
+set grid_layers {M1 M2 M5 M6 M7 M8 M9}
+set followpin_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set top_rc_resistance 0.01
+
+# routing
+set min_routing_layer M1
+set max_routing_layer M7
+set min_signal_layer M2
+
+# scan
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_count 32
+set scan_chain_limit 700
+# chain 0 carries clk_cfg, as the scan constraints of both modes assume
+set scan_domains {clk_cfg {0} clk_core {1 31}}
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# register columns
+set lane_registers {cur_points hold_points wr_points}
+set emit_registers {s1_ s2_ s3_}
+set coordinate_bits 30
+# Field widths of the emitter's packed stage registers, which the netlist
+# flattens into one bus each. A register not named here is one field.
+set emit_fields {*points 30 *bend 31 *radius 30 *ends 15 *data 16}
+set column_site_pitch 2.592
+set column_spare_rows 1
+set displacement_limit 1.0
+
+# placement
+# Repair keeps to the cells that synthesis may use, and the flops stay LVT.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* ICG* DHLx* DLLx* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+    *DFF*_ASAP7_75t_SL *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_SL SDF*_ASAP7_75t_R
+}
+set place_density 0.62
+set pad_left 1
+set pad_right 1
+
+proc open_stage {db} {
+    global slow_libs sdc_func platform top_rc_resistance dont_use
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    read_db $db
+    read_sdc $sdc_func
+    set_dont_use $dont_use
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance $top_rc_resistance -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance $top_rc_resistance -capacitance 1e-10
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+}
