@@ -104,7 +104,7 @@ When control values take effect
 -------------------------------
 
 A curve is issued with the control values that the core holds when the curve
-reaches the depth decision, about five cycles after its acceptance. A curve
+reaches the depth decision, about six cycles after its acceptance. A curve
 accepted after a read of ``STATUS`` that returns ``pending = 0`` uses the values
 of every write acknowledged before that read. For a curve accepted while
 ``pending`` is 1, either the old or the new values may apply, so software that

@@ -206,7 +206,7 @@ registered space flag or credit count.
 unit             module                                  function
 ===============  ======================================  =====================================================
 input stage      ``csx_curve_in``                        two-entry skid buffer, registered ``curve_ready``
-converter        ``csx_convert``, 16 ``csx_fp_to_fixed``  ``F`` and the sixteen conversions, two stages
+converter        ``csx_convert``, 16 ``csx_fp_to_fixed``  ``F`` and the sixteen conversions, three stages
 issue            ``csx_issue``                           second differences, ``T``, depth, two stages
 slot allocator   ``csx_slot_alloc``                      slot and index counters, room check, frame word
 frame buffer     ``csx_frame_buf``                       four entries at the east edge, credits to the allocator

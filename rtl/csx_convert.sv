@@ -24,11 +24,18 @@ module csx_convert (
     logic [7:0]  largest;
 
     logic        s1_valid;
-    logic [7:0]  s1_frame;
+    logic [7:0]  s1_frame [4];
     logic        s1_special;
     logic [31:0] s1_id;
     logic        s1_strand_start;
     logic        s1_mode;
+
+    logic        s2_valid;
+    logic [7:0]  s2_frame;
+    logic        s2_special;
+    logic [31:0] s2_id;
+    logic        s2_strand_start;
+    logic        s2_mode;
 
     // converters in value order
     for (genvar k = 0; k < 16; k++) begin : g_value
@@ -40,7 +47,7 @@ module csx_convert (
             .value    (in_points[32*k +: 32]),
             .exponent (exponent[k]),
             .special  (special[k]),
-            .frame    (s1_frame),
+            .frame    (s1_frame[k / 4]),
             .fixed    (out_points[30*k +: 30])
         );
     end
@@ -68,9 +75,12 @@ module csx_convert (
         end
     end
 
+    // F is copied once per point so that each copy feeds only four subtractors
     always_ff @(posedge clk) begin
         if (advance) begin
-            s1_frame <= largest;
+            for (int i = 0; i < 4; i++) begin
+                s1_frame[i] <= largest;
+            end
             s1_special <= |special;
             s1_id <= in_id;
             s1_strand_start <= in_strand_start;
@@ -81,19 +91,38 @@ module csx_convert (
     // stage 2
     always_ff @(posedge clk) begin
         if (rst) begin
-            out_valid <= 1'b0;
+            s2_valid <= 1'b0;
         end else if (advance) begin
-            out_valid <= s1_valid;
+            s2_valid <= s1_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            out_frame <= s1_frame;
-            out_special <= s1_special;
-            out_id <= s1_id;
-            out_strand_start <= s1_strand_start;
-            out_mode <= s1_mode;
+            s2_frame <= s1_frame[0];
+            s2_special <= s1_special;
+            s2_id <= s1_id;
+            s2_strand_start <= s1_strand_start;
+            s2_mode <= s1_mode;
+        end
+    end
+
+    // stage 3
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+        end else if (advance) begin
+            out_valid <= s2_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            out_frame <= s2_frame;
+            out_special <= s2_special;
+            out_id <= s2_id;
+            out_strand_start <= s2_strand_start;
+            out_mode <= s2_mode;
         end
     end
 

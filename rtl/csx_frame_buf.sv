@@ -9,49 +9,78 @@ module csx_frame_buf (
     output logic [127:0] frame_data
 );
 
+    // entries 0 and 1 face the port, entries 2 and 3 queue behind them
     logic [3:0]   valid;
     logic [100:0] entry [4];
+    logic         shown [4];
+    logic         back_head;
+    logic         back_tail;
 
-    logic       pop;
-    logic [3:0] kept;
-    logic [3:0] write;
+    logic         pop;
+    logic         fill;
+    logic         fill_free;
+    logic         back_any;
+    logic         direct;
 
-    assign pop = valid[0] & frame_ready;
+    // port side
+    // frame_ready arrives late, so it loads only the select copies, the two port
+    // valid bits and the credit. Each select copy drives a quarter of frame_data.
+    assign frame_valid = shown[0] ? valid[1] : valid[0];
+    assign pop = frame_valid & frame_ready;
 
-    // shift toward the port on a pop, push behind the last entry kept
-    assign kept = pop ? {1'b0, valid[3:1]} : valid;
+    for (genvar b = 0; b < 101; b++) begin : g_port
+        assign frame_data[b] = shown[b / 26] ? entry[1][b] : entry[0][b];
+    end
+    assign frame_data[127:101] = 27'd0;
 
-    assign write = {4{push_valid}} & ~kept & {kept[2:0], 1'b1};
+    // refill
+    // The port entry after the shown one, or the shown one when both are empty,
+    // is filled from the queue, or from the push while the queue is empty.
+    assign fill = valid[{1'b0, shown[0]}] ? ~shown[0] : shown[0];
+    assign fill_free = ~valid[{1'b0, fill}];
+    assign back_any = valid[{1'b1, back_head}];
+    assign direct = push_valid & fill_free & ~back_any;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             valid <= 4'd0;
+            for (int i = 0; i < 4; i++) begin
+                shown[i] <= 1'b0;
+            end
+            back_head <= 1'b0;
+            back_tail <= 1'b0;
             credit <= 1'b0;
         end else begin
-            valid <= kept | write;
+            if (pop) begin
+                valid[{1'b0, shown[0]}] <= 1'b0;
+                for (int i = 0; i < 4; i++) begin
+                    shown[i] <= ~shown[i];
+                end
+            end
+            if (fill_free && (back_any || push_valid)) begin
+                valid[{1'b0, fill}] <= 1'b1;
+            end
+            if (fill_free && back_any) begin
+                valid[{1'b1, back_head}] <= 1'b0;
+                back_head <= ~back_head;
+            end
+            if (push_valid && !direct) begin
+                valid[{1'b1, back_tail}] <= 1'b1;
+                back_tail <= ~back_tail;
+            end
             credit <= pop;
         end
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_entry
-        logic [100:0] behind;
-
-        if (k < 3) begin : g_shift
-            assign behind = entry[k+1];
-        end else begin : g_last
-            assign behind = entry[k];
+    always_ff @(posedge clk) begin
+        if (fill_free && back_any) begin
+            entry[{1'b0, fill}] <= entry[{1'b1, back_head}];
+        end else if (direct) begin
+            entry[{1'b0, fill}] <= push_data;
         end
-
-        always_ff @(posedge clk) begin
-            if (write[k]) begin
-                entry[k] <= push_data;
-            end else if (pop) begin
-                entry[k] <= behind;
-            end
+        if (push_valid && !direct) begin
+            entry[{1'b1, back_tail}] <= push_data;
         end
     end
-
-    assign frame_valid = valid[0];
-    assign frame_data = {27'd0, entry[0]};
 
 endmodule

@@ -29,30 +29,29 @@ module csx_issue (
 
     logic [7:0]         tol_exponent;
     logic signed [9:0]  tol_shift;
+    logic [9:0]         tol_right;
+    logic [23:0]        tol_mantissa;
     logic               unused_tol_sign;
+    logic [31:0]        threshold;
 
     logic               s1_valid;
     logic [479:0]       s1_points;
     logic [30:0]        s1_magnitude [8];
-    logic [22:0]        s1_tol_fraction;
-    logic               s1_tol_zero;
-    logic               s1_tol_saturate;
-    logic signed [9:0]  s1_tol_shift;
+    logic [31:0]        s1_threshold;
+    logic [33:0]        s1_threshold4;
+    logic [35:0]        s1_threshold16;
     logic [7:0]         s1_frame;
     logic               s1_special;
     logic [31:0]        s1_id;
     logic               s1_strand_start;
     logic               s1_mode;
 
-    logic [23:0]        tol_mantissa;
-    logic [9:0]         tol_right;
-    logic [31:0]        threshold;
     logic [1:0]         level [8];
-    logic [30:0]        quarter [4];
-    logic [30:0]        half [2];
-    logic [30:0]        largest;
     logic [1:0]         depth;
     logic [1:0]         limited;
+    logic               preferred [8][8];
+    logic [7:0]         largest_at;
+    logic [30:0]        largest;
 
     // second differences per component
     always_comb begin
@@ -70,10 +69,26 @@ module csx_issue (
         end
     end
 
-    // tolerance exponent against the frame
+    // tolerance in the curve frame, truncated and saturated
     assign unused_tol_sign = tol[31];
     assign tol_exponent = tol[30:23];
+    assign tol_mantissa = {1'b1, tol[22:0]};
     assign tol_shift = $signed({2'b00, tol_exponent}) + 10'sd5 - $signed({2'b00, in_frame});
+    assign tol_right = 10'd0 - tol_shift;
+
+    always_comb begin
+        if (tol_exponent == 8'd0) begin
+            threshold = 32'd0;
+        end else if ((&tol_exponent) || tol_shift >= 10'sd9) begin
+            threshold = 32'hffff_ffff;
+        end else if (tol_shift >= 10'sd0) begin
+            threshold = {8'd0, tol_mantissa} << tol_shift[3:0];
+        end else if (tol_right >= 10'd24) begin
+            threshold = 32'd0;
+        end else begin
+            threshold = {8'd0, tol_mantissa >> tol_right[4:0]};
+        end
+    end
 
     // stage 1
     always_ff @(posedge clk) begin
@@ -88,10 +103,10 @@ module csx_issue (
         if (advance) begin
             s1_points <= in_points;
             s1_magnitude <= magnitude;
-            s1_tol_fraction <= tol[22:0];
-            s1_tol_zero <= tol_exponent == 8'd0;
-            s1_tol_saturate <= (&tol_exponent) | (tol_shift >= 10'sd9);
-            s1_tol_shift <= tol_shift;
+            // T, 4T and 16T are kept as three registers to split the fan-out of the 24 compares
+            s1_threshold <= threshold;
+            s1_threshold4 <= {threshold, 2'd0};
+            s1_threshold16 <= {threshold, 4'd0};
             s1_frame <= in_frame;
             s1_special <= in_special;
             s1_id <= in_id;
@@ -100,33 +115,15 @@ module csx_issue (
         end
     end
 
-    // tolerance in the curve frame, truncated and saturated
-    assign tol_mantissa = {1'b1, s1_tol_fraction};
-    assign tol_right = 10'd0 - s1_tol_shift;
-
-    always_comb begin
-        if (s1_tol_zero) begin
-            threshold = 32'd0;
-        end else if (s1_tol_saturate) begin
-            threshold = 32'hffff_ffff;
-        end else if (s1_tol_shift >= 10'sd0) begin
-            threshold = {8'd0, tol_mantissa} << s1_tol_shift[3:0];
-        end else if (tol_right >= 10'd24) begin
-            threshold = 32'd0;
-        end else begin
-            threshold = {8'd0, tol_mantissa >> tol_right[4:0]};
-        end
-    end
-
     // depth per difference, then the largest; this equals the depth of the largest
     // difference and keeps the compares off the maximum tree
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            if ({5'd0, s1_magnitude[k]} <= {4'd0, threshold}) begin
+            if ({1'b0, s1_magnitude[k]} <= s1_threshold) begin
                 level[k] = 2'd0;
-            end else if ({5'd0, s1_magnitude[k]} <= {2'd0, threshold, 2'd0}) begin
+            end else if ({3'd0, s1_magnitude[k]} <= s1_threshold4) begin
                 level[k] = 2'd1;
-            end else if ({5'd0, s1_magnitude[k]} <= {threshold, 4'd0}) begin
+            end else if ({5'd0, s1_magnitude[k]} <= s1_threshold16) begin
                 level[k] = 2'd2;
             end else begin
                 level[k] = 2'd3;
@@ -141,14 +138,24 @@ module csx_issue (
     end
 
     // largest second difference
+    // every pair is compared at once and the first of the largest is selected,
+    // which replaces three compare and select levels by one
     always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            quarter[k] = (s1_magnitude[2*k] > s1_magnitude[2*k+1]) ? s1_magnitude[2*k] : s1_magnitude[2*k+1];
+        for (int a = 0; a < 8; a++) begin
+            preferred[a][a] = 1'b1;
+            for (int b = a + 1; b < 8; b++) begin
+                preferred[a][b] = s1_magnitude[a] >= s1_magnitude[b];
+                preferred[b][a] = ~preferred[a][b];
+            end
         end
-        for (int k = 0; k < 2; k++) begin
-            half[k] = (quarter[2*k] > quarter[2*k+1]) ? quarter[2*k] : quarter[2*k+1];
+        largest = 31'd0;
+        for (int k = 0; k < 8; k++) begin
+            largest_at[k] = 1'b1;
+            for (int j = 0; j < 8; j++) begin
+                largest_at[k] = largest_at[k] & preferred[k][j];
+            end
+            largest = largest | ({31{largest_at[k]}} & s1_magnitude[k]);
         end
-        largest = (half[0] > half[1]) ? half[0] : half[1];
     end
 
     assign limited = (depth > max_depth) ? max_depth : depth;

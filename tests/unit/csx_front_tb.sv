@@ -4,6 +4,9 @@ module csx_front_tb;
     parameter int LANES = 2;
     parameter int CURVES = 20000;
 
+    // acceptance edge to lane register load of an idle front end
+    localparam int FRONT_LATENCY = 6;
+
     logic clk = 1'b0;
     logic rst = 1'b1;
 
@@ -602,6 +605,10 @@ module csx_front_tb;
             @(posedge clk);
         end
         idle_latency = latency_max;
+        if (idle_latency != FRONT_LATENCY) begin
+            $error("idle latency %0d cycles, expected %0d", idle_latency, FRONT_LATENCY);
+            errors++;
+        end
         settle(1000);
 
         boundary(32'h3f800000, 2'd0);
@@ -647,6 +654,10 @@ module csx_front_tb;
         $display("largest count of records held %0d", largest_resident);
         $display("stall cycles: slots %0d, frame credits %0d, lane room %0d, skid full %0d",
                  stall_room, stall_credit, stall_space, skid_full);
+        if (latency_min != FRONT_LATENCY) begin
+            $error("shortest latency %0d cycles, expected %0d", latency_min, FRONT_LATENCY);
+            errors++;
+        end
         if (accepted_count != sent) begin
             $error("%0d accepted pulses for %0d curves", accepted_count, sent);
             errors++;
