@@ -212,7 +212,7 @@ slot allocator   ``csx_slot_alloc``                      slot and index counters
 frame buffer     ``csx_frame_buf``                       four entries at the east edge, credits to the allocator
 dispatch         ``csx_dispatch``                        lanes in turn, registered at the lane's edge
 split lane       ``csx_lane`` x ``LANES``                segment store, queue, pending-half stack, split network
-emitter          ``csx_emit`` x ``LANES``                chord bound, sphere or box, quantization, three stages
+emitter          ``csx_emit`` x ``LANES``                chord bound, sphere or box, quantization, four stages
 reorder buffer   ``csx_rob``                             even and odd banks, write arbitration, in-order drain
 register file    ``csx_regs``                            register port, control values and counters across clocks
 wrappers         ``csx_seg_sram``, ``csx_rob_rf``,       macros, integrated clock gate, synchronizers
@@ -281,7 +281,7 @@ depths 0 to 3 with curves offered back to back.
 Emitter
 ~~~~~~~
 
-The emitter computes both primitive kinds in three stages and selects by
+The emitter registers the leaf, computes both primitive kinds in three more stages and selects by
 ``mode``. Its record goes into the reorder buffer's input register for that
 lane, which reports space from a register. The lane and the emitter each have
 their own clock gate, open while they hold work or while the core reset is
