@@ -14,20 +14,20 @@ The layout is built by the stage scripts in ``flow/``, each reading the
 database of the stage before it and writing its own database and DEF under
 ``build/pnr/``. Their settings are in ``flow/settings.tcl``, grouped by stage.
 
-============  ========================  ==================================================
-stage         script                    result
-============  ========================  ==================================================
-floorplan     ``flow/floorplan.tcl``    core sized from the netlist, rows and tracks
-pins          ``flow/pins.tcl``         every port on its edge, in bus order
-macros        ``flow/macros.tcl``       macros found by master and lane, placed and FIRM
-taps          ``flow/taps.tcl``         rows cut around the macros, taps and end caps
-grid          ``flow/grid.tcl``         supply grid from M1 to M9, M8 and M9 as block pins
-scan swap     ``flow/scan_swap.tcl``    every flop replaced by its scan twin
-columns       ``flow/columns.tcl``      lane and emitter registers on scripted sites
-global place  ``flow/global_place.tcl`` timing-driven global placement
-scan stitch   ``flow/scan_stitch.tcl``  chains stitched by location, per clock
-detail place  ``flow/detail_place.tcl`` electrical and setup repair, legalization
-============  ========================  ==================================================
+==============  ============================  ====================================================
+stage           script                        result
+==============  ============================  ====================================================
+floorplan       ``flow/floorplan.tcl``        core sized from the netlist, rows and tracks
+pins            ``flow/pins.tcl``             every port on its edge, in bus order
+macros          ``flow/macros.tcl``           macros found by master and lane, placed and FIRM
+taps            ``flow/taps.tcl``             rows cut around the macros, taps and end caps
+grid            ``flow/grid.tcl``             supply grid from M1 to M9, M8 and M9 as block pins
+scan swap       ``flow/scan_swap.tcl``        every flop replaced by its scan twin
+columns         ``flow/columns.tcl``          lane and emitter registers on scripted sites
+global place    ``flow/global_place.tcl``     timing-driven global placement
+scan stitch     ``flow/scan_stitch.tcl``      chains stitched by location, per clock
+detail place    ``flow/detail_place.tcl``     electrical and setup repair, legalization
+==============  ============================  ====================================================
 
 ``flow/report_displacement.tcl`` then compares every scripted register with
 its site, and ``scripts/check_floorplan.tcl`` holds the placed design and the
@@ -88,7 +88,7 @@ the frame buffer. A channel of 12.96 um between the east store macro and the
 reorder-buffer column holds the write arbitration and drain logic. The four
 reorder-buffer macros are 2.16 um apart and centred on the core's height. The
 gap between the two store macros takes the rest of the core's width
-(48.074 um in run place-2).
+(51.58 um in run place-3).
 
 A second lane, where the lane count is raised, takes the south band: its west
 macro is R180 and its east macro MX, both flush with the south edge, so that
@@ -123,42 +123,113 @@ west store macro stands on the west edge and blocks M4 there.
 Register columns
 ----------------
 
-The lane registers ``cur_points``, ``hold_points`` and ``wr_points`` and the
-emitter stage registers ``s1_*``, ``s2_*`` and ``s3_*`` are placed by
-``flow/columns.tcl`` after the scan swap and before global placement. The
-registers are found by query on the netlist's instance names. Each
-coordinate bit has one column of sites, holding that bit of every value of x,
-y, z and radius. The columns are stacked in bit order from the macros' inner
-edge, so each one lies beside the pins of its own bit: a store word is laid out
-bit-major, and coordinate bit b of the eight values of one macro occupies read
-pins 8b to 8b+7 at the macro's edge nearest the die's centre line.
+Every flip-flop of a lane (``g_lane[n].u_lane``) and of its emitter
+(``g_lane[n].u_emit``) is placed on a scripted site by ``flow/columns.tcl``,
+after the scan swap and before global placement. The flops are found by query
+on the netlist, as the instances whose names begin with the unit's prefix and
+whose master is sequential in the Liberty views, clock gates excepted. Each
+flop is sorted by its register name and bit index into one of three classes.
+A flop of a register that the settings do not name goes into its unit's
+control block, so a register added to the RTL still receives a site.
 
-Inside the lane's column of bit b, value k (k = 4i + c) has its own site
-position across the lane gap, values 0 to 7 on the west half and 8 to 15 on the
-east half, with the three registers of one value in three rows at that
-position. One spare row follows each column for the split network. The site
-pitch is at least 2.592 um, so the widest scan flop (``SDFHx4``, 1.674 um) never
-reaches its neighbour.
+=======  =================================================================  ==========  =====
+unit     registers                                                          class       flops
+=======  =================================================================  ==========  =====
+lane     ``cur_points``, ``hold_points``, ``wr_points``, ``rd_points``,     coordinate  2,400
+         ``skid_points``
+lane     tags, valid bits, store addresses, queue and stack counters        control     180
+emitter  ``s0_points``                                                      coordinate  480
+emitter  ``s*_index``, ``s*_slot``, ``s1_bend``, ``s*_radius``,             field       801
+         ``s*_ends``, ``s2_chord``, ``s3_data``, ``s3_spare_data``
+emitter  valid bits, ``in_ready``, mode bits                                control     9
+=======  =================================================================  ==========  =====
 
-The emitter's packed stage registers are flattened by synthesis. Their field
-widths (30 for points and radii, 31 for bends, 15 for end points, 16 for record
-fields) are given in the settings, and a field's bit b goes into the emitter's
-column of bit b. The emitter columns start below the lane's, on the die's
-centre side, and run across the width of both store macros.
+The flop counts are those of run place-3 (3,870 in all). Synthesis flattens
+the packed registers into one bus each, so the settings give the field widths
+by which a bus index is split into field and bit: 16 for index and record
+data, 8 for slot, 31 for bend, 30 for radius, 15 for end points and 33 for
+the chord sum.
 
-=================  ==============  =================================
-unit               registers       site area (x by y, um)
-=================  ==============  =================================
-lane 0             1,440           37.69 to 78.08 by 107.19 to 139.05
-emitter 0          783             2.27 to 113.29 by 86.94 to 104.49
-=================  ==============  =================================
+Coordinate slices
+~~~~~~~~~~~~~~~~~
+
+A points register holds the 16 coordinate values side by side, 30 bits each,
+with value k = 4i + c for point i and axis c (x, y, z, radius). Coordinate
+bit b of all 16 values forms one slice. A slice is level with its bit's
+store-macro pins in the sense of the pins' order: the slices are stacked in
+bit order from the store macros' inner edge (the south edge in the north
+band), bit 0 nearest, and the macros' read pins carry bit b of a macro's eight
+values on pins 8b to 8b+7, counted from the same edge. The slices do not keep
+the pins' pitch. The read pins of one bit span 0.384 um and a lane slice five
+rows (1.35 um) plus its share of spare rows, so in run place-3 slice b starts
+about 1.46b um from the edge where its read pins sit 0.384b um from it, and
+slice 29 lies 31 um beyond its pins.
+
+In the lane, value k takes column k across the gap between the store macros
+(values 0 to 7 in the west half, 8 to 15 in the east half), and the five
+registers of one value lie in five rows of its column in the order ``cur``,
+``hold``, ``wr``, ``rd``, ``skid``. The site pitch is at least 2.592 um, so
+the widest scan flop (``SDFHx4``, 1.674 um) never reaches its neighbour. One
+spare row follows each slice for the split network where the band has room.
+Where it has not, the rows left over are spread evenly between the slices.
+
+The emitter's slices start below the lane band, on the die's centre side, and
+grow away from it across the width of both store macros. Coordinate bit b of
+``s0_points`` takes one row in the lane's value columns.
+
+Field slices
+~~~~~~~~~~~~
+
+The emitter's fields are placed by bit weight beside its coordinate slices:
+the field bits of weight b share the rows of coordinate slice b, west and
+east of the value columns, in stage order from west to east (the first half
+west). Weights 30 to 32, which only the chord sum has, form slices of their
+own after bit 29.
+
+Control blocks
+~~~~~~~~~~~~~~
+
+The control flops of each unit fill a block as narrow as their count allows,
+centred on the lane gap. The lane's block follows slice 29 at the north edge,
+level with the store macros' address, enable and clock pins, which its
+pointers and counters drive. The emitter's block is its first row, between
+the lane's slice 0 and the emitter's bit 0, where the valid bits feed the
+stage enables and ``in_ready`` returns to the lane.
+
+=======  ==========  =====  =====================================
+unit     class       rows   sites, lower-left corners (x by y, um)
+=======  ==========  =====  =====================================
+lane 0   coordinate  150    37.69 to 81.32 by 110.43 to 153.90
+lane 0   control     10     37.85 to 81.92 by 154.17 to 156.60
+emit 0   control     1      49.52 to 70.25 by 107.73
+emit 0   coordinate  30     37.58 to 81.32 by 87.21 to 107.19
+emit 0   field       49     2.27 to 116.69 by 85.59 to 107.19
+=======  ==========  =====  =====================================
+
+The figures are those of run place-3. The lane band had room for 173 rows and
+its slices and control block take 160, so 13 spare rows are spread between
+them. The emitter has a spare row after every slice.
+
+Fixed sites
+~~~~~~~~~~~
 
 The scripted registers are FIRM through global placement and detailed
 placement, so the logic is placed and legalized around them, and are released
-for electrical and setup repair, which may size them. Every site is written to
-``build/pnr/columns.sites``. The displacement report lists every register's
-scripted and placed position and fails when a register is missing or lies more
+for electrical and setup repair, which may size them. Every site is written
+to ``columns.sites`` in the stage's build folder, with its unit, class and
+slice.
+
+``flow/report_displacement.tcl`` repeats the query on the placed database and
+lists every register's scripted and placed position, with the worst
+displacement of each unit and class. It fails when a lane or emitter flop has
+no site, a scripted register is missing, a site names an instance that is no
+such flop, a line of the sites file cannot be read, or a register lies more
 than 1 um from its site.
+
+The fixed registers cost timing and routing room. In run place-3 the worst
+setup slack before repair was -303.1 ps against -56.4 ps with no register
+scripted, and 7.3% of the die was above the router's capacity against 0.0%.
+Setup repair closed the difference to +24.1 ps against +41.0 ps.
 
 Power grid
 ----------
@@ -167,17 +238,17 @@ The grid is built by pdngen on the nets VDD and VSS. M8 and M9 carry the
 block's supply pins. M6 and M8 both run horizontally, so the sparse M7 straps
 carry the current between them.
 
-=====  ==========  ==========  ===========  ===========  ==================================
-layer  direction   width (um)  pitch (um)   spacing (um) use
-=====  ==========  ==========  ===========  ===========  ==================================
-M1     vertical    0.018       rows         follow pins  cell rails
-M2     horizontal  0.018       rows         follow pins  cell rails
-M5     vertical    0.12        5.4          0.072        core, and over every macro
-M6     horizontal  0.288       5.4          0.096        core and macros
-M7     vertical    0.544       21.6         0.576        sparse straps between M6 and M8
-M8     horizontal  1.6         21.6         1.6          block pins
-M9     vertical    1.6         21.6         1.6          block pins
-=====  ==========  ==========  ===========  ===========  ==================================
+=====  ==========  ==========  ===========  ============  ==================================
+layer  direction   width (um)  pitch (um)   spacing (um)  use
+=====  ==========  ==========  ===========  ============  ==================================
+M1     vertical    0.018       rows         follow pins   cell rails
+M2     horizontal  0.018       rows         follow pins   cell rails
+M5     vertical    0.12        5.4          0.072         core, and over every macro
+M6     horizontal  0.288       5.4          0.096         core and macros
+M7     vertical    0.544       21.6         0.576         sparse straps between M6 and M8
+M8     horizontal  1.6         21.6         1.6           block pins
+M9     vertical    1.6         21.6         1.6           block pins
+=====  ==========  ==========  ===========  ============  ==================================
 
 Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The via
 arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
@@ -223,12 +294,12 @@ kind stops the stage. After global placement the flops of each clock are
 ordered in horizontal stripes, west to east and back, and cut into chains of
 equal length.
 
-=======  ===========  =======  ==============================
-chains   clock        flops    length in run place-2
-=======  ===========  =======  ==============================
-0        ``clk_cfg``  179      179
-1 to 31  ``clk_core`` 10,556   341 (chain 31: 326)
-=======  ===========  =======  ==============================
+=======  =============  =======  ==============================
+chains   clock          flops    length in run place-2
+=======  =============  =======  ==============================
+0        ``clk_cfg``    179      179
+1 to 31  ``clk_core``   10,556   341 (chain 31: 326)
+=======  =============  =======  ==============================
 
 No chain mixes the two clocks, so no lockup latch is needed. A flop whose D
 input is reached through at most three gates from a flop of the other clock

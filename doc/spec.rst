@@ -202,23 +202,23 @@ The datapath runs on ``clk_core``. No ready signal crosses the die inside one
 cycle: every stage that can stall holds a skid buffer or works from a
 registered space flag or credit count.
 
-===============  ======================================  =====================================================
-unit             module                                  function
-===============  ======================================  =====================================================
-input stage      ``csx_curve_in``                        two-entry skid buffer, registered ``curve_ready``
-converter        ``csx_convert``, 16 ``csx_fp_to_fixed``  ``F`` and the sixteen conversions, three stages
-issue            ``csx_issue``                           second differences, ``T``, depth, two stages
-slot allocator   ``csx_slot_alloc``                      slot and index counters, room check, frame word
-frame buffer     ``csx_frame_buf``                       four entries at the east edge, credits to the allocator
-dispatch         ``csx_dispatch``                        lanes in turn, registered at the lane's edge
-split lane       ``csx_lane`` x ``LANES``                segment store, queue, pending-half stack, split network
-emitter          ``csx_emit`` x ``LANES``                chord bound, sphere or box, quantization, four stages
-reorder buffer   ``csx_rob``                             even and odd banks, write arbitration, in-order drain
-register file    ``csx_regs``                            register port, control values and counters across clocks
-wrappers         ``csx_seg_sram``, ``csx_rob_rf``,       macros, integrated clock gate, synchronizers
+===============  ========================================  =====================================================
+unit             module                                    function
+===============  ========================================  =====================================================
+input stage      ``csx_curve_in``                          two-entry skid buffer, registered ``curve_ready``
+converter        ``csx_convert``, 16 ``csx_fp_to_fixed``   ``F`` and the sixteen conversions, three stages
+issue            ``csx_issue``                             second differences, ``T``, depth, two stages
+slot allocator   ``csx_slot_alloc``                        slot and index counters, room check, frame word
+frame buffer     ``csx_frame_buf``                         four entries at the east edge, credits to the allocator
+dispatch         ``csx_dispatch``                          lanes in turn, registered at the lane's edge
+split lane       ``csx_lane`` x ``LANES``                  segment store, queue, pending-half stack, split network
+emitter          ``csx_emit`` x ``LANES``                  chord bound, sphere or box, quantization, four stages
+reorder buffer   ``csx_rob``                               even and odd banks, write arbitration, in-order drain
+register file    ``csx_regs``                              register port, control values and counters across clocks
+wrappers         ``csx_seg_sram``, ``csx_rob_rf``,         macros, integrated clock gate, synchronizers
                  ``csx_clock_gate``, ``csx_sync``,
                  ``csx_reset_sync``
-===============  ======================================  =====================================================
+===============  ========================================  =====================================================
 
 The slot allocator keeps its own count of free reorder-buffer slots. It
 subtracts ``n`` when a curve passes and adds the number of records drained,

@@ -46,90 +46,73 @@ proc site_orient {x y width} {
     return $orient
 }
 
-# registers by query
+# lane and emitter flops by query
 # An instance name such as g_lane[0].u_lane.cur_points[17]$_DFFE_PP_ gives
-# the lane, the unit, the register and its indices.
+# the register and its index.
 proc split_register {leaf} {
+    regsub {\$.*$} $leaf {} leaf
     if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)((?:\[[0-9]+\])*)$} $leaf -> register indices]} {
-        return {}
+        return [list $leaf {}]
     }
-    set numbers [regexp -all -inline {[0-9]+} $indices]
-    return [list $register $numbers]
+    return [list $register [regexp -all -inline {[0-9]+} $indices]]
 }
 
-set widths {}
-set found {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    regsub {\$.*$} $name {} name
-    if {![regexp {^(.*)\.([^.]+)$} $name -> prefix leaf]} {
-        continue
-    }
-    if {![regexp {lane[^0-9]*([0-9]+)} $prefix -> lane]} {
-        continue
-    }
-    lassign [split_register $leaf] register numbers
-    if {$register eq ""} {
-        continue
-    }
-    set unit ""
-    if {[string match *u_lane $prefix] && $register in $lane_registers} {
-        set unit lane
-    } elseif {[string match *u_emit $prefix]} {
-        foreach stage $emit_registers {
-            if {[string match $stage* $register]} {
-                set unit emit
-            }
+proc field_width {register} {
+    global emit_fields
+    foreach {pattern bits} $emit_fields {
+        if {[string match $pattern $register]} {
+            return $bits
         }
     }
-    if {$unit eq ""} {
-        continue
-    }
-    set key [list $lane $unit $register]
-    set top [expr {[llength $numbers] > 0 ? [lindex $numbers end] : 0}]
-    if {![dict exists $widths $key] || [dict get $widths $key] < $top + 1} {
-        dict set widths $key [expr {$top + 1}]
-    }
-    dict lappend found $key [list $inst $numbers]
+    return 0
 }
 
-# Coordinate bit and value of one register bit. A lane register is read as
-# values of the coordinate width side by side, an emitter register by the
-# field widths of the settings.
-proc bit_and_value {register numbers width unit} {
-    global coordinate_bits emit_fields
-    if {[llength $numbers] == 0} {
-        return {0 0}
-    }
-    if {[llength $numbers] >= 2} {
-        return [list [lindex $numbers end] [lindex $numbers end-1]]
-    }
-    set index [lindex $numbers 0]
-    set field $width
-    if {$unit eq "lane"} {
-        set field $coordinate_bits
-    } else {
-        foreach {pattern bits} $emit_fields {
-            if {[string match $pattern $register] && $width % $bits == 0} {
-                set field $bits
-                break
+# Each flop becomes one entry of its unit: class, slice and sort key. A
+# points register gives the coordinate bit and value, an emitter field the
+# bit weight, and all else goes to the control block.
+set entries {}
+dict for {key insts} [unit_flops $block] {
+    lassign $key lane unit
+    set points [expr {$unit eq "u_lane" ? $lane_points : $emit_points}]
+    foreach inst $insts {
+        set name [string map {\\ {}} [$inst getName]]
+        regexp $unit_pattern $name prefix
+        lassign [split_register [string range $name [string length $prefix] end]] register numbers
+        set width [field_width $register]
+        if {$register in $points} {
+            if {[llength $numbers] != 1} {
+                error "$name: a points register needs exactly one bit index"
             }
+            set index [lindex $numbers 0]
+            set value [expr {$index / $coordinate_bits}]
+            if {$value >= $coordinate_values} {
+                error "$name: value $value beyond the $coordinate_values coordinate values"
+            }
+            set entry [list coordinate [expr {$index % $coordinate_bits}] $value [lsearch $points $register]]
+        } elseif {$unit eq "u_emit" && $width > 0 && [llength $numbers] == 1} {
+            set index [lindex $numbers 0]
+            set entry [list field [expr {$index % $width}] $register [expr {$index / $width}]]
+        } else {
+            set entry [list control 0 $register [lindex [concat $numbers 0] 0]]
         }
+        dict lappend entries $key [list $inst {*}$entry]
     }
-    return [list [expr {$index % $field}] [expr {$index / $field}]]
 }
 
-# Places one block of bit slices. Slice b starts at start_y and grows in the
-# direction given (1 north, -1 south). Inside a slice the registers fill the
-# columns between x0 and x1 in the order of the list, and each run of group
-# registers (the registers of one value) stays in one column.
-proc place_slices {slices x0 x1 start_y direction limit_y group} {
+# Places an ordered list of slices from start_y, growing north (direction 1)
+# or south (-1). A slice is a list of parts, each a span x0 to x1 of slots
+# with one column each, unless there are more slots than fit, where columns
+# take several slots on top of each other. A slot holds group rows, and a
+# member is {inst slot row}. Every part of a slice starts on the same row.
+proc part_rows {part} {
+    global column_site_pitch
+    lassign $part x0 x1 slots group
+    set per_row [expr {int(floor(($x1 - $x0) / $column_site_pitch))}]
+    return [expr {$group * int(ceil($slots / double($per_row)))}]
+}
+
+proc place_slices {slices start_y direction limit_y} {
     global dbu row_height column_site_pitch column_spare_rows site_width sites taken core_lx core_ly
-    set width [expr {$x1 - $x0}]
-    set per_row [expr {int(floor($width / $column_site_pitch))}]
     set row_dbu [expr {round($row_height * $dbu)}]
     set site_dbu [expr {round($site_width * $dbu)}]
     set origin_x [expr {round($core_lx * $dbu)}]
@@ -141,61 +124,79 @@ proc place_slices {slices x0 x1 start_y direction limit_y group} {
         set y [expr {$origin_y + ($offset / $row_dbu - 1) * $row_dbu}]
     }
 
-    # Where the slices would run past the band's edge, the spare rows go
-    # first, and then the block starts nearer the die's centre.
-    set spare $column_spare_rows
+    # Where the band is too short for a spare row after every slice, the rows
+    # left over are spread evenly between the slices. Where even the slices
+    # run past the band's edge, the block starts nearer the die's centre.
     set needed 0
-    foreach slice [dict keys $slices] {
-        set groups [expr {int(ceil([llength [dict get $slices $slice]] / double($group)))}]
-        incr needed [expr {$group * int(ceil($groups / double($per_row)))}]
+    foreach slice $slices {
+        incr needed [tcl::mathfunc::max {*}[lmap part $slice {part_rows $part}]]
     }
     set room [expr {int(abs($limit_y * $dbu - ($direction > 0 ? $y : $y + $row_dbu)) / $row_dbu)}]
-    if {$needed + $spare * [dict size $slices] > $room} {
-        set spare 0
-    }
+    set count [llength $slices]
+    set spare_rows [expr {max(0, min($room - $needed, $column_spare_rows * $count))}]
     if {$needed > $room} {
         set y [expr {$y - $direction * ($needed - $room) * $row_dbu}]
     }
-    foreach slice [lsort -integer [dict keys $slices]] {
-        set members [dict get $slices $slice]
-        set groups [expr {int(ceil([llength $members] / double($group)))}]
-        set group_rows [expr {int(ceil($groups / double($per_row)))}]
-        set slice_rows [expr {$group * $group_rows}]
-        set columns [expr {int(ceil($groups / double($group_rows)))}]
-        set pitch [expr {floor($width / $columns / $site_width) * $site_width}]
-        set index 0
-        foreach member $members {
-            set inst [lindex $member 0]
-            set value_group [expr {$index / $group}]
-            set column [expr {$value_group / $group_rows}]
-            set row [expr {($value_group % $group_rows) * $group + $index % $group}]
-            set cell_y [expr {$y + $direction * $row * $row_dbu}]
-            set cell_width [[$inst getMaster] getWidth]
-            set cell_x [expr {round(($x0 + $column * $pitch) * $dbu)}]
-            set cell_x [expr {$origin_x + (($cell_x - $origin_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
-            set orient [site_orient $cell_x $cell_y $cell_width]
-            set tries 0
-            while {$orient eq "" && $tries < 40} {
-                incr cell_x $site_dbu
+
+    set index 0
+    foreach slice $slices {
+        set slice_rows 0
+        foreach part $slice {
+            lassign $part x0 x1 slots group label members
+            set rows [part_rows $part]
+            set slice_rows [expr {max($slice_rows, $rows)}]
+            set stack [expr {$rows / $group}]
+            set columns [expr {int(ceil($slots / double($stack)))}]
+            set pitch [expr {floor(($x1 - $x0) / $columns / $site_width) * $site_width}]
+            foreach member $members {
+                lassign $member inst slot row
+                set column [expr {$slot / $stack}]
+                set cell_y [expr {$y + $direction * (($slot % $stack) * $group + $row) * $row_dbu}]
+                set cell_width [[$inst getMaster] getWidth]
+                set cell_x [expr {round(($x0 + $column * $pitch) * $dbu)}]
+                set cell_x [expr {$origin_x + (($cell_x - $origin_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
                 set orient [site_orient $cell_x $cell_y $cell_width]
-                incr tries
+                set tries 0
+                while {$orient eq "" && $tries < 40} {
+                    incr cell_x $site_dbu
+                    set orient [site_orient $cell_x $cell_y $cell_width]
+                    incr tries
+                }
+                if {$orient eq ""} {
+                    error "no free site for [$inst getName] near ([expr {$cell_x / double($dbu)}], [expr {$cell_y / double($dbu)}])"
+                }
+                if {$direction > 0 && $cell_y + $row_dbu > $limit_y * $dbu || $direction < 0 && $cell_y < $limit_y * $dbu} {
+                    error "register slices of [$inst getName] run past the band"
+                }
+                $inst setOrient $orient
+                $inst setLocation $cell_x $cell_y
+                dict lappend taken $cell_y [list $cell_x [expr {$cell_x + $cell_width}]]
+                $inst setPlacementStatus FIRM
+                lappend sites [list [$inst getName] [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}] {*}$label]
             }
-            if {$orient eq ""} {
-                error "no free site for [$inst getName] near ([expr {$cell_x / double($dbu)}], [expr {$cell_y / double($dbu)}])"
-            }
-            if {$direction > 0 && $cell_y + $row_dbu > $limit_y * $dbu || $direction < 0 && $cell_y < $limit_y * $dbu} {
-                error "register slices of [$inst getName] run past the band"
-            }
-            $inst setOrient $orient
-            $inst setLocation $cell_x $cell_y
-            dict lappend taken $cell_y [list $cell_x [expr {$cell_x + $cell_width}]]
-            $inst setPlacementStatus FIRM
-            lappend sites [list [$inst getName] [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
-            incr index
         }
+        incr index
+        set spare [expr {$index * $spare_rows / $count - ($index - 1) * $spare_rows / $count}]
         set y [expr {$y + $direction * ($slice_rows + $spare) * $row_dbu}]
     }
-    return [expr {$y / double($dbu)}]
+}
+
+# Control flops fill a block as narrow as their count allows, centred on
+# the span.
+proc control_part {x0 x1 label members} {
+    global column_site_pitch site_width
+    set count [llength $members]
+    set per_row [expr {int(floor(($x1 - $x0) / $column_site_pitch))}]
+    set rows [expr {int(ceil($count / double($per_row)))}]
+    set width [expr {int(ceil($count / double($rows))) * $column_site_pitch + $site_width}]
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set slot 0
+    set placed {}
+    foreach member [lsort -dictionary -index 3 [lsort -integer -index 4 $members]] {
+        lappend placed [list [lindex $member 0] $slot 0]
+        incr slot
+    }
+    return [list [expr {$middle - $width / 2.0}] [expr {$middle + $width / 2.0}] $count 1 $label $placed]
 }
 
 # lane geometry from the placed store macros
@@ -213,9 +214,19 @@ foreach inst [$block getInsts] {
     dict lappend store_boxes $lane [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+foreach key [dict keys $entries] {
+    if {![dict exists $store_boxes [lindex $key 0]]} {
+        error "flops of lane [lindex $key 0] but no store macros for it"
+    }
+}
 
 set sites {}
 foreach lane [lsort -integer [dict keys $store_boxes]] {
+    foreach unit {u_lane u_emit} {
+        if {![dict exists $entries [list $lane $unit]]} {
+            error "lane $lane has no flops under $unit"
+        }
+    }
     lassign [lsort -real -index 0 [dict get $store_boxes $lane]] west east
     set gap_x0 [expr {[lindex $west 2] + $macro_halo}]
     set gap_x1 [expr {[lindex $east 0] - $macro_halo}]
@@ -234,47 +245,82 @@ foreach lane [lsort -integer [dict keys $store_boxes]] {
         set emit_y [expr {$start_y + $macro_halo}]
     }
 
-    # lane registers, one slice per coordinate bit
+    # lane: one slice per coordinate bit, then the control block
+    set coordinates {}
+    set control {}
+    foreach entry [dict get $entries [list $lane u_lane]] {
+        lassign $entry inst class bit value order
+        if {$class eq "coordinate"} {
+            dict lappend coordinates $bit [list $inst $value $order]
+        } else {
+            lappend control $entry
+        }
+    }
     set slices {}
-    foreach register $lane_registers {
-        set key [list $lane lane $register]
-        if {![dict exists $found $key]} {
-            error "lane $lane has no register $register"
+    for {set bit 0} {$bit < $coordinate_bits} {incr bit} {
+        if {![dict exists $coordinates $bit]} {
+            error "lane $lane has no register of coordinate bit $bit"
         }
-        foreach entry [dict get $found $key] {
-            lassign $entry inst numbers
-            lassign [bit_and_value $register $numbers [dict get $widths $key] lane] bit value
-            dict lappend slices $bit [list $inst $value [lsearch $lane_registers $register]]
-        }
+        lappend slices [list [list $gap_x0 $gap_x1 $coordinate_values [llength $lane_points] \
+            [list lane$lane coordinate $bit] [dict get $coordinates $bit]]]
     }
-    foreach bit [dict keys $slices] {
-        dict set slices $bit [lsort -integer -index 1 [lsort -integer -index 2 [dict get $slices $bit]]]
-    }
-    place_slices $slices $gap_x0 $gap_x1 $start_y $direction $limit_y [llength $lane_registers]
+    lappend slices [list [control_part $gap_x0 $gap_x1 [list lane$lane control -] $control]]
+    place_slices $slices $start_y $direction $limit_y
 
-    # emitter registers, on the die's centre side of the lane
-    set slices {}
-    set registers [lsort -dictionary [lmap key [dict keys $found] {
-        expr {[lindex $key 0] == $lane && [lindex $key 1] eq "emit" ? [lindex $key 2] : [continue]}
-    }]]
-    if {[llength $registers] == 0} {
-        error "emitter $lane has no stage registers"
-    }
-    set order 0
-    foreach register $registers {
-        set key [list $lane emit $register]
-        foreach entry [dict get $found $key] {
-            lassign $entry inst numbers
-            lassign [bit_and_value $register $numbers [dict get $widths $key] emit] bit value
-            dict lappend slices $bit [list $inst [expr {$order * 1000 + $value}]]
+    # Emitter: the control block on the lane's side, then one slice per bit
+    # weight. Coordinate bits of the points stay in the lane's value positions,
+    # and the fields of the same weight sit west and east of them in stage
+    # order.
+    set coordinates {}
+    set fields {}
+    set control {}
+    foreach entry [dict get $entries [list $lane u_emit]] {
+        lassign $entry inst class bit
+        switch $class {
+            coordinate {
+                dict lappend coordinates $bit [list $inst [lindex $entry 3] [lindex $entry 4]]
+            }
+            field {
+                dict lappend fields $bit $entry
+            }
+            default {
+                lappend control $entry
+            }
         }
-        incr order
     }
-    foreach bit [dict keys $slices] {
-        dict set slices $bit [lsort -integer -index 1 [dict get $slices $bit]]
+    set west_x0 [lindex $west 0]
+    set east_x1 [lindex $east 2]
+    set slices [list [list [control_part $gap_x0 $gap_x1 [list emit$lane control -] $control]]]
+    set top [tcl::mathfunc::max {*}[dict keys $coordinates] {*}[dict keys $fields]]
+    for {set bit 0} {$bit <= $top} {incr bit} {
+        set slice {}
+        if {[dict exists $coordinates $bit]} {
+            lappend slice [list $gap_x0 $gap_x1 $coordinate_values [llength $emit_points] \
+                [list emit$lane coordinate $bit] [dict get $coordinates $bit]]
+        }
+        if {[dict exists $fields $bit]} {
+            set members [lsort -dictionary -index 3 [lsort -integer -index 4 [dict get $fields $bit]]]
+            set half [expr {([llength $members] + 1) / 2}]
+            foreach side [list [lrange $members 0 $half-1] [lrange $members $half end]] \
+                span [list [list $west_x0 $gap_x0] [list $gap_x1 $east_x1]] {
+                if {[llength $side] == 0} {
+                    continue
+                }
+                set slot 0
+                set placed {}
+                foreach entry $side {
+                    lappend placed [list [lindex $entry 0] $slot 0]
+                    incr slot
+                }
+                lappend slice [list {*}$span [llength $side] 1 [list emit$lane field $bit] $placed]
+            }
+        }
+        if {[llength $slice] > 0} {
+            lappend slices $slice
+        }
     }
     set emit_limit [expr {[dict size $store_boxes] == 1 ? ($north ? $core_ly : $core_uy) : $center_y}]
-    place_slices $slices [lindex $west 0] [lindex $east 2] $emit_y [expr {-$direction}] $emit_limit 1
+    place_slices $slices $emit_y [expr {-$direction}] $emit_limit
 }
 
 set file [open $results/columns.sites w]

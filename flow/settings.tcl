@@ -83,15 +83,47 @@ set scan_domains {clk_cfg {0} clk_core {1 31}}
 set scan_buffer BUFx2_ASAP7_75t_L
 
 # register columns
-set lane_registers {cur_points hold_points wr_points}
-set emit_registers {s1_ s2_ s3_}
+# Every flop under a lane or emitter instance is scripted. The points
+# registers hold the 16 coordinate values side by side, 30 bits each.
+set unit_pattern {^g_lane\[([0-9]+)\]\.(u_lane|u_emit)\.}
 set coordinate_bits 30
-# Field widths of the emitter's packed stage registers, which the netlist
-# flattens into one bus each. A register not named here is one field.
-set emit_fields {*points 30 *bend 31 *radius 30 *ends 15 *data 16}
+set coordinate_values 16
+set lane_points {cur_points hold_points wr_points rd_points skid_points}
+set emit_points {s0_points}
+# Emitter registers read as fields by bit weight, with their field widths.
+# An emitter flop matching none of them, and every lane flop outside the
+# points registers, goes into its unit's control block.
+set emit_fields {
+    s*_index 16 s*_slot 8 s1_bend 31 s*_radius 30 s*_ends 15
+    s2_chord 33 s3_data 16 s3_spare_data 16
+}
 set column_site_pitch 2.592
 set column_spare_rows 1
 set displacement_limit 1.0
+
+proc unit_flops {block} {
+    global unit_pattern
+    set kinds {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![regexp $unit_pattern [string map {\\ {}} [$inst getName]] -> lane unit]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $kinds $master]} {
+            set cell [lindex [get_lib_cells -quiet */$master] 0]
+            if {$cell eq ""} {
+                error "no Liberty view of $master ([$inst getName])"
+            }
+            dict set kinds $master [expr {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate] \
+                && ![get_property $cell is_macro] && ![get_property $cell is_memory]}]
+        }
+        if {[dict get $kinds $master]} {
+            dict lappend flops [list $lane $unit] $inst
+        }
+    }
+    return $flops
+}
 
 # placement
 # Repair keeps to the cells that synthesis may use, and the flops stay LVT.

@@ -6,3 +6,4 @@ synth-2,2026-12-22,synthesis,-221.7,-206671,,,,11520,85148,LANES=2 on RTL 30738b
 place-1a,2026-12-22,detailed placement,-150.7,-111173,11.4,0,,12255,92207,LANES=2 trial netlist; no setup repair; ideal clocks; cells without macros and taps
 place-1b,2026-12-22,detailed placement,-14.0,-637,6.0,0,,12673,90641,LANES=2 trial netlist; repair kept to synthesis cells plus setup repair; ideal clocks
 place-2,2026-12-22,detailed placement,28.9,0,0.1,0,,9086,61652,LANES=1 netlist cd72bf9436a4; north band only; ideal clocks; cells without macros and taps
+place-3,2026-12-22,detailed placement,24.1,0,-2.2,0,,9472,64875,LANES=1 netlist c0444cb34903; all 3870 lane and emitter flops scripted; worst displacement 0.000 um; ideal clocks; cells without macros and taps
