@@ -1,0 +1,385 @@
+package csx_tb_pkg;
+  import csx_model_pkg::*;
+
+  // register map
+  localparam logic [7:0] ADDR_ID      = 8'h00;
+  localparam logic [7:0] ADDR_CTRL    = 8'h01;
+  localparam logic [7:0] ADDR_TOL     = 8'h02;
+  localparam logic [7:0] ADDR_STATUS  = 8'h03;
+  localparam logic [7:0] ADDR_CURVES  = 8'h04;
+  localparam logic [7:0] ADDR_RECORDS = 8'h05;
+
+  localparam logic [23:0] ID_NAME    = 24'h435358;
+  localparam logic [31:0] ID_VALUE   = 32'h4353_5801;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
+  localparam logic [31:0] TOL_RESET  = 32'h0000_0000;
+
+  // fp32 patterns
+  localparam logic [31:0] FP_ONE      = 32'h3f80_0000;
+  localparam logic [31:0] FP_MAX      = 32'h7f7f_ffff;
+  localparam logic [31:0] FP_MIN_NORM = 32'h0080_0000;
+  localparam logic [31:0] FP_SUB_MAX  = 32'h007f_ffff;
+  localparam logic [31:0] FP_SUB_MIN  = 32'h0000_0001;
+  localparam logic [31:0] FP_INF      = 32'h7f80_0000;
+  localparam logic [31:0] FP_QNAN     = 32'h7fc0_0000;
+  localparam logic [31:0] FP_SNAN     = 32'h7f80_0001;
+
+  typedef struct packed {
+    logic [511:0] points;
+    logic [31:0]  id;
+    logic         strand_start;
+    logic         mode;
+  } curve_t;
+
+  typedef struct packed {
+    logic [31:0] tol;
+    logic [1:0]  max_depth;
+  } control_t;
+
+  function automatic control_t control_of(input logic [31:0] tol, input logic [31:0] ctrl);
+    control_t value;
+    value.tol = tol;
+    value.max_depth = ctrl[1:0];
+    return value;
+  endfunction
+
+  // splitmix64, so every simulator draws the same sequence for a seed
+  class random_source;
+    longint unsigned state;
+
+    function new(input longint unsigned seed);
+      state = seed ^ 64'h5851_f42d_4c95_7f2d;
+    endfunction
+
+    function longint unsigned next64();
+      longint unsigned z;
+      state = state + 64'h9e37_79b9_7f4a_7c15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+      return z ^ (z >> 31);
+    endfunction
+
+    function int unsigned below(input int unsigned limit);
+      if (limit == 0)
+        return 0;
+      return int'(next64() % longint'(limit));
+    endfunction
+
+    function int range(input int low, input int high);
+      return low + int'(below(high - low + 1));
+    endfunction
+
+    function bit chance(input int percent);
+      return below(100) < percent;
+    endfunction
+
+    function real uniform();
+      return real'(next64() >> 11) / 9007199254740992.0;
+    endfunction
+
+    function logic [31:0] bits32();
+      return next64() >> 32;
+    endfunction
+  endclass
+
+  // real to fp32, mantissa truncated; the generators stay in the normal range
+  function automatic logic [31:0] fp32(input real value);
+    logic [63:0] double_bits;
+    int exponent;
+    if (value == 0.0)
+      return 32'd0;
+    double_bits = $realtobits(value);
+    exponent = int'(double_bits[62:52]) - 1023 + 127;
+    if (exponent <= 0)
+      return {double_bits[63], 31'd0};
+    if (exponent >= 255)
+      return {double_bits[63], 8'hfe, 23'h7f_ffff};
+    return {double_bits[63], 8'(exponent), double_bits[51:29]};
+  endfunction
+
+  function automatic logic [31:0] fp32_bits(input bit sign, input int exponent, input logic [22:0] fraction);
+    return {sign, 8'(exponent), fraction};
+  endfunction
+
+  function automatic logic [127:0] point_of(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z,
+                                            input logic [31:0] radius);
+    return {radius, z, y, x};
+  endfunction
+
+  function automatic logic [511:0] points_of(input logic [127:0] p0, input logic [127:0] p1,
+                                             input logic [127:0] p2, input logic [127:0] p3);
+    return {p3, p2, p1, p0};
+  endfunction
+
+  function automatic curve_t make_curve(input logic [511:0] points, input logic [31:0] id,
+                                        input logic strand_start, input logic mode);
+    curve_t curve;
+    curve.points = points;
+    curve.id = id;
+    curve.strand_start = strand_start;
+    curve.mode = mode;
+    return curve;
+  endfunction
+
+  // depth a curve gets under a control value, from the model alone
+  function automatic logic [1:0] depth_under(input logic [511:0] points, input control_t control);
+    logic [479:0] fixed;
+    logic [7:0] frame_exp;
+    logic special;
+    fixed = convert_curve(points, frame_exp, special);
+    return choose_depth(second_difference(fixed), tol_to_frame(control.tol, frame_exp), control.max_depth);
+  endfunction
+
+  // box fields as signed values
+  function automatic bit box_ordered(input logic [127:0] record);
+    for (int axis = 0; axis < 3; axis++)
+      if ($signed(record[16*axis +: 16]) > $signed(record[48 + 16*axis +: 16]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // hair curve in world units
+  // the curve bows by bend along one axis, so its largest second difference is about bend
+  function automatic logic [511:0] hair_points(input random_source rng, input real scale, input real bend,
+                                               input real radius);
+    real base [3];
+    real step [3];
+    real bow [3];
+    real value;
+    logic [511:0] points;
+    int axis;
+
+    axis = int'(rng.below(3));
+    for (int c = 0; c < 3; c++) begin
+      base[c] = (rng.uniform() * 1.2 - 0.6) * scale;
+      step[c] = (rng.uniform() * 0.2 - 0.1) * scale;
+      bow[c] = 0.0;
+    end
+    bow[axis] = rng.chance(50) ? bend : -bend;
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < 3; c++) begin
+        value = base[c] + step[c] * real'(i) + ((i == 1 || i == 2) ? bow[c] : 0.0);
+        points[32*(4*i+c) +: 32] = fp32(value);
+      end
+      points[32*(4*i+3) +: 32] = fp32(radius * (1.0 + 0.05 * rng.uniform()));
+    end
+    return points;
+  endfunction
+
+  // a bow that lands in the wanted depth for a tolerance
+  function automatic real bow_for_depth(input random_source rng, input real tolerance, input int depth);
+    real quarter;
+    if (depth == 0)
+      return tolerance * 0.9 * rng.uniform();
+    quarter = tolerance * real'(1 << (2 * (depth - 1)));
+    if (depth == 3)
+      return quarter * (1.2 + 6.0 * rng.uniform());
+    return quarter * (1.2 + 2.6 * rng.uniform());
+  endfunction
+
+  function automatic logic [511:0] curve_for_depth(input random_source rng, input real scale, input real tolerance,
+                                                   input control_t control, input int depth);
+    logic [511:0] points;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      points = hair_points(rng, scale, bow_for_depth(rng, tolerance, depth), scale / 64.0);
+      if (int'(depth_under(points, control)) == depth)
+        break;
+    end
+    return points;
+  endfunction
+
+  // accepted curve waiting for its results
+  class accepted_curve;
+    curve_t   curve;
+    int       serial;
+    control_t candidates [$];
+  endclass
+
+  localparam int BY_NONE   = 0;
+  localparam int BY_FRAME  = 1;
+  localparam int BY_RECORD = 2;
+
+  // the model turns accepted curves into expected frame words and records, in order. A curve is
+  // expanded only when its first result appears, because until then the core may still pick either
+  // control value of an unsettled write.
+  class scoreboard;
+    csx_model      model;
+    accepted_curve waiting [$];
+    control_t      current [$];
+
+    logic [127:0]  frame_expected [$];
+    int            frame_serial [$];
+    logic [127:0]  record_expected [$];
+    int            record_serial [$];
+    logic          record_mode [$];
+    int            expanded_depth [$];
+
+    int            serial;
+    int            frames_checked;
+    int            records_checked;
+    int            boxes_checked;
+    int            errors;
+    int            depth_count [4];
+    int            want_depth;
+
+    function new();
+      model = new();
+      serial = 0;
+      settle(control_of(TOL_RESET, CTRL_RESET));
+      frames_checked = 0;
+      records_checked = 0;
+      boxes_checked = 0;
+      errors = 0;
+      want_depth = -1;
+      for (int d = 0; d < 4; d++)
+        depth_count[d] = 0;
+    endfunction
+
+    function void settle(input control_t control);
+      current.delete();
+      current.push_back(control);
+    endfunction
+
+    // a control value that the core may pick up from now on, for curves not yet issued too
+    function void unsettle(input control_t control);
+      bit known;
+      known = 1'b0;
+      foreach (current[i])
+        known |= current[i] == control;
+      if (!known)
+        current.push_back(control);
+      foreach (waiting[i]) begin
+        known = 1'b0;
+        foreach (waiting[i].candidates[j])
+          known |= waiting[i].candidates[j] == control;
+        if (!known)
+          waiting[i].candidates.push_back(control);
+      end
+    endfunction
+
+    function void accept(input curve_t curve);
+      accepted_curve entry = new();
+      entry.curve = curve;
+      entry.serial = serial;
+      entry.candidates = current;
+      waiting.push_back(entry);
+      serial++;
+    endfunction
+
+    function void flush();
+      waiting.delete();
+      frame_expected.delete();
+      frame_serial.delete();
+      record_expected.delete();
+      record_serial.delete();
+      record_mode.delete();
+      model.reset();
+    endfunction
+
+    function bit idle();
+      return waiting.size() == 0 && frame_expected.size() == 0 && record_expected.size() == 0;
+    endfunction
+
+    function int outstanding_records();
+      return record_expected.size();
+    endfunction
+
+    function logic [127:0] run_model(input accepted_curve entry, input control_t control);
+      return model.process_curve(entry.curve.points, entry.curve.id, entry.curve.strand_start, entry.curve.mode,
+                                 control.tol, control.max_depth);
+    endfunction
+
+    // pick the candidate that explains what was seen, then commit it
+    function void expand(input int by, input logic [127:0] seen);
+      accepted_curve entry = waiting.pop_front();
+      logic [7:0] start_slot = model.slot;
+      logic [15:0] start_index = model.strand_index;
+      logic [127:0] frame;
+      int chosen = 0;
+
+      if (entry.candidates.size() > 1 && by != BY_NONE) begin
+        chosen = -1;
+        foreach (entry.candidates[i]) begin
+          model.slot = start_slot;
+          model.strand_index = start_index;
+          frame = run_model(entry, entry.candidates[i]);
+          if ((by == BY_FRAME && frame === seen) || (by == BY_RECORD && model.records[0] === seen)) begin
+            chosen = i;
+            break;
+          end
+        end
+        if (chosen < 0)
+          chosen = 0;
+      end
+
+      model.slot = start_slot;
+      model.strand_index = start_index;
+      frame = run_model(entry, entry.candidates[chosen]);
+      frame_expected.push_back(frame);
+      frame_serial.push_back(entry.serial);
+      for (int k = 0; k < model.record_count; k++) begin
+        record_expected.push_back(model.records[k]);
+        record_serial.push_back(entry.serial);
+        record_mode.push_back(entry.curve.mode);
+      end
+      depth_count[model.depth]++;
+      expanded_depth.push_back(int'(model.depth));
+      if (want_depth >= 0 && int'(model.depth) != want_depth) begin
+        $display("ERROR curve %0d has depth %0d in the model, the test wants %0d", entry.serial, model.depth, want_depth);
+        errors++;
+      end
+    endfunction
+
+    function void check_frame(input logic [127:0] seen, input realtime now);
+      logic [127:0] expected;
+      int number;
+      if (frame_expected.size() == 0) begin
+        if (waiting.size() == 0) begin
+          $display("ERROR %0t frame_data %h with no curve outstanding", now, seen);
+          errors++;
+          return;
+        end
+        expand(BY_FRAME, seen);
+      end
+      expected = frame_expected.pop_front();
+      number = frame_serial.pop_front();
+      frames_checked++;
+      if (seen !== expected) begin
+        $display("ERROR %0t frame word of curve %0d: expected %h, seen %h", now, number, expected, seen);
+        errors++;
+      end
+    endfunction
+
+    function void check_record(input logic [127:0] seen, input int lane_half, input realtime now);
+      logic [127:0] expected;
+      logic mode;
+      int number;
+      if (record_expected.size() == 0) begin
+        if (waiting.size() == 0) begin
+          $display("ERROR %0t rec_data[%0d +: 128] %h with no record outstanding", now, 128 * lane_half, seen);
+          errors++;
+          return;
+        end
+        expand(BY_RECORD, seen);
+      end
+      expected = record_expected.pop_front();
+      number = record_serial.pop_front();
+      mode = record_mode.pop_front();
+      records_checked++;
+      if (seen !== expected) begin
+        $display("ERROR %0t record of curve %0d in rec_data[%0d +: 128]: expected %h, seen %h", now, number,
+                 128 * lane_half, expected, seen);
+        errors++;
+      end
+      if (mode) begin
+        boxes_checked++;
+        if (!box_ordered(seen)) begin
+          $display("ERROR %0t box of curve %0d has min above max: %h", now, number, seen);
+          errors++;
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
