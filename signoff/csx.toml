@@ -62,3 +62,14 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["frame_data[101]", "frame_data[102]", "frame_data[103]", "frame_data[104]", "frame_data[105]", "frame_data[106]", "frame_data[107]", "frame_data[108]", "frame_data[109]", "frame_data[110]", "frame_data[111]", "frame_data[112]", "frame_data[113]", "frame_data[114]", "frame_data[115]", "frame_data[116]", "frame_data[117]", "frame_data[118]", "frame_data[119]", "frame_data[120]", "frame_data[121]", "frame_data[122]", "frame_data[123]", "frame_data[124]", "frame_data[125]", "frame_data[126]", "frame_data[127]"]
+reason = "bits 127:101 of the frame word are reserved and read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["curve_points[127]", "curve_points[255]", "curve_points[383]", "curve_points[511]"]
+reason = "sign bits of the four control radii, which the conversion ignores so that a negative radius is read as its magnitude"
