@@ -45,6 +45,16 @@ detailed_placement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+
+# every endpoint constrained once the chains are stitched
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_report [string trim [sta::redirect_string_end]]
+if {$setup_report ne ""} {
+    puts $setup_report
+    error "the timing setup is incomplete after placement"
+}
+
 foreach inst $scripted {
     $inst setPlacementStatus PLACED
 }

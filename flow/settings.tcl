@@ -141,7 +141,16 @@ proc open_stage {db} {
         read_liberty $lib
     }
     read_db $db
+
+    # a constraint that matches nothing stops the flow
+    sta::redirect_string_begin
     read_sdc $sdc_func
+    set sdc_log [sta::redirect_string_end]
+    puts -nonewline $sdc_log
+    if {[regexp {not found} $sdc_log]} {
+        error "the constraints name objects that the design does not have"
+    }
+
     set_dont_use $dont_use
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance $top_rc_resistance -capacitance 1e-10
