@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench mutants check signoff clean FORCE
+.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench verify check check-steps signoff clean FORCE
 
 LANES ?= 1
 SYNTH_DIR ?= build/synth
@@ -115,11 +115,16 @@ model-check:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants
+verify:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
 # the set that CI runs
-check: model-check bench synth equiv place equiv-place early floor-check
+CHECK_STEPS := model-check verify synth equiv place equiv-place early floor-check scan-shift
+
+check: $(CHECK_STEPS)
+
+check-steps:
+	@echo $(CHECK_STEPS)
 
 # the whole sign-off from a clean build
 signoff:
