@@ -47,7 +47,10 @@ are both high.
   sampled at the transfer.
 * Once ``rec_valid[0]`` or ``frame_valid`` is high, it stays high and its data
   stays unchanged until the transfer. ``rec_valid`` is 2'b01 or 2'b11, never
-  2'b10, and one ``rec_ready`` takes both records.
+  2'b10, and one ``rec_ready`` takes both records. While a record transfer
+  waits, ``rec_valid`` may rise from 2'b01 to 2'b11 as the next record arrives.
+  It never falls back, and a second record once offered stays unchanged.
+  ``rec_data[255:128]`` is meaningful only while ``rec_valid[1]`` is high.
 * Records leave in slot order, which is the order of the curves' acceptance and
   parametric order inside a curve. Each curve gives ``2^depth`` records in a row.
   Frame words leave in the order of acceptance, one per curve.
