@@ -243,20 +243,53 @@ layer  direction   width (um)  pitch (um)   spacing (um)  use
 =====  ==========  ==========  ===========  ============  ==================================
 M1     vertical    0.018       rows         follow pins   cell rails
 M2     horizontal  0.018       rows         follow pins   cell rails
-M5     vertical    0.12        5.4          0.072         core, and over every macro
-M6     horizontal  0.288       5.4          0.096         core and macros
+M5     vertical    0.12        5.4          0.072         core
+M5     vertical    0.12        2.7          0.072         over every macro
+M6     horizontal  0.288       5.4          0.096         core
+M6     horizontal  0.288       2.7          0.096         over every macro
 M7     vertical    0.544       21.6         0.576         sparse straps between M6 and M8
-M8     horizontal  1.6         21.6         1.6           block pins
-M9     vertical    1.6         21.6         1.6           block pins
+M8     horizontal  1.6         10.8         1.6           block pins
+M9     vertical    1.6         10.8         1.6           block pins
 =====  ==========  ==========  ===========  ============  ==================================
 
 Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The via
 arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
 M9 a cut pitch of 0.114 um, because the default arrays break the deck's via
-spacing and wire rules there. The macro grid adds M5 straps over every macro,
-joined to the macro's M4 supply rails and to the core's M6. M8 and M9 have no
-resistance in the technology, so each stage gives them 0.01 ohm a square by
-set_layer_rc. The grid stage runs check_power_grid on both nets.
+spacing and wire rules there. M8 and M9 have no resistance in the technology,
+so each stage gives them 0.01 ohm a square by set_layer_rc. The grid stage
+runs check_power_grid on both nets.
+
+Every macro has a grid of its own over its outline and halo, with M5 and M6
+at half the core pitch. Its M5 is joined to the macro's M4 supply rails and
+to its own M6, and its M6 to the core's M7. Over a macro the macro grid takes
+the place of the core's M5 and M6, so the connection from M6 to M7 must be
+part of the macro grid, or the macro is cut off.
+
+The static drop is limited to 2% of 0.63 V (12.6 mV) on each rail at SS, and
+the grid is sized for 1.5% (9.45 mV). Most of the drop is at the
+reorder-buffer macros, which draw about 7.6 mW (12 mA) each from an outline
+of 8.36 by 33.6 um. With the grid at the core pitch they had two M5 straps
+of each net and one M7 strap of each net for the whole column, and the
+current reached M5 through 5 um of M6 at 0.38 ohm a square. The half pitch
+over the macros gives them three M5 straps of each net and twice the M6
+crossings. Doubling the density of M8 and M9 halves the distance from a
+supply pin to any M7 strap and costs no routing tracks, since signals stop
+at M7. The macro grid costs M5 and M6 tracks only over the macros.
+
+=======  ============================  ========  ========  ================  ================  ================
+grid     change from the first grid    VDD (%)   VSS (%)   M5 resource       M6 resource       M7 resource
+=======  ============================  ========  ========  ================  ================  ================
+first    none                          2.82      3.24      849,101           585,526           643,004
+M8, M9   M8 and M9 at 10.8 um          1.77      1.93      849,101           585,526           643,004
+chosen   also macro M5 and M6 at 2.7   1.27      1.14      835,507 (-1.6%)   580,659 (-0.8%)   640,870 (-0.3%)
+=======  ============================  ========  ========  ================  ================  ================
+
+The drops are those of run grid-1, from sign-off's static analysis on the
+grid stage's detailed placement, with sign-off's per-instance power. The
+placed netlist has no clock tree, so 67.5 of the 75.7 mW are placed, and
+the same analysis on the first grid read 0.08 points below the routed
+layout's 2.90% and 3.32%. The resources are the global router's track count
+on that placement.
 
 Taps
 ----

@@ -26,12 +26,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # macros
-# M5 straps cross each macro's M4 supply rails and join the core grid's M6.
+# Each macro has its own M5 and M6 at half the core pitch, which replace the
+# core's M5 and M6 over it. So its M6 joins the core's M7 itself, or the macro
+# is cut off from the grid.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells [list $store_master $rob_master] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width $macro_m6_width -spacing 0.096 -pitch $macro_m6_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 

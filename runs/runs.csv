@@ -7,3 +7,4 @@ place-1a,2026-12-22,detailed placement,-150.7,-111173,11.4,0,,12255,92207,LANES=
 place-1b,2026-12-22,detailed placement,-14.0,-637,6.0,0,,12673,90641,LANES=2 trial netlist; repair kept to synthesis cells plus setup repair; ideal clocks
 place-2,2026-12-22,detailed placement,28.9,0,0.1,0,,9086,61652,LANES=1 netlist cd72bf9436a4; north band only; ideal clocks; cells without macros and taps
 place-3,2026-12-22,detailed placement,24.1,0,-2.2,0,,9472,64875,LANES=1 netlist c0444cb34903; all 3870 lane and emitter flops scripted; worst displacement 0.000 um; ideal clocks; cells without macros and taps
+grid-1,2026-12-23,grid,40.7,0,-1.7,0,,,,LANES=1 netlist c0444cb34903; M8 and M9 at 10.8 um and macro M5 0.12 and M6 0.288 at 2.7 um; static drop 1.27 % VDD and 1.14 % VSS without the clock tree's power; ideal clocks
