@@ -11,6 +11,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include tests/checks.mk
 
 all: synth
@@ -126,11 +127,12 @@ check: $(CHECK_STEPS)
 check-steps:
 	@echo $(CHECK_STEPS)
 
-# the whole sign-off from a clean build
-signoff:
-	$(if $(FINAL_GDS),,$(error the layout stages define no FINAL_GDS yet))
-	$(MAKE) synth $(FINAL_GDS)
-	$(SIGNOFF)
+# the whole sign-off from a clean build, then the project's own checks
+signoff: $(FINAL_GDS)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -87,9 +87,9 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # resets
 # The reset pins are asynchronous and reach only their own two-flop
-# synchronizers. Each is launched from its own clock, so that its first stage
-# counts as constrained, and the wire is bounded to one core period while hold
-# stays checked.
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
+# synchronizers. Each is launched from its own clock at the registers' mean
+# arrival, so that its first stage counts as constrained and hold needs no
+# padding behind the tree, and the wire is bounded to one core period.
+set_input_delay 0 {*}$core_clock [get_ports rst_core_n]
+set_input_delay 0 {*}$cfg_clock [get_ports rst_cfg_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]

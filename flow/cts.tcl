@@ -13,14 +13,34 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_signal_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# The platform prices clock wires at the average of all layers. The tree is
-# routed on M5 and above, so its estimate takes M5.
+# scripted registers
+# They stay where the column script put them. They are held through this
+# stage, so repair and legalization move the logic around them.
+set scripted {}
+set file [open $results/columns.sites]
+while {[gets $file line] >= 0} {
+    set inst [$block findInst [lindex [split $line "\t"] 0]]
+    if {$inst ne "NULL"} {
+        lappend scripted $inst
+    }
+}
+close $file
+foreach inst $scripted {
+    $inst setPlacementStatus FIRM
+}
+
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+
+# The platform's estimate for clock wires has nearly three times the
+# resistance of M5 and overstates the tree's delay, so the estimate takes M5.
 set_wire_rc -clock -layer M5
 
 # memory clock pins off the tree
-# The tree builder gives macros a branch of their own and clocks them well
-# before the registers. Their clock pins are taken off here and joined to the
-# nearest leaf of the register tree once it stands.
+# The tree is balanced over the registers alone, and the memories join it
+# once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -69,6 +89,10 @@ proc tree_leaves {net} {
 }
 
 # memory clock pins onto the register tree
+# Each memory gets a copy of the nearest leaf buffer, driven from the same
+# parent net. Its clock then arrives with that leaf's registers, and the
+# memories' 25 fF clock pins stay off the leaf, whose slew they would spoil.
+set macro_leaves {}
 foreach {iterm name} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -84,9 +108,27 @@ foreach {iterm name} $macro_clocks {
     if {$best eq ""} {
         error "no leaf of the tree of $name for [$iterm getName]"
     }
-    $iterm connect $best
-    puts [format "macro clock %s on %s, %.1f um from its driver" \
-        [$iterm getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    dict lappend macro_leaves [[$iterm getInst] getName] $iterm $best
+}
+dict for {macro pairs} $macro_leaves {
+    lassign $pairs iterm leaf
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set parent ""
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set parent [$input getNet]
+        }
+    }
+    set pins {}
+    foreach {iterm leaf} $pairs {
+        $iterm connect $parent
+        lappend pins [get_pins [$iterm getName]]
+    }
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
+        -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
+        -buffer_name clkbuf_macro -net_name clknet_macro
+    puts "macro clock $macro beside [$leaf_buffer getName]"
 }
 
 # port budgets behind the tree
@@ -99,31 +141,14 @@ set_propagated_clock [all_clocks]
 # real path, so repair is kept off it.
 set_false_path -setup -from [get_ports scan_en]
 
-# scripted registers
-set scripted {}
-set file [open $results/columns.sites]
-while {[gets $file line] >= 0} {
-    set inst [$block findInst [lindex [split $line "\t"] 0]]
-    if {$inst ne "NULL"} {
-        lappend scripted $inst
-    }
-}
-close $file
-
 # repair at both corners
 # Hold is repaired with a margin of 15 ps, which covers the rise from the
 # placement estimate to the extracted wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
-foreach inst $scripted {
-    $inst setPlacementStatus FIRM
-}
 detailed_placement
-foreach inst $scripted {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # clock and timing reports
@@ -152,4 +177,7 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $r
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -scenes fast -digits 1 >> $report
 
+foreach inst $scripted {
+    $inst setPlacementStatus PLACED
+}
 save_stage 11_cts

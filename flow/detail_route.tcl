@@ -7,7 +7,6 @@ foreach lib $slow_libs {
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 read_db $results/12_global_route.odb
-read_guides $results/12_global_route.guide
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -17,10 +16,34 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_signal_layer-$max_routing_layer
 
 # route
-# The time limit stops a route that does not converge, with its violations
-# left in the report.
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer \
-    -output_drc $results/route_drc.rpt -droute_time_limit 5400 -verbose 1
+# The router can stop with violations left at crowded macro pins and clear
+# them when it is called again on its own result, so it gets up to two more
+# calls while the count falls. The time limit stops a call that does not
+# converge.
+proc route_violations {file} {
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+set drc_report $results/route_drc.rpt
+set violations ""
+for {set pass 0} {$pass < 3} {incr pass} {
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer \
+        -output_drc $drc_report -droute_time_limit 3600 -verbose 1
+    set previous $violations
+    set violations [route_violations $drc_report]
+    puts "route pass $pass: $violations violations"
+    if {$violations == 0 || ($previous ne "" && $violations >= $previous)} {
+        break
+    }
+}
 check_antennas -report_file $results/antenna_route.rpt
 
 save_stage 13_detail_route

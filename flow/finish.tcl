@@ -10,6 +10,7 @@ read_db $results/13_detail_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
 source $platform/setRC.tcl
 
 # The platform gives the grid layers no resistance, which stops power
@@ -20,7 +21,10 @@ set_layer_rc -layer M9 -resistance $top_rc_resistance -capacitance 1e-10
 # fill
 # Decap cells are left out, because placed after routing they can break
 # spacing to the wires.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L SL R} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose

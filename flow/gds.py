@@ -31,7 +31,13 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # cell layouts
-used = {layout.cell(index).name: layout.cell(index) for index in top.called_cells()}
+# The reader draws wires and vias itself and leaves each cell and macro as an
+# empty ghost cell to be filled.
+used = {}
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_ghost_cell():
+        used[cell.name] = cell
 filled = set()
 for library in libraries:
     for cell in library.each_cell():
@@ -57,7 +63,7 @@ if missing:
     print("no layout for: " + " ".join(missing))
     sys.exit(1)
 
-for index in top.called_cells():
-    layout.cell(index).ghost_cell = False
+for cell in used.values():
+    cell.ghost_cell = False
 top.write(out)
 print(f"wrote {out}: {len(filled)} cells from GDS, top {top.name}")

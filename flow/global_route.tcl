@@ -26,7 +26,8 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
-# repair on the routes
+# scripted registers
+# They are held through repair, so it moves the logic around them.
 set block [ord::get_db_block]
 set scripted {}
 set file [open $results/columns.sites]
@@ -37,22 +38,26 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
 foreach inst $scripted {
     $inst setPlacementStatus FIRM
 }
+
+# repair on the routes
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
+check_placement -verbose
+global_route -end_incremental
 foreach inst $scripted {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
-global_route -end_incremental
 
 # antennas
+# The kit's technology LEF states no antenna rules and the library has no
+# diode cell, so this check reports nothing on ASAP7 and there is nothing to
+# repair with.
 check_antennas -report_file $results/antenna.rpt
 
 # timing on the final routes
@@ -74,4 +79,3 @@ report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >
 report_wire_length -net * -global_route -summary > $results/wire_length_route.rpt
 
 save_stage 12_global_route
-write_guides $results/12_global_route.guide

@@ -67,10 +67,26 @@ foreach lane [lsort -integer [dict keys $stores]] {
     place_macro -macro_name $east_name -location [list $east_x $y] -orientation $east_orient -exact
 }
 
+# memory pins on the M4 tracks
+# The memories' pin centres sit 60 nm inside their edge, off the M4 track
+# grid at a row-snapped height, and the router cannot reach pins between
+# tracks. Each macro moves down to the nearest height that puts them on tracks.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
     }
+    lassign [$inst getLocation] x y
+    if {[$inst getOrient] in {MX R180}} {
+        set pin_offset [expr {[$master getHeight] - $memory_pin_inset}]
+    } else {
+        set pin_offset $memory_pin_inset
+    }
+    set delta [expr {($y + $pin_offset - $track_origin) % $track_step}]
+    $inst setLocation $x [expr {$y - $delta}]
+    $inst setPlacementStatus FIRM
 }
 
 set report [open $results/macros.rpt w]

@@ -52,7 +52,7 @@ $(ROUTE_DIR)/12_global_route.odb: $(ROUTE_DIR)/global_route.sha
 	$(call route_stage,global_route)
 
 $(ROUTE_DIR)/detail_route.sha: $(ROUTE_DIR)/12_global_route.odb FORCE
-	@$(call stamp,flow/detail_route.tcl $(ROUTE_COMMON) $< $(ROUTE_DIR)/12_global_route.guide,$(TOOL_VERSIONS))
+	@$(call stamp,flow/detail_route.tcl $(ROUTE_COMMON) $<,$(TOOL_VERSIONS))
 
 $(ROUTE_DIR)/13_detail_route.odb: $(ROUTE_DIR)/detail_route.sha
 	$(call route_stage,detail_route)

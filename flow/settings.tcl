@@ -13,6 +13,7 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set store_master fakeram7_64x256
 set rob_master fakeregfile_128x64
+set memory_pin_inset 60
 set macro_lefs [list $platform/lef/$store_master.lef $platform/lef/$rob_master.lef]
 
 set slow_libs {}

@@ -8,3 +8,7 @@ place-1b,2026-12-22,detailed placement,-14.0,-637,6.0,0,,12673,90641,LANES=2 tri
 place-2,2026-12-22,detailed placement,28.9,0,0.1,0,,9086,61652,LANES=1 netlist cd72bf9436a4; north band only; ideal clocks; cells without macros and taps
 place-3,2026-12-22,detailed placement,24.1,0,-2.2,0,,9472,64875,LANES=1 netlist c0444cb34903; all 3870 lane and emitter flops scripted; worst displacement 0.000 um; ideal clocks; cells without macros and taps
 grid-1,2026-12-23,grid,40.7,0,-1.7,0,,,,LANES=1 netlist c0444cb34903; M8 and M9 at 10.8 um and macro M5 0.12 and M6 0.288 at 2.7 um; static drop 1.27 % VDD and 1.14 % VSS without the clock tree's power; ideal clocks
+route-1,2026-12-22,detail_route,24.3,0,7.0,0,12,,,one lane placed at 23:12; macros moved onto the M4 grid after the supply grid by a scratch script; flow extraction; the 12 markers are supply shorts from that move
+route-2,2026-12-22,signoff,33.4,0,10.4,0,12,9574.0,68416,same database after memory clock buffers and port buffers; sign-off slack electrical and clocks pass; routing drc and lvs not run
+route-3,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,one lane placed at 23:28 and rebuilt from the macro stage with macros on the M4 grid (scratch); router 697 then 0 on a second call; 2 slew pins over at SS; 18 scripted registers over 1 um
+route-4,2026-12-23,signoff,30.2,0,4.8,0,0,10075.0,71481,scripted registers held through repair and slew margin 15%; 0 registers over 1 um; router 633 then 44 then 0; 5 slew pins over at SS (355 ps)
