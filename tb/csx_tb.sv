@@ -73,6 +73,7 @@ module csx_tb;
   random_source rng = new(64'd1);
   random_source noise = new(64'd2);
   random_source traffic_rng = new(64'd3);
+  random_source cfg_noise = new(64'd4);
   scoreboard    sb = new();
 
   int           error_count = 0;
@@ -123,6 +124,7 @@ module csx_tb;
     rng = new(longint'(seed) * 64'd1000003 + 64'd17);
     noise = new(longint'(seed) * 64'd7919 + 64'd3);
     traffic_rng = new(longint'(seed) * 64'd104729 + 64'd5);
+    cfg_noise = new(longint'(seed) * 64'd15485863 + 64'd11);
     core_ps = int'(core_period * 1000.0 + 0.5);
     core_high = real'(core_ps / 2) / 1000.0;
     core_low = real'(core_ps - core_ps / 2) / 1000.0;
@@ -514,6 +516,22 @@ module csx_tb;
     end
     cfg_ack_was = cfg_ack;
     cfg_rdata_was = cfg_rdata;
+  end
+
+  // idle register inputs
+  // cfg_write, cfg_addr and cfg_wdata only count while cfg_req is high, so they carry noise otherwise,
+  // mostly writes of CTRL and TOL
+  always @(negedge clk_cfg) begin
+    if (!cfg_req) begin
+      cfg_write = cfg_noise.chance(70);
+      if (cfg_noise.chance(35))
+        cfg_addr = ADDR_CTRL;
+      else if (cfg_noise.chance(40))
+        cfg_addr = ADDR_TOL;
+      else
+        cfg_addr = 8'(cfg_noise.below(256));
+      cfg_wdata = cfg_noise.bits32();
+    end
   end
 
   // register port
@@ -1194,6 +1212,90 @@ module csx_tb;
     list.push_back(points);
   endfunction
 
+  // One value drops k mantissa bits with a chosen pattern below its new LSB: 0 an exact tie on an even LSB,
+  // 1 a tie with only the next bit below the half set, 2 a tie with only mantissa bit 0 set, 3 just under
+  // the half, 4 an exact tie on an odd LSB. The frame anchor repeats at all four points of another
+  // component and every other value is zero, so D in the frame word is this value alone, once or twice.
+  function automatic logic [511:0] rounding_probe(input int position, input int dropped, input int pattern);
+    logic [511:0] points;
+    logic [23:0] mantissa;
+    logic [31:0] anchor;
+    int frame;
+    int anchor_axis;
+
+    frame = rng.range(dropped + 6, 254);
+    anchor_axis = (position % 4 == 3) ? 0 : 3;
+    anchor = fp32_bits(rng.chance(50), frame, rng.bits32());
+    points = '0;
+    for (int i = 0; i < 4; i++)
+      points[32*(4*i + anchor_axis) +: 32] = anchor;
+
+    mantissa = {1'b1, 23'(rng.bits32())};
+    for (int b = 0; b < dropped; b++)
+      mantissa[b] = 1'b0;
+    if (dropped < 24)
+      mantissa[dropped] = (pattern == 4);
+    mantissa[dropped - 1] = (pattern != 3);
+    case (pattern)
+      1: if (dropped >= 2) mantissa[dropped - 2] = 1'b1;
+      2: if (dropped >= 2) mantissa[0] = 1'b1;
+      3: for (int b = 0; b < dropped - 1; b++) mantissa[b] = 1'b1;
+      default: ;
+    endcase
+    points[32*position +: 32] = fp32_bits(rng.chance(50), frame - 5 - dropped, mantissa[22:0]);
+    return points;
+  endfunction
+
+  // Radii just above a grid step at the midpoint of a depth-1 split. The coordinates are constant, and
+  // one end radius rises far above the other three, so the leaf beside that end has the larger radius
+  // bend and its midpoint radius plus widening lands 1 to 3 units above a multiple of 2^17. Radii sit at
+  // F - 5, where X is the mantissa itself, so a common offset moves every leaf radius by exactly that much.
+  function automatic logic [511:0] radius_edge_curve();
+    logic [511:0] points;
+    logic [479:0] fixed;
+    logic [479:0] leaf;
+    logic [7:0] frame_exp;
+    logic special;
+    longint radius [4];
+    longint base;
+    longint widening;
+    longint edge_radius;
+    longint offset;
+    int frame;
+    int rising;
+    int target;
+    logic [31:0] x;
+    logic [31:0] y;
+
+    frame = rng.range(8, 254);
+    rising = rng.chance(50) ? 3 : 0;
+    target = rng.range(1, 3);
+    x = fp32_bits(rng.chance(50), frame, rng.bits32());
+    y = rng.chance(50) ? 32'd0 : fp32_bits(rng.chance(50), frame - rng.range(0, 7), rng.bits32());
+    base = (64'sd1 << 23) + longint'(rng.below(1 << 21));
+    for (int i = 0; i < 4; i++)
+      radius[i] = base + longint'(rng.below(1 << 12));
+    radius[rising] += (64'sd1 << 19) + longint'(rng.below(1 << 19));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 4; i++)
+        points[128*i +: 128] = point_of(x, y, 32'd0, fp32_bits(rng.chance(50), frame - 5, radius[i][22:0]));
+      fixed = convert_curve(points, frame_exp, special);
+      leaf = leaf_segment(fixed, 2'd1, rising == 3 ? 0 : 1);
+      widening = 0;
+      for (int axis = 0; axis < 4; axis++)
+        widening += (bend(leaf, 0, axis) > bend(leaf, 1, axis)) ? bend(leaf, 0, axis) : bend(leaf, 1, axis);
+      widening = widening - (widening >>> 2);
+      edge_radius = component(leaf, rising == 3 ? 3 : 0, 3) + widening;
+      offset = (longint'(target) - edge_radius) & ((64'sd1 << 17) - 1);
+      if (pass == 1 && offset != 0)
+        fail($sformatf("radius edge curve missed its grid step by %0d", offset));
+      for (int i = 0; i < 4; i++)
+        radius[i] += offset;
+    end
+    return points;
+  endfunction
+
   task automatic test_special();
     logic [511:0] list [$];
     logic [31:0] tolerances [10];
@@ -1232,6 +1334,21 @@ module csx_tb;
       wait_sent(40000, "special values");
       drain(20000, "special values");
     end
+
+    // rounding of every value position over every shift that keeps bits
+    program_control(32'd0, 2'd0);
+    for (int dropped = 1; dropped <= 24; dropped++)
+      for (int pattern = 0; pattern < 5; pattern++)
+        for (int position = 0; position < 16; position++)
+          send_mixed(rounding_probe(position, dropped, pattern), position == 0);
+    wait_sent(40000, "rounding probes");
+    drain(20000, "rounding probes");
+
+    program_control(32'd0, 2'd1);
+    for (int n = 0; n < 240; n++)
+      send(radius_edge_curve(), n % 8 == 0, 1'b0);
+    wait_sent(40000, "radius edge curves");
+    drain(20000, "radius edge curves");
     check_counters("special values");
   endtask
 
@@ -1305,6 +1422,18 @@ module csx_tb;
     drain(20000, "depth-3 curves behind a full queue");
     watch_limit = 6000;
     check_counters("fill");
+  endtask
+
+  // the copy may still hold its reset value, or any value the core counter held
+  task automatic count_read_after_reset(input bit records);
+    logic [31:0] value;
+    bit clean;
+    cfg_access(1'b0, records ? ADDR_RECORDS : ADDR_CURVES, 32'd0, value, clean);
+    if (!count_legal(records, value, $realtime))
+      fail($sformatf("%s read %0d right after a configuration reset, neither 0 nor a value the core counter held",
+                     records ? "RECORDS" : "CURVES", value));
+    else
+      pass_check();
   endtask
 
   // registers
@@ -1431,6 +1560,16 @@ module csx_tb;
     for (int d = 0; d < 4; d++)
       $display("NOTE depth %0d: %0d curves", d, sb.depth_count[d]);
     check_counters("registers");
+
+    // counter copies straight after a configuration reset, before the core's next sample lands
+    for (int pass = 0; pass < 2; pass++) begin
+      pulse_cfg_reset(cfg_reset_min + real'(pass) * 9.0);
+      count_read_after_reset(pass == 0);
+      count_read_after_reset(pass != 0);
+      wait_settled("after a configuration reset");
+      expect_read(ADDR_RECORDS, records_count, "RECORDS once the copy has landed");
+      expect_read(ADDR_CURVES, curves_count, "CURVES once the copy has landed");
+    end
 
     // during a core reset the port still answers, and STATUS shows the core down
     fork
@@ -1647,6 +1786,37 @@ module csx_tb;
       wait_settled("control sweep");
       send(probe[(step + 17) % 24], 1'b0, 1'b1);
       drain(2000, "control sweep");
+    end
+
+    if (mirror_tol === TOL_RESET)
+      program_control(tol_a, 2'd3);
+
+    // Core reset over a TOL transfer, with TOL written back before the reset ends. A transfer that the
+    // reset caught in flight must be dropped, so the curves waiting at the release see the old TOL only.
+    for (int step = 0; step < 30; step++) begin
+      logic [31:0] previous;
+      previous = mirror_tol;
+      written = (previous === tol_a) ? tol_b : tol_a;
+      send(probe[step % 24], 1'b1, step[0]);
+      fork
+        cfg_write_register(ADDR_TOL, written);
+      join_none
+      @(posedge cfg_req);
+      wait_core_cycles(step);
+      fork
+        pulse_core_reset(core_reset_min + 80.0);
+      join_none
+      wait (rst_core_n === 1'b0);
+      cfg_write_register(ADDR_TOL, previous);
+      if (rst_core_n !== 1'b0)
+        fail("control sweep: the write back finished after the core reset");
+      send(probe[(step + 7) % 24], 1'b0, step[1]);
+      wait (rst_core_n === 1'b1);
+      send(probe[(step + 11) % 24], 1'b1, 1'b0);
+      wait_core_ready(600, "write back over a core reset");
+      wait_settled("write back over a core reset");
+      send(probe[(step + 17) % 24], 1'b0, 1'b1);
+      drain(2000, "write back over a core reset");
     end
     for (int d = 0; d < 4; d++)
       $display("NOTE depth %0d: %0d curves", d, sb.depth_count[d]);
