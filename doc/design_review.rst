@@ -43,30 +43,33 @@ Findings on the plan
      - The configuration side resends after each write, after its own reset
        and when core-alive rises. ``curve_ready`` stays low until the values
        land.
-     - ``reset``: core reset alone, then a curve in the first accepted cycle
-       checked against the model with the written ``TOL``
+     - ``config_reset``: core reset alone, then curves waiting for the first
+       accepted cycle, checked against the model with the written ``TOL``;
+       ``control_sweep``: a core reset at 30 offsets over a ``TOL`` transfer
    * - DR4
      - A closed clock gate hides the core reset from an emitter that holds a
        stale record, which is written after the reset.
      - serious
      - The synchronized reset opens every clock gate of its domain, and the
        gates are counted in the minimum reset length.
-     - ``reset``: core reset while an emitter is stalled by record
-       back-pressure; the four-state simulation starts gated flops at X
+     - ``resets``: core resets in traffic with records held back; the
+       four-state reset run (``make xprop``) starts every flop at X. With one
+       lane no bank conflict can stall the emitter, so a closed gate at the
+       reset is not shown from the ports
    * - DR5
      - Ports keep handshaking between the reset pin and the synchronized reset,
        so accepted curves are silently lost.
      - minor
      - The window is specified (quiet from the 6th core edge and the 5th
        configuration edge).
-     - ``reset``: every reset test checks the window
+     - ``resets`` and ``config_reset``: every reset checks the window
    * - DR6
      - A core reset clears a counter while the configuration side samples it,
        giving a torn value.
      - minor
      - The sending side's held copy has no reset.
-     - ``reset``: counter reads while the core resets, in each cycle of the
-       transfer
+     - ``counter_sweep``: a core reset swept over the counter transfer, every
+       read checked against the values the counter held
    * - DR7
      - Dispatch to the first lane with room starves the second lane, giving
        about eight cycles per hair curve.
@@ -133,9 +136,9 @@ Cases from the second review
      - The request is held low while core-alive is low, the held copy is
        loaded only when a transfer starts, and the core reset is long enough
        for an old request to be withdrawn.
-     - ``reset``: configuration reset released first, ``TOL`` written while the
-       core is in reset, then the core released; every curve uses the written
-       value
+     - ``config_reset``: configuration reset released first, ``TOL`` written
+       while the core is in reset, then the core released; every curve uses
+       the written value
    * - R2
      - Software cannot tell when an acknowledged ``TOL`` write takes effect in
        the core, so a curve sent right after it can be split with the old value.
@@ -143,5 +146,6 @@ Cases from the second review
      - ``STATUS.pending`` is set before the write's acknowledge and cleared
        once the core has acknowledged a copy taken after the write. Curves
        accepted after a read of ``pending = 0`` use the new values.
-     - ``registers``: two batches with a ``TOL`` change between them, the
-       second sent as soon as ``pending`` reads 0
+     - ``registers``: ``pending`` after writes, during a core reset and with
+       ``clk_core`` stopped; ``random``: batches with a ``TOL`` change between
+       them, each sent as soon as ``pending`` reads 0
