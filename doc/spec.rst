@@ -79,8 +79,10 @@ With ``et`` and ``mt`` its exponent and mantissa::
 The sign of ``TOL`` is ignored. The depth is the smallest ``d`` of 0, 1 and 2
 with ``D <= T * 4^d``, and 3 when there is none. It is then limited to
 ``CTRL.max_depth``. A curve of depth ``d`` gives ``n = 2^d`` subsegments. Every
-midpoint split divides the second differences by four, so ``d`` is the depth at
-which the subsegments first meet the tolerance.
+midpoint split divides the second differences by four, up to rounding, so
+``d`` is about the depth at which the subsegments first meet the tolerance.
+The rule is applied to the whole curve only, and the leaves are never
+measured again.
 
 Slots and strand-local indices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
         set pin_offset $memory_pin_inset
     }
     set delta [expr {($y + $pin_offset - $track_origin) % $track_step}]
+    $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y - $delta}]
     $inst setPlacementStatus FIRM
 }

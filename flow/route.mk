@@ -1,12 +1,16 @@
 ROUTE_DIR ?= $(PNR_DIR)
-ROUTE_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+ECO_SPEF ?=
+ROUTE_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) ECO_SPEF=$(ECO_SPEF)
 GDS_TOOL ?= klayout
 
-FINAL_ODB := $(ROUTE_DIR)/final.odb
-FINAL_DEF := $(ROUTE_DIR)/final.def
-FINAL_NETLIST := $(ROUTE_DIR)/final.v
-FINAL_GDS := $(ROUTE_DIR)/final.gds
-FINAL_PICTURE := $(ROUTE_DIR)/final.png
+# The routing stages end in final.*, and the layout that leaves the flow is
+# the ECO's eco.*.
+ROUTED_ODB := $(ROUTE_DIR)/final.odb
+FINAL_ODB := $(ROUTE_DIR)/eco.odb
+FINAL_DEF := $(ROUTE_DIR)/eco.def
+FINAL_NETLIST := $(ROUTE_DIR)/eco.v
+FINAL_GDS := $(ROUTE_DIR)/eco.gds
+FINAL_PICTURE := $(ROUTE_DIR)/eco.png
 
 GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -60,8 +64,17 @@ $(ROUTE_DIR)/13_detail_route.odb: $(ROUTE_DIR)/detail_route.sha
 $(ROUTE_DIR)/finish.sha: $(ROUTE_DIR)/13_detail_route.odb FORCE
 	@$(call stamp,flow/finish.tcl $(ROUTE_COMMON) $<,$(TOOL_VERSIONS))
 
-$(FINAL_ODB): $(ROUTE_DIR)/finish.sha
+$(ROUTED_ODB): $(ROUTE_DIR)/finish.sha
 	$(call route_stage,finish)
+
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v: $(ROUTED_ODB) ;
+
+# ECO on the extracted wires, or on the SPEF that ECO_SPEF names
+$(ROUTE_DIR)/eco.sha: $(ROUTED_ODB) FORCE
+	@$(call stamp,flow/eco.tcl $(ROUTE_COMMON) $< $(ROUTE_DIR)/columns.sites $(ECO_SPEF),$(TOOL_VERSIONS))
+
+$(FINAL_ODB): $(ROUTE_DIR)/eco.sha
+	$(call route_stage,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB) ;
 
@@ -78,5 +91,5 @@ $(FINAL_GDS): $(ROUTE_DIR)/gds.sha
 
 # The placer draws no pictures, so the open tool renders the DEF.
 $(FINAL_PICTURE): flow/picture.tcl $(FINAL_DEF)
-	PNR_RESULTS=$(ROUTE_DIR) PNR_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/final_picture.log 2>&1
+	PNR_RESULTS=$(ROUTE_DIR) PNR_PICTURE_STAGE=eco QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/eco_picture.log 2>&1
