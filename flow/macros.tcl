@@ -70,7 +70,8 @@ foreach lane [lsort -integer [dict keys $stores]] {
 # memory pins on the M4 tracks
 # The memories' pin centres sit 60 nm inside their edge, off the M4 track
 # grid at a row-snapped height, and the router cannot reach pins between
-# tracks. Each macro moves down to the nearest height that puts them on tracks.
+# tracks. Each macro moves down to the nearest height that puts them on tracks,
+# or up where that would leave the core.
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
 foreach inst [$block getInsts] {
@@ -85,8 +86,12 @@ foreach inst [$block getInsts] {
         set pin_offset $memory_pin_inset
     }
     set delta [expr {($y + $pin_offset - $track_origin) % $track_step}]
+    set track_y [expr {$y - $delta}]
+    if {$track_y < [$core yMin]} {
+        set track_y [expr {$y + ($track_step - $delta) % $track_step}]
+    }
     $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$y - $delta}]
+    $inst setLocation $x $track_y
     $inst setPlacementStatus FIRM
 }
 

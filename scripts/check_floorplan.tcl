@@ -53,6 +53,7 @@ read_db $results/10_detail_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set m4_track_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
 set die [$block getDieArea]
 
 # starting utilization
@@ -147,8 +148,15 @@ foreach lane [lsort [dict keys $stores]] {
         if {[pin_side $inst] ne $pins} {
             fail "[$inst getName]: pins face [pin_side $inst], expected $pins towards the register columns"
         }
-        if {$band eq "north" && [$box yMax] != [$core yMax] || $band eq "south" && [$box yMin] != [$core yMin]} {
-            fail "[$inst getName]: not flush with the $band core edge"
+        # the macro stage lowers each memory by less than one M4 track pitch
+        # so that its pins sit on tracks, and that gap still counts as flush
+        if {$band eq "north"} {
+            set gap [expr {[$core yMax] - [$box yMax]}]
+        } else {
+            set gap [expr {[$box yMin] - [$core yMin]}]
+        }
+        if {$gap < 0 || $gap >= $m4_track_step} {
+            fail "[$inst getName]: not flush with the $band core edge (gap $gap nm)"
         }
     }
 }
