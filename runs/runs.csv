@@ -12,3 +12,4 @@ route-1,2026-12-22,detail_route,24.3,0,7.0,0,12,,,one lane placed at 23:12; macr
 route-2,2026-12-22,signoff,33.4,0,10.4,0,12,9574.0,68416,same database after memory clock buffers and port buffers; sign-off slack electrical and clocks pass; routing drc and lvs not run
 route-3,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,one lane placed at 23:28 and rebuilt from the macro stage with macros on the M4 grid (scratch); router 697 then 0 on a second call; 2 slew pins over at SS; 18 scripted registers over 1 um
 route-4,2026-12-23,signoff,30.2,0,4.8,0,0,10075.0,71481,scripted registers held through repair and slew margin 15%; 0 registers over 1 um; router 633 then 44 then 0; 5 slew pins over at SS (355 ps)
+eco-1,2026-12-23,eco,4.7,0,11.3,,0,,,signoff-1 layout (netlist c0444cb34903) with flow extraction; 2 buffers; 0 slew pins over at SS in the flow and in sign-off electrical (worst 287.6 ps); flow two-corner slacks; route-4 layout with its sign-off SPEF also 5 pins to 0 with 2 buffers

@@ -3,8 +3,8 @@ design = "design.json"
 
 [vars]
 synth = "build/synth/csx.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/eco.def"
+gds = "build/pnr/eco.gds"
 
 [files]
 synth = "$synth"
