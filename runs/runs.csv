@@ -13,3 +13,6 @@ route-2,2026-12-22,signoff,33.4,0,10.4,0,12,9574.0,68416,same database after mem
 route-3,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,one lane placed at 23:28 and rebuilt from the macro stage with macros on the M4 grid (scratch); router 697 then 0 on a second call; 2 slew pins over at SS; 18 scripted registers over 1 um
 route-4,2026-12-23,signoff,30.2,0,4.8,0,0,10075.0,71481,scripted registers held through repair and slew margin 15%; 0 registers over 1 um; router 633 then 44 then 0; 5 slew pins over at SS (355 ps)
 eco-1,2026-12-23,eco,4.7,0,11.3,,0,,,signoff-1 layout (netlist c0444cb34903) with flow extraction; 2 buffers; 0 slew pins over at SS in the flow and in sign-off electrical (worst 287.6 ps); flow two-corner slacks; route-4 layout with its sign-off SPEF also 5 pins to 0 with 2 buffers
+signoff-1,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,first whole sign-off; every check passes but IR drop (3.32% VSS) and 2 slew pins; pending rows still listed
+signoff-2,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,strengthened grid and memories on M4 tracks; IR drop 1.54%; 0 slew pins; fails only on three pending rows that cover nothing; recorded
+signoff-3,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,ECO output of the make route layout (no repair needed); empty pending list; SIGNOFF PASS
