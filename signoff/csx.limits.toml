@@ -78,3 +78,8 @@ max = 8.0
 [[goal]]
 figure = "bench_unsplit_latency_cycles"
 max = 20
+
+# outline frozen at RTL freeze: 56% starting utilization, die 158.868 x 159.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 25308.0
