@@ -6,6 +6,8 @@ SHELL := /bin/bash
 LANES ?= 1
 SYNTH_DIR ?= build/synth
 SIGNOFF = signoff run signoff/csx.toml -j $(THREADS)
+# extra flags for the whole sign-off of 'make signoff', such as --record or --release
+SIGNOFF_FLAGS ?=
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -130,7 +132,7 @@ check-steps:
 # the whole sign-off from a clean build, then the project's own checks
 signoff: $(FINAL_GDS)
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
 	exit $$status
 
