@@ -173,6 +173,14 @@ the widest scan flop (``SDFHx4``, 1.674 um) never reaches its neighbour. One
 spare row follows each slice for the split network where the band has room.
 Where it has not, the rows left over are spread evenly between the slices.
 
+.. figure:: lane-band.png
+
+   The lane band of the routed layout, with the 16 value columns between
+   segment stores 0 and 1 and the M4 wires of the store macros' pins in grey
+   (lane cells yellow, emitter cyan, front end green, clock buffers blue). It
+   is drawn by ``flow/picture.tcl`` from the routed DEF of a clean build of
+   commit ``ca8805e`` and copied here by ``make publish-pictures``.
+
 The emitter's slices start below the lane band, on the die's centre side, and
 grow away from it across the width of both store macros. Coordinate bit b of
 ``s0_points`` takes one row in the lane's value columns.

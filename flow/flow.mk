@@ -54,10 +54,12 @@ $(PLACED_DEF): $(PNR_DIR)/10_detail_place.odb ;
 $(DISPLACEMENT): flow/report_displacement.tcl $(PNR_DIR)/10_detail_place.odb
 	$(call run_stage,report_displacement)
 
-# The placer draws no pictures, so the open tool renders the DEF.
+# The placer draws no pictures, so the open tool renders the DEF in its GUI,
+# off screen. The lane band comes out beside it as 10_detail_place_lane.png.
 $(PLACE_PICTURE): flow/picture.tcl $(PLACED_DEF)
 	$(PNR_ENV) PNR_PICTURE_STAGE=10_detail_place QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+		$(PICTURE_TOOL) -gui -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 place-report: $(DISPLACEMENT) $(PLACE_PICTURE)
 

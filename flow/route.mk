@@ -11,6 +11,7 @@ FINAL_DEF := $(ROUTE_DIR)/eco.def
 FINAL_NETLIST := $(ROUTE_DIR)/eco.v
 FINAL_GDS := $(ROUTE_DIR)/eco.gds
 FINAL_PICTURE := $(ROUTE_DIR)/eco.png
+LANE_PICTURE := $(ROUTE_DIR)/eco_lane.png
 
 GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -19,11 +20,11 @@ GDS_CELLS := $(foreach flavour,L SL R,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220
 # The memories have no drawn layout, so their cells stay empty.
 GDS_EMPTY := fake.*
 
-.PHONY: route route-picture
+.PHONY: route route-picture publish-pictures
 
 route: $(FINAL_GDS) $(FINAL_PICTURE)
 
-route-picture: $(FINAL_PICTURE)
+route-picture: $(FINAL_PICTURE) $(LANE_PICTURE)
 
 # A separate build folder starts from a copy of the placed database.
 ifneq ($(abspath $(ROUTE_DIR)),$(abspath $(PNR_DIR)))
@@ -89,7 +90,16 @@ $(FINAL_GDS): $(ROUTE_DIR)/gds.sha
 		-rd allow_empty='$(GDS_EMPTY)' -rd out=$@ > $(ROUTE_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(ROUTE_DIR)/gds.log; exit 1; }
 
-# The placer draws no pictures, so the open tool renders the DEF.
-$(FINAL_PICTURE): flow/picture.tcl $(FINAL_DEF)
+# The placer draws no pictures, so the open tool renders the DEF. Highlights
+# and labels work only in its GUI, which Qt keeps off screen.
+$(FINAL_PICTURE) $(LANE_PICTURE) &: flow/picture.tcl $(FINAL_DEF)
 	PNR_RESULTS=$(ROUTE_DIR) PNR_PICTURE_STAGE=eco QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/eco_picture.log 2>&1
+		$(PICTURE_TOOL) -gui -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/eco_picture.log 2>&1 \
+		|| { tail -20 $(ROUTE_DIR)/eco_picture.log; exit 1; }
+
+# The committed copies are cut to a 64-colour palette, which keeps them small.
+PICTURE_PALETTE ?= convert
+
+publish-pictures: $(FINAL_PICTURE) $(LANE_PICTURE)
+	$(PICTURE_PALETTE) $(FINAL_PICTURE) -colors 64 PNG8:runs/layout.png
+	$(PICTURE_PALETTE) $(LANE_PICTURE) -colors 64 PNG8:doc/lane-band.png

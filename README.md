@@ -13,10 +13,17 @@ about 58,000 cells.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout: the lane's two segment-store macros at the
-north edge with the lane's bit-ordered register slices between them, the
-reorder-buffer column at the east edge, and the front end in the south and
-west.
+The routed layout with the supply and signal wires hidden, drawn by the
+picture step (`flow/picture.tcl`) from the routed DEF of a clean build of
+commit `ca8805e` and copied here by `make publish-pictures`. The standard
+cells are coloured by unit: front end green, lane yellow, emitter cyan,
+reorder buffer magenta, register port and synchronizers red, and clock-tree
+buffers blue. Repair and port buffers stay grey. The lane's two segment-store
+macros (yellow) stand at the north edge with the lane's register slices
+between them, and the four reorder-buffer macros (magenta) form the column
+near the east edge. Only registers and macros keep their unit in their
+names, so every other cell is given the unit of the nearest register or
+macro that it drives.
 
 ## Status
 
