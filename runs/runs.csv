@@ -16,3 +16,4 @@ eco-1,2026-12-23,eco,4.7,0,11.3,,0,,,signoff-1 layout (netlist c0444cb34903) wit
 signoff-1,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,first whole sign-off; every check passes but IR drop (3.32% VSS) and 2 slew pins; pending rows still listed
 signoff-2,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,strengthened grid and memories on M4 tracks; IR drop 1.54%; 0 slew pins; fails only on three pending rows that cover nothing; recorded
 signoff-3,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,ECO output of the make route layout (no repair needed); empty pending list; SIGNOFF PASS
+signoff-4,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,clean checkout of ca8805e with the outline goal (die 25307.7 of 25308 um2); SIGNOFF PASS; own checks pass
