@@ -53,3 +53,26 @@ VT_INPUT ?= $(PLACED_DEF)
 
 vt-mix: $(VT_INPUT)
 	tclsh scripts/vt_mix.tcl $(VT_INPUT)
+
+# unit benches, each alone in the simulator
+UNIT_DIR ?= tests/unit
+UNIT_SOURCES ?= rtl/macros/*.sv $(RTL)
+UNIT_BENCHES = $(basename $(notdir $(wildcard $(UNIT_DIR)/*_tb.sv)))
+
+.PHONY: unit
+
+# A bench passes only if the simulator exits cleanly and its one verdict line is its own pass line.
+unit: $(CHECKS_DIR)/cells/SEQ_L.v
+	mkdir -p $(CHECKS_DIR)/unit
+	passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+		log=$(CHECKS_DIR)/unit/$$bench.log; \
+		if $(SIM_RUN) --top $$bench -v $< $(UNIT_SOURCES) model/csx_model_pkg.sv $(UNIT_DIR)/$$bench.sv > $$log 2>&1 \
+			&& [ "$$(grep -E '^(PASS|FAIL)( |$$)' $$log)" = "PASS $$bench" ]; then \
+			echo "pass $$bench"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$bench ($$log)"; grep -E '^ERROR|^FAIL|rror:' $$log | head -5 || true; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$passed -ne 0 ] && [ $$failed -eq 0 ]

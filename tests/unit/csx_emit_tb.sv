@@ -315,9 +315,11 @@ module csx_emit_tb;
 
         $display("accepted %0d (%0d spheres, %0d boxes), compared %0d records (%0d boundary leaves), latency %0d, %0d errors",
                  accepted, accepted_mode[0], accepted_mode[1], compared, boundary_count, shortest, errors);
-        if (errors != 0 || compared < RANDOM_LEAVES + boundary_count || accepted_mode[0] == 0 || accepted_mode[1] == 0)
+        if (errors != 0 || compared < RANDOM_LEAVES + boundary_count || accepted_mode[0] == 0 || accepted_mode[1] == 0) begin
+            $display("FAIL csx_emit_tb");
             $fatal(1, "csx_emit unit test failed");
-        $display("PASS");
+        end
+        $display("PASS csx_emit_tb");
         $finish;
     end
 

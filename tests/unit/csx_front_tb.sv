@@ -663,10 +663,10 @@ module csx_front_tb;
             errors++;
         end
         if (errors != 0 || sent < CURVES || dispatched != sent || frames != sent) begin
-            $display("FAIL");
+            $display("FAIL csx_front_tb");
             $fatal(1, "front check failed");
         end
-        $display("PASS");
+        $display("PASS csx_front_tb");
         $finish;
     end
 

@@ -1,20 +1,3 @@
-// The kit has a Verilog model of the RVT gate only, with the same function as the LVT cell.
-module ICGx1_ASAP7_75t_L (
-    output GCLK,
-    input  ENA,
-    input  SE,
-    input  CLK
-);
-
-    ICGx1_ASAP7_75t_R u_cell (
-        .GCLK (GCLK),
-        .ENA  (ENA),
-        .SE   (SE),
-        .CLK  (CLK)
-    );
-
-endmodule
-
 module csx_lane_tb;
 
     import csx_model_pkg::*;
@@ -176,7 +159,7 @@ module csx_lane_tb;
                 idle_cycles <= idle_cycles + 1;
                 if (idle_cycles == WATCHDOG_CYCLES) begin
                     $error("no leaf for %0d cycles with %0d outstanding", WATCHDOG_CYCLES, expected.size());
-                    $display("BENCH FAIL");
+                    $display("FAIL csx_lane_tb");
                     $finish;
                 end
             end
@@ -310,9 +293,9 @@ module csx_lane_tb;
         end
         $display("compared %0d leaves, %0d errors", compared, errors);
         if (errors == 0 && compared > 10000) begin
-            $display("BENCH PASS");
+            $display("PASS csx_lane_tb");
         end else begin
-            $display("BENCH FAIL");
+            $display("FAIL csx_lane_tb");
         end
         $finish;
     end
