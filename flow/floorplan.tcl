@@ -48,6 +48,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 4}]
     set tap_total [expr {$rows * $taps_per_row * $tap_area}]
 }
+set sized_width $core_width
+set sized_height $core_height
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set aspect [expr {$core_height / $core_width}]
 if {$aspect > $max_aspect || 1.0 / $aspect > $max_aspect} {
     error "core aspect ratio [format %.3f $aspect] is beyond $max_aspect"
@@ -67,6 +72,7 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_growth_um2 %.1f" $scan_growth]
 puts $report [format "tap_area_um2 %.1f" $tap_total]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "sized_core_um %.3f %.3f" $sized_width $sized_height]
 puts $report [format "core_width_um %.3f" $core_width]
 puts $report [format "core_height_um %.3f" $core_height]
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]

@@ -32,6 +32,9 @@ set site_width 0.054
 set target_utilization 0.56
 set max_aspect 1.3
 set core_margin 2.16
+# The outline was frozen with the RTL at 56% (core 574 rows by 2,862 sites), and
+# later netlists keep it.
+set frozen_core {154.548 154.980}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
