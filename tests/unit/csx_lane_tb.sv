@@ -188,12 +188,14 @@ module csx_lane_tb;
         int first_cycle;
         int first_leaf;
         int window;
+        int leaves_before;
         window = curves / 2;
         pace = paced;
+        leaves_before = leaves_out;
         for (int n = 0; n < curves; n++) begin
             add_curve(depth);
         end
-        wait (leaves_out >= (curves / 4) << depth);
+        wait (leaves_out >= leaves_before + ((curves / 4) << depth));
         @(posedge clk);
         first_cycle = cycle;
         first_leaf = leaves_out;
@@ -232,13 +234,17 @@ module csx_lane_tb;
         end
         drain();
 
-        // throughput per depth
+        // throughput per depth, against the current-segment register's bound
+        // of 3 * 2^(d-1) - 1 cycles (one for an unsplit curve); the window's
+        // edges may add one cycle
         gap_percent = 0;
         ready_percent = 100;
         for (int depth = 0; depth < 4; depth++) begin
+            int least;
+            least = (depth == 0) ? 1 : 3 * (1 << (depth - 1)) - 1;
             measure(2'(depth), 200, 0, per_curve);
             $display("FIGURE depth%0d_cycles_per_curve %0.2f", depth, per_curve);
-            if (per_curve > real'((1 << depth) + depth + 1)) begin
+            if (per_curve > real'(least) + 0.02) begin
                 $error("depth %0d takes %0.2f cycles per curve", depth, per_curve);
                 errors++;
             end
