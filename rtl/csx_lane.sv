@@ -225,14 +225,13 @@ module csx_lane (
     assign take = take_wr || take_rd || take_skid;
     assign bypass = cur_free && !need_valid && in_valid;
 
-    // A wide split takes the write register ahead of an arrival, which waits in the
-    // skid register while the write register is needed by a split or holds a copy of
-    // the stack top that is about to be taken. The skid register must still empty
-    // whenever the next curve arrives, even if a wide split then waits a cycle.
+    // Arrivals go to the write register ahead of a wide split. They wait in the skid
+    // register instead while the write register holds a copy of the stack top that
+    // is about to be taken and no push will replace it. The skid register must empty
+    // whenever the next curve arrives.
     logic arrive;
     logic wide;
     logic wr_live;
-    logic wr_busy;
     logic skid_waits;
     logic skid_to_wr;
     logic in_to_wr;
@@ -241,10 +240,9 @@ module csx_lane (
     assign arrive = in_valid && !bypass;
     assign wide = cur_valid && cur_depth[1];
     assign wr_live = wr_copy && wr_addr >= STACK_BASE;
-    assign wr_busy = wr_live || wide;
     assign skid_waits = skid_valid && !take_skid;
-    assign skid_to_wr = skid_waits && (arrive || !wr_busy);
-    assign in_to_wr = arrive && !skid_waits && !wr_busy;
+    assign skid_to_wr = skid_waits && (arrive || !wr_live);
+    assign in_to_wr = arrive && !skid_waits && (!wr_live || wide);
     assign split_wide = wide && !skid_to_wr && !in_to_wr;
     assign in_to_skid = arrive && !in_to_wr;
 
@@ -445,9 +443,7 @@ module csx_lane (
             end else if (take && stack_count != 2'd0) begin
                 stack_count <= stack_count - 2'd1;
             end
-            // Count the curve that the dispatch may still send for the flag already
-            // raised, so that a nearly full queue takes one curve for each freed word.
-            room <= queue_count_next + {5'd0, room} <= QUEUE_WORDS - 6'd1;
+            room <= queue_count_next <= QUEUE_WORDS - 6'd2;
         end
     end
 

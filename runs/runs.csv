@@ -17,3 +17,5 @@ signoff-1,2026-12-23,signoff,35.1,0,5.6,0,0,10133.2,72115,first whole sign-off; 
 signoff-2,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,strengthened grid and memories on M4 tracks; IR drop 1.54%; 0 slew pins; fails only on three pending rows that cover nothing; recorded
 signoff-3,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,ECO output of the make route layout (no repair needed); empty pending list; SIGNOFF PASS
 signoff-4,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,clean checkout of ca8805e with the outline goal (die 25307.7 of 25308 um2); SIGNOFF PASS; own checks pass
+route-5,2026-12-23,detail_route,-100.7,-460.8,10.1,16636,1482,,58053,lane schedule change (commit 478bf28); synthesis mapped the split network to FAx1; not converging and stopped before the ECO stage
+route-6,2026-12-23,detail_route,23.9,0,12.5,13982,0,14891,61241,lane schedule change with FAx1 kept out; routed clean but 57.15% starting utilization in the frozen outline; not taken
