@@ -243,7 +243,7 @@ follows the cell count of the first synthesis: it stays at two unless two lanes
 give under 35,000 or over 70,000 cells and another count lies nearer the
 planned 50,000. That synthesis counted 77,711 cells at two lanes and 53,876 at
 one (runs/synth-trial.rst), so ``LANES`` is 1 and the block holds six macros.
-One lane takes a depth-2 curve in about 5.6 cycles, inside the goal of eight
+One lane takes a depth-2 curve in 5 cycles, inside the goal of eight
 cycles per curve for each lane. The ``ID`` register reports the lane count.
 
 Lane schedule
@@ -261,24 +261,75 @@ strand-local index, remaining depth and mode). Bits 511 to 507 are zero.
   never needs more than two at depth 3.
 * Word 63 is not used.
 
-In each cycle the segment in the current-segment register is either split or
-emitted. A split keeps the left half in the current-segment register. A right
-half that is itself a leaf goes to the leaf-hold register and is emitted next.
-A right half that must be split again goes through the write register to the
-stack in the next cycle. When that right half is also the next segment to
-split, it is taken from the write register directly, and the store write still
-happens. The store's read data is copied into the read register in every cycle,
-and reads are issued one segment ahead, so each macro data path is register to
-macro or macro to register. The loop from the current-segment register through
-the split network back to itself is the lane's critical path. A curve that
-reaches an idle lane with an empty queue skips the store and goes straight to
-the current-segment register. A curve that arrives while the write register
-holds a pending half waits in the skid register.
+In each cycle the segment in the current-segment register is split, emitted as
+a leaf, or held. A split keeps the left half in the current-segment register. A
+right half that is itself a leaf goes to the leaf-hold register and is emitted
+in the next cycle, alongside the next split. A right half that must be split
+again goes through the write register to the stack in the next cycle. When that
+right half is also the next segment to split, it is taken from the write
+register directly, and the store write still happens. The next segment is
+loaded in the same cycle in which a leaf leaves the current-segment register.
+The store's read data is copied into the read register in every cycle, and
+reads are issued one segment ahead, so each macro data path is register to
+macro or macro to register. A write takes the store port ahead of a read. The
+loop from the current-segment register through the split network back to itself
+is the lane's critical path. A curve that reaches an idle lane with an empty
+queue skips the store and goes straight to the current-segment register.
 
-Store accesses per curve: a queued curve of depth ``d`` needs ``2^d`` accesses
-(its queue write and read, plus a write and a read for each stored right half).
-The lane's unit check measured 1.0, 3.3, 5.6 and 12.6 cycles per curve at
-depths 0 to 3 with curves offered back to back.
+A curve that arrives is written into the queue through the write register. It
+takes the write register ahead of a wide split (a segment of remaining depth 2
+or 3), which is then held for that cycle. It waits in the skid register instead
+while the write register holds a copy of the stack top that is about to be
+taken, and the skid register passes it on to the write register as soon as that
+copy is gone or the next curve arrives.
+
+A curve of depth ``d`` of 1 or more goes through ``2^(d-1) - 1`` wide splits,
+``2^(d-1)`` narrow splits (remaining depth 1) and ``2^(d-1)`` cycles in which a
+left leaf leaves the current-segment register, while the right leaves leave
+from the leaf-hold register. Without a hold it occupies the current-segment
+register for ``3 * 2^(d-1) - 1`` cycles, and an unsplit curve occupies it for
+one. The leaf port passes ``2^d`` leaves for each curve. The store port serves
+a queued curve in at most ``2^d`` accesses, namely its queue write and read
+and, for each of its ``2^(d-1) - 1`` stored right halves, a write and a read.
+The read is skipped for a half that is taken from the write register. For
+curves offered back to back, the largest of these three counts is the least
+number of cycles per curve.
+
+=====  ================  =========  ==========  ===========  ============
+depth  current-segment   leaf port  store port  least        steady state
+       register                                 cycles
+=====  ================  =========  ==========  ===========  ============
+0      1                 1          2 (a)       1            1
+1      2                 2          2           2            8/3
+2      5                 4          4           5            5
+3      11                8          8           11           12
+=====  ================  =========  ==========  ===========  ============
+
+(a) Unsplit curves offered back to back skip the store, because the lane emits
+one in every cycle and its queue stays empty.
+
+The steady state is set by the room flag. When a curve is taken from a nearly
+full queue, the flag rises in the next cycle and the dispatch sends a curve one
+cycle later, in the second cycle of the new curve. Because the flag is
+registered, it stays high for a second cycle when the take leaves 59 curves in
+the queue, and two curves arrive. When the take leaves 60, none arrives, so
+pairs arrive on every second curve. At depth 3 the first arrival meets the wide
+split of the new curve's left half and holds it for a cycle, and the second
+arrival holds it for another. A depth-3 curve therefore takes 13 and 11 cycles
+in turn, or 12 on average. At depth 2 the arrivals meet a narrow split and a
+leaf and cost nothing. At depth 1 each curve needs two of the store port's
+cycles, and arrivals come three in a row. Their queue writes delay the read of
+the next queue word, so three curves take eight cycles.
+
+The lane's unit check (``make unit``) offers 200 curves of one depth back to
+back and measures the 100 curves that follow the first 50, so the filling of
+the queue from an idle lane is left out. It allows the steady state plus 0.02
+cycles for the window's edges, and measured 1.00, 2.61, 5.00 and 11.90 at
+depths 0 to 3. From an idle lane the queue's filling adds about 0.6 cycles per
+curve over the first 100 curves at depths 1 to 3, because the 61 curves that
+fill it arrive in consecutive cycles and each takes the write register and a
+store write, so that the first curve's wide split waits until the queue is
+full.
 
 Emitter
 ~~~~~~~
@@ -288,6 +339,44 @@ The emitter registers the leaf, computes both primitive kinds in three more stag
 lane, which reports space from a register. The lane and the emitter each have
 their own clock gate, open while they hold work or while the core reset is
 asserted.
+
+Clock gates
+~~~~~~~~~~~
+
+Each lane and each emitter takes ``clk_core`` through an integrated clock gate
+of its own (``csx_clock_gate``). The gate clocks every flip-flop of the unit
+and, in a lane, both store macros. It latches its enable while ``clk_core`` is
+low, so an enable that is high in a cycle passes the rising edge that ends that
+cycle, and an enable that is low in a cycle holds the whole unit through that
+edge. The enable is the OR of the terms below. Every term but ``scan_en``
+comes from a register, so it has settled before the clock falls.
+
+=========  ===============================================================================
+unit       terms of the enable
+=========  ===============================================================================
+lane       core reset, ``scan_en``, an arriving curve (``in_valid``), a current segment
+           (``cur_valid``), a held leaf (``hold_valid``), a pending store write
+           (``wr_pending``), a queued curve (``queue_count`` above 0), a pending right
+           half (``stack_count`` above 0)
+emitter    core reset, ``scan_en``, an offered leaf (``in_valid``), ``in_ready`` low, a
+           record in a stage (``s0_valid``, ``s1_valid``, ``s2_valid``, ``s3_valid`` or
+           ``s3_spare_valid``)
+=========  ===============================================================================
+
+The core reset term is the unit's ``rst``, the last stage of the core reset
+pipeline. Both gates are open in every cycle in which it is asserted, so the
+unit's flip-flops take their reset values. ``scan_en`` drives the cell's test
+enable and opens both gates for the whole of scan shift. A cycle in which none
+of the terms is high is idle, and the gate is closed in every such cycle, so
+none of the unit's registers or macros sees the edge that ends it.
+
+``in_ready`` is reset low and rises at the first edge after the reset, and its
+term keeps the emitter's gate open for that edge. A lane never holds a pending
+store write without a current segment or a queue or stack entry, because the
+write follows an arrival, which counts in the queue, or a wide split, which
+keeps the current segment. The ``wr_pending`` term therefore never opens the
+gate alone. This rests on dispatch, which sends a lane a curve only after a
+cycle in which the lane reported room.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
