@@ -1,0 +1,32 @@
+.PHONY: gate-check gate-proof
+
+GATE_DIR := build/gate
+FORMAL_DIR := build/formal
+
+# Every run of the bench again, under a top that also checks the clock gates of
+# lane 0 and its emitter through the hierarchy, which the sign-off bench may not
+# reach.
+gate-check: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
+	mkdir -p $(GATE_DIR)
+	$(DESIGN_FIELD) '"\n".join(d["bench"]["plusargs"])' > $(GATE_DIR)/runs.txt
+	period=$$($(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]'); \
+	failed=0; \
+	while read -r run; do \
+		log=$(GATE_DIR)/$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+		if $(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top csx_gate_check $(addprefix -v ,$^) \
+				$(BENCH_FILES) tb/csx_gate_check.sv $$run +period_ns=$$period > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^GATES' $$log; then \
+			echo "pass $$run: $$(grep '^GATES' $$log)"; \
+		else \
+			echo "FAIL $$run ($$log)"; failed=1; \
+		fi; \
+	done < $(GATE_DIR)/runs.txt; \
+	[ $$failed = 0 ]
+
+# no store write pending in a lane without other work, by k-induction from reset
+gate-proof:
+	mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/lane_pending tests/formal/lane_pending.sby > $(FORMAL_DIR)/lane_pending.log 2>&1 \
+		|| { tail -20 $(FORMAL_DIR)/lane_pending.log; exit 1; }
+	grep -E 'summary: (successful proof|engine_0)' $(FORMAL_DIR)/lane_pending.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/lane_pending.log
