@@ -1,0 +1,81 @@
+VIEWS_DIR ?= build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+
+VIEWS := $(addprefix $(VIEWS_DIR)/,csx.gds csx.lef csx.v columns.tcl displacement.rpt \
+	$(foreach corner,$(VIEW_CORNERS),csx_$(corner).lib csx_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),csx_$(mode).sdc))
+
+VIEWS_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(FINAL_ODB)
+
+.PHONY: views views-check
+
+views: $(VIEWS)
+
+# Each stage runs in a session of its own: STAGE LOG [VARIABLES]
+define views_stage
+mkdir -p $(VIEWS_WORK)
+$(VIEWS_ENV) $3 $(PNR) -no_init -exit flow/$1.tcl > $(VIEWS_WORK)/$2.log 2>&1 \
+	|| { tail -20 $(VIEWS_WORK)/$2.log; exit 1; }
+endef
+
+# signed-off layout and netlist, as they are
+$(VIEWS_DIR)/csx.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/csx.v: $(FINAL_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/columns.tcl: flow/columns.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+# The displacement report reads 10_detail_place.odb in the folder that
+# PNR_RESULTS names, so a folder of its own holds the final database under
+# that name, beside the scripted sites.
+$(VIEWS_DIR)/displacement.rpt: flow/report_displacement.tcl flow/settings.tcl $(FINAL_ODB)
+	mkdir -p $(VIEWS_WORK)/placement
+	ln -sfn $(abspath $(FINAL_ODB)) $(VIEWS_WORK)/placement/10_detail_place.odb
+	ln -sfn $(abspath $(ROUTE_DIR)/columns.sites) $(VIEWS_WORK)/placement/columns.sites
+	PNR_RESULTS=$(VIEWS_WORK)/placement PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+		$(PNR) -no_init -exit flow/report_displacement.tcl > $(VIEWS_WORK)/displacement.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/displacement.log; exit 1; }
+	cp $(VIEWS_WORK)/placement/displacement.rpt $@
+
+$(VIEWS_DIR)/csx.lef: flow/views_lef.tcl flow/views_common.tcl flow/settings.tcl $(FINAL_ODB)
+	$(call views_stage,views_lef,lef)
+
+$(addprefix $(VIEWS_DIR)/,$(foreach corner,$(VIEW_CORNERS),csx_$(corner).spef)) &: \
+		flow/views_spef.tcl flow/views_common.tcl flow/settings.tcl $(FINAL_ODB)
+	$(call views_stage,views_spef,spef)
+
+# one session a corner, since with both loaded the fast model takes slow delays
+$(VIEWS_DIR)/csx_%.lib: flow/views_lib.tcl flow/views_common.tcl flow/settings.tcl constraints/func.sdc \
+		$(FINAL_ODB) $(VIEWS_DIR)/csx_%.spef
+	$(call views_stage,views_lib,lib_$*,VIEWS_CORNER=$*)
+
+$(VIEWS_DIR)/csx_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl constraints/%.sdc \
+		$(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
+	$(call views_stage,views_sdc,sdc_$*,VIEWS_MODE=$*)
+
+# read-back of the views as an integrator takes them
+VIEWS_CHECK := $(VIEWS_WORK)/check
+
+# Each step prints its failures and a closing verdict line, and a step that
+# stops before its verdict shows the end of its log.
+define views_check_step
+$(VIEWS_ENV) VIEWS_CHECK=$(VIEWS_CHECK) $2 $(PNR) -no_init -exit flow/$1.tcl > $(VIEWS_CHECK)/$3.log 2>&1 \
+	|| { status=1; grep -q '^views-check' $(VIEWS_CHECK)/$3.log || tail -5 $(VIEWS_CHECK)/$3.log; }; \
+grep -E '^(FAIL|views-check)' $(VIEWS_CHECK)/$3.log || status=1
+endef
+
+views-check: $(VIEWS)
+	mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	$(call views_check_step,views_check,,abstract); \
+	$(foreach mode,$(VIEW_MODES),$(call views_check_step,views_check_netlist,VIEWS_MODE=$(mode),netlist_$(mode));) \
+	exit $$status
