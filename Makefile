@@ -14,7 +14,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include tests/checks.mk
+include flow/slack.mk
+include tests/formal/formal.mk
 
 all: synth
 
@@ -122,7 +125,7 @@ verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
 # the set that CI runs
-CHECK_STEPS := model-check verify synth equiv place equiv-place early floor-check scan-shift
+CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift
 
 check: $(CHECK_STEPS)
 
@@ -134,6 +137,7 @@ signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
+	$(MAKE) -k views views-check slack-report || status=1; \
 	exit $$status
 
 clean:

@@ -6,7 +6,9 @@ physical rules of ``csx``. Three targets that it does not measure are checked by
 the project's own make targets: the scan chains shift in the stitched netlist,
 no control output is unknown once a reset has acted, and the share of SLVT
 cells stays within the Vt mix target. The targets are defined in
-``tests/checks.mk`` and write only below ``build/checks``.
+``tests/checks.mk`` and write only below ``build/checks``. The unit benches,
+the clock-gate rule, the slack distribution and the hand-off views have targets
+of their own, described at the end.
 
 ==============  ==================================  ================================================  ==========================
 target          input                               passes when                                       limit
@@ -121,3 +123,69 @@ SLVT share. Macros are not counted. A kit cell without a flavour suffix, an
 unreadable file or a file without cells fails the check. The script prints the
 count and share of every flavour and fails when SLVT is above 35% of the
 counted cells. ``VT_INPUT`` selects the input, by default the placed DEF.
+
+Unit benches
+------------
+
+``make unit`` runs every bench under ``tests/unit`` (lane, emitter, front end,
+reorder buffer, register port) alone in the simulator with the RTL and the
+renamed cell models. A bench passes when the simulator exits cleanly and its
+only verdict line is ``PASS`` with its own name. The target prints one line a
+bench and ``unit: N passed, M failed``, and fails on any failure or when no
+bench runs. The lane bench holds each depth to the steady state of the
+specification (section Lane schedule) plus 0.02 cycles per curve.
+
+Clock gates
+-----------
+
+The sign-off bench may use only the ports of ``csx``, and a clock gate that
+opens too often changes no port. ``make gate-check`` therefore runs every run
+of the bench under a top of its own (``tb/csx_gate_check.sv``), which reads the
+lane's and the emitter's gate terms through the hierarchy. At each falling edge
+of ``clk_core`` it samples the terms of the specification (section Clock gates),
+and at the next falling edge it requires exactly one gated rising edge when a
+term was high and none when all were low. A run fails on a mismatch, and when
+either gate was never closed or never open outside reset. The same top asserts
+in every cycle that ``wr_pending`` is never high without a current segment, a
+queued curve or a pending right half.
+
+A copy of the RTL with ``hold_valid`` stuck at 1 in the lane's enable (a
+survivor of the sign-off's mutants) failed all 11 runs of the target. A copy
+with ``wr_pending`` stuck at 0 in the enable passed all 11, because the term is
+redundant. ``make gate-proof`` proves this by k-induction on the lane alone
+(``tests/formal/lane_pending.sby``, with an open model checker, because the
+equivalence checker left the whole block undecided and, on the lane alone,
+reported the difference from states that no dispatch reaches). Its environment
+holds the reset until the gate has passed a reset edge and offers curves only
+after a cycle with room, as the dispatch does. A deliberately false invariant
+failed the proof's base case at step 7.
+
+Slack by register group
+-----------------------
+
+``make slack-report`` times the final layout with the sign-off's extracted
+parasitics, setup at SS and hold at FF, one corner to a session, with the
+functional constraints and their derates (``flow/slack_groups.tcl``). It writes
+the ten worst paths by start and end register group (a register's name without
+its bit indices), the number of endpoints below 30 ps and below 0, and a
+histogram of endpoint slack in 10 ps bins. The open timer reads the DEF,
+because the layout tool's own timer picked another reference register for the
+port budgets and read up to 20 ps below the sign-off away from the worst
+paths. The report is read back line by line, and a missing parasitics file,
+a missing section, an unparsed line or counts that disagree fail the target.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views below ``build/views`` from the final
+layout, and ``make views-check`` reads them back as a parent would: the LEF
+with the kit's technology LEF (outline, pins by edge and layer, supplies on M8
+and M9), both Liberty models in the timer around a one-instance top (every
+input and output timed at both corners, every output earlier at FF than at
+SS, the kit's units), the netlist with each mode's SDC (no unmatched object, no
+unconstrained port but the four unread radius sign bits), and the netlist's
+ports against the LEF's pins by name, direction and width. A LEF with one pin
+removed failed all three steps, and an SDC with one reference pin renamed
+failed the mode's step. The views and what was read are listed in
+``doc/integration.rst``.
+
