@@ -149,3 +149,51 @@ Cases from the second review
      - ``registers``: ``pending`` after writes, during a core reset and with
        ``clk_core`` stopped; ``random``: batches with a ``TOL`` change between
        them, each sent as soon as ``pending`` reads 0
+
+Findings on the signed-off design
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With ``hold_valid`` stuck at 1 in the lane's clock-gate enable, the gate
+       is open in every cycle, and with ``wr_pending`` stuck at 0 it is
+       unchanged. Neither changes a port, so both mutants survive the
+       sign-off's bench, which may use the ports alone.
+     - minor
+     - The specification states when each lane's and emitter's gate is open
+       (section Clock gates). ``wr_pending`` never opens the lane's gate alone,
+       so the second mutant is equivalent. The RTL is unchanged.
+     - ``make gate-check``: the rule checked in every cycle of every bench run
+       (the first mutant fails all 11 runs); ``make gate-proof``: the
+       redundancy of ``wr_pending`` by k-induction
+   * - F2
+     - The lane's unit check took 12.61 cycles per depth-3 curve against its
+       bound of 12. Its window started at an idle lane and counted the queue's
+       filling, and in the steady state curves arrive in pairs from a nearly
+       full queue and take the write register ahead of a wide split.
+     - minor
+     - The specification gives the schedule with its derivation: 1, 8/3, 5 and
+       12 cycles per curve at depths 0 to 3 in the steady state, against a
+       least of 1, 2, 5 and 11. A change that gives a wide split the write
+       register first and counts the curve in flight in the room flag reaches
+       the least at every depth, but its layout needed 2,600 more cells
+       (runs route-5 and route-6). No target asks for it, so it is not taken.
+     - ``make unit``: the lane bench against the steady state, over the middle
+       of a back-to-back stream
+   * - F3
+     - The register port's logic is placed in the south-east corner, 40 to 90
+       um from its pins at the west end of the south edge.
+     - minor
+     - None. Its paths run at 250 MHz, and the worst register-port path to a
+       ``clk_cfg`` register had 1.28 ns of setup slack at SS in the routed
+       layout's final report.
+     - run signoff-4 (slack), layout picture
+

@@ -61,8 +61,8 @@ are both high.
   delivering what it already has.
 * With ``rec_ready`` and ``frame_ready`` held high, the record of an unsplit
   curve accepted by an idle block transfers at most 20 cycles after the curve.
-  With one lane, the block sustains a curve about every six cycles when every
-  curve has depth 2.
+  With one lane, the block sustains a curve every five cycles when every curve
+  has depth 2.
 
 Register port
 -------------
