@@ -1,0 +1,211 @@
+Gelnor-CSX integration notes
+============================
+
+``csx`` is one flat hard macro on ASAP7 with two clocks, two asynchronous
+resets, one supply pair and 32 scan chains. Twelve copies are placed on the
+chip, one per builder slice. These notes give what a parent needs to place,
+supply, clock, constrain and test a copy. The figures are those of run
+signoff-4 (the whole sign-off of a clean checkout) unless another run is named.
+The ports and their protocols are specified in the interface description
+(doc/interface.rst).
+
+Outline and pins
+----------------
+
+==========================  ============================================
+item                        value
+==========================  ============================================
+die                         158.868 x 159.300 um (25,307.7 um2)
+core                        154.548 x 154.980 um, 2.16 um inside the die
+placement site              ``asap7sc7p5t``, rows of 0.27 um
+signal and clock routing    M2 to M7 (M1 for cell pins only)
+supply                      ``VDD`` and ``VSS`` straps on M8 and M9
+signal pins                 1,081, on M4 (east and west) and M5 (north
+                            and south)
+==========================  ============================================
+
+=========  =====  =====  ====================================================================
+edge       layer  pins   ports
+=========  =====  =====  ====================================================================
+west       M4     550    ``curve_*``, ``clk_core``, ``rst_core_n``
+east       M4     389    ``frame_*``, ``rec_*``
+south      M5     77     ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, in the west 35% of the edge
+north      M5     65     ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``, in the middle half
+=========  =====  =====  ====================================================================
+
+Curves enter on the west edge, and records and frame words leave on the east
+edge. The pin order along each edge is given in the floorplan description
+(doc/floorplan.rst, section Pins).
+
+The LEF blocks M1 to M7 over the whole outline. The parent routes no signal
+over the block: M8 and M9 hold the block's supply straps, 1.6 um wide at a
+pitch of 10.8 um, which are its supply pins. The parent's grid joins them from
+above or abuts them at the edges. The block holds no bumps or pads.
+
+Supply
+------
+
+The specification allows a static drop of 2% of the supply on each rail at
+SS (12.6 mV of 0.63 V). Fed ideally at its M9 pin shapes (14 for each net),
+the block's own drop is 1.54% on ``VDD`` (9.71 mV) and 1.29% on ``VSS``
+(8.16 mV) at the hair workload, both at the reorder-buffer column. The drop of
+the parent's grid and bumps adds to these, so the parent has 0.46 points of
+the 2% left on ``VDD`` and 0.71 on ``VSS`` for the same limit on the whole
+path. The memories' power, and so part of the drop, rests on their
+typical-only views and is an estimate.
+
+Power at the hair workload (``+test=workload``) at SS is 75.2 mW, of which
+41.4 mW is in the six memory macros (an estimate from their typical views and
+the specification's 2.5 mW and 1.5 mW per macro), 5.3 mW in the clock network
+and 1.8 mW leakage.
+
+Clocks
+------
+
+=============  ==========  =========================  ======================================
+clock          period      pin                        relation
+=============  ==========  =========================  ======================================
+``clk_core``   0.909 ns    west edge, middle          1.1 GHz, half the L2 clock
+``clk_cfg``    4 ns        south edge, west end       asynchronous to ``clk_core``
+=============  ==========  =========================  ======================================
+
+The port budgets count from the mean clock arrival at the registers that
+serve the ports, so a parent that balances its clock to that arrival sees the
+budgets below unchanged. The insertion delay from the clock pin to the port
+registers, and their spread, are:
+
+=============  ==========  ==========  ==========  ===================================
+clock          SS          TT          FF          port register skew at SS
+=============  ==========  ==========  ==========  ===================================
+``clk_core``   217.6 ps    164.9 ps    135.1 ps    9.0 ps over 1,863 port registers
+``clk_cfg``    127.3 ps    97.7 ps     80.7 ps     1.7 ps over 72 port registers
+=============  ==========  ==========  ==========  ===================================
+
+Port budgets
+------------
+
+Every budget is a share of the clock period outside the block, counted from
+the mean arrival above. The block meets its share at SS with 5% on-chip
+variation and 30 ps of setup uncertainty. Each input is driven by a
+``BUFx2_ASAP7_75t_L`` and each output sees 5 fF.
+
+========================================  ============  ==================  ===================
+ports                                     clock         input, outside      output, outside
+========================================  ============  ==================  ===================
+``curve_*``, ``rec_ready``,               ``clk_core``  45% (409.1 ps)      40% (363.6 ps)
+``frame_ready`` and the outputs of
+these streams
+``cfg_*``                                 ``clk_cfg``   50% (2 ns)          50% (2 ns)
+``scan_en``, ``scan_in[31:1]``,           ``clk_core``  50% (454.5 ps)      50% (454.5 ps)
+``scan_out[31:1]``
+``scan_in[0]``, ``scan_out[0]``           ``clk_cfg``   50% (2 ns)          50% (2 ns)
+========================================  ============  ==================  ===================
+
+Hold is met with no delay outside the block. Every timed path from an input
+ends at a register inside the block, and every timed path to an output starts
+at one. The timing models below give each port's setup, hold and clock to
+output at SS and FF.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and enter their own two-flop
+synchronizers. No port accepts a transfer while the logic behind it is in
+reset, and ``curve_ready``, ``rec_valid``, ``frame_valid`` and ``cfg_ack`` stay
+low during their reset.
+
+================  ======================================  ========================================
+reset             minimum assertion                       ports quiet from
+================  ======================================  ========================================
+``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       the 6th rising ``clk_core`` edge
+                  cycles, both clocks running             after the fall
+``rst_cfg_n``     8 ``clk_cfg`` cycles                    the 5th rising ``clk_cfg`` edge
+                                                          after the fall
+================  ======================================  ========================================
+
+A core reset alone clears the core's state and counters. The registers keep
+their values and are sent to the core again once it leaves reset, and
+``STATUS.pending`` reads 1 until they have landed. A configuration reset alone
+returns the registers to their reset values while the core keeps running, and
+the reset values are then sent to the core. The full behaviour is in the
+interface description (section Resets).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_cfg`` (``cfg_req``,
+``cfg_ack``, 8-bit address, 32-bit data) and never waits on ``clk_core``. A
+write to ``CTRL`` or ``TOL`` is acknowledged at once and reaches the core
+through a handshake of its own. ``STATUS.pending`` is 1 from the write until
+the core has taken the new values, so software that needs a new tolerance for
+a batch of curves reads ``STATUS`` until ``pending`` is 0 before it sends the
+batch. ``STATUS.core_alive`` shows whether the core is out of reset.
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location, and no chain
+mixes the two clocks, so no lockup latch is needed. The scan flop has only an
+inverted output, so each chain inverts once per flop.
+
+=========  =============  =======  ================================
+chains     clock          flops    length
+=========  =============  =======  ================================
+0          ``clk_cfg``    179      179
+1 to 30    ``clk_core``   10,920   364 each
+31         ``clk_core``   353      353
+=========  =============  =======  ================================
+
+``scan_en`` high selects shift and opens every clock gate through its test
+enable. Shift mode runs both clocks at 100 MHz (10 ns), where setup has
+510 ps of slack at SS. Both resets must be released during shift. The
+project's scan-shift check flushes a pattern through every chain of the
+routed netlist (``make scan-shift``). Capture through the functional paths is
+not checked, and no test patterns are supplied.
+
+Views
+-----
+
+``make views`` builds the hand-off views below ``build/views`` from the
+signed-off layout (the ECO stage's output), and ``make views-check`` reads
+them back. ``make signoff`` runs both.
+
+=====================  =================================================================
+view                   content
+=====================  =================================================================
+``csx.gds``            merged layout; the memory cells are empty, as the kit ships them
+``csx.lef``            abstract: outline, pins, ``VDD`` and ``VSS`` on M8 and M9,
+                       M1 to M7 blocked
+``csx_ss.lib``         timing model at SS (0.63 V, 100 C), library ``csx_ss``
+``csx_ff.lib``         timing model at FF (0.77 V, 0 C), library ``csx_ff``
+``csx.v``              routed netlist with the scan chains
+``csx_ss.spef``,       parasitics of the routed layout; the kit has one extraction
+``csx_ff.spef``        model for every corner, so both files are the same extraction
+``csx_func.sdc``,      one file for each mode with every value resolved; ``scan_en``
+``csx_shift.sdc``      is held at 0 in ``func`` and 1 in ``shift``
+``columns.tcl``,       the lane and emitter register sites and their displacement on
+``displacement.rpt``   the final database
+=====================  =================================================================
+
+Each model was written in a session of its own with one corner loaded, from
+constraints without the driving cell. Setup and hold arcs carry the block's
+derates, and the clock-to-output arcs do not, so a parent's own derate on the
+instance covers them. No arc passes through a memory macro, because every port
+is registered, so no arc rests on the memories' typical-only views. The model
+gives ``scan_en`` a setup check against ``clk_cfg``, which the block's own
+constraints bound by one core period only. The area in the models is the
+outline's.
+
+Open items
+----------
+
+The pending list is empty. The following are estimates or not measured:
+
+* The memories have typical-only timing and power views. Paths into and out of
+  them carry a 10% derate, and their power (41.4 of 75.2 mW) and its share of
+  the static drop are estimates.
+* The drop is the block's alone, from ideal supplies at its M9 pins.
+* The SPEF files are not compared with the sign-off's own extraction, and the
+  timing models are not compared with flat timing of the block in a parent.
+* The LEF has no antenna data, because the kit has no antenna rules.
+* Scan capture, test patterns and fault coverage are not provided.
