@@ -17,19 +17,19 @@ synthesized netlist differed well beyond the change: the synthesizer mapped
 more of the split network's carry-save adders to ``FAx1`` full adders (1,907
 against 1,670), whose output slews reached 390 ps in the lane's loop.
 
-==============================  =================  =============
-figure                          frozen RTL         route-5
-                                (signoff-4)
-==============================  =================  =============
-synthesized cells               58,644             58,053
-``FAx1`` cells                  1,670              1,907
-worst setup, global placement   -218.8 ps          -539.3 ps
-first global-route overflow     5,762 tracks       16,636 tracks
-global-route wire length        783,352 um         930,847 um
-setup after global-route repair +18.5 ps           -195.4 ps
-router violations, 3 calls      0                  1,482
-setup after detailed routing    +29.6 ps           -100.7 ps
-==============================  =================  =============
+================================  =================  =============
+figure                            frozen RTL         route-5
+                                  (signoff-4)
+================================  =================  =============
+synthesized cells                 58,644             58,053
+``FAx1`` cells                    1,670              1,907
+worst setup, global placement     -218.8 ps          -539.3 ps
+first global-route overflow       5,762 tracks       16,636 tracks
+global-route wire length          783,352 um         930,847 um
+setup after global-route repair   +18.5 ps           -195.4 ps
+router violations, 3 calls        0                  1,482
+setup after detailed routing      +29.6 ps           -100.7 ps
+================================  =================  =============
 
 The worst path at global placement ran from ``cur_points[80]`` through four
 ``FAx1`` stages to ``wr_points[88]`` (-539 ps). Repair widened the lane band's
