@@ -9,7 +9,7 @@ depth-first by midpoint de Casteljau subdivision, and writes one 16-bit
 quantized linear swept sphere or axis-aligned box per subsegment into a
 reorder buffer that drains in order, two 128-bit records a cycle. It is one
 flat hard macro on ASAP7 at 1.1 GHz with one split lane, six SRAM macros and
-about 58,000 cells.
+about 58,600 cells.
 
 ![Routed layout](runs/layout.png)
 
@@ -27,30 +27,73 @@ macro that it drives.
 
 ## Status
 
-**Signed off.** The whole sign-off of the routed layout (run signoff-3, both
-modes, SS, TT and FF) ended `SIGNOFF PASS csx: 29 passed`, and the project's
-own checks pass on the same layout. The pending list is empty. The macros have
-typical-only timing and power views, so paths through them and their power
-are estimates.
+**Release 1.0, signed off.** Release 1.0 is built from the commit tagged
+`v1.0`: `make signoff` from a clean checkout ended
+`SIGNOFF PASS csx`, the release run `signoff run signoff/csx.toml --release`
+on the same build ended `SIGNOFF PASS csx` with nothing open, and the
+project's own checks and the views' read-back passed on the same layout
+(run signoff-5). The pending list is empty. The RTL is that of the freeze at
+commit `9740e3d`.
 
-| target | limit | measured | run |
+The memories (`fakeram7_64x256`, `fakeregfile_128x64`) have typical-only
+timing and power views. Figures that rest on them are estimates: the power
+(41.4 of the 75.2 mW are in the memories), the static drop, which follows the
+power, and the timing of paths into and out of the memories, which carry a 10%
+derate. No arc of the timing models passes through a memory.
+
+Every figure below is from run signoff-5 on the commit tagged `v1.0`.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz | setup slack +38.9 ps | signoff-3 |
-| hold, FF | met | +12.9 ps | signoff-3 |
-| configuration clock, asynchronous | 250 MHz | met (slack check in both modes) | signoff-3 |
-| scan shift mode | 100 MHz | setup slack +510 ps; 32 chains flushed | signoff-3, `make scan-shift` |
-| uncertainty, derates, port budgets, driver and load | as specified | sdc and constrained checks pass; port register skew 9.0 ps | signoff-3 |
-| outline | aspect up to 1.3, 56% start | core 154.548 x 154.980 um, aspect 1.003, 55.87% at start, 60.4% routed | place-3, signoff-3 |
-| layers | signals M1 to M7, grid M8 and M9 | routing check passes, no signal wire on M8 or M9 | signoff-3 |
-| static IR drop per rail | 2% | 1.54% | signoff-3 |
-| SLVT share | at most 35% of cells | 15.8% | `make vt-mix` on the routed DEF |
-| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | place-3, `make floor-check` |
-| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-3 (bench) |
-| unsplit latency | at most 20 cycles | 17 cycles | signoff-3 (bench) |
-| cells | 100,000 planned, 1.5 times allowed | 58,644 synthesized, 71,986 placed | signoff-3 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-3 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.9%, 96.2%; 100% and 90% | signoff-3 |
-| power, hair workload at SS | recorded | 75.2 mW (41 mW in the macros, an estimate from typical views) | signoff-3 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz (0.909 ns) | setup slack +38.9 ps; no endpoint within 30 ps | signoff-5 |
+| hold, FF 0.77 V 0 C | met | +12.9 ps; 11,774 of 24,170 endpoints within 30 ps | signoff-5 |
+| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-5 |
+| scan shift mode | 100 MHz | setup slack +510 ps; 32 chains flushed | signoff-5 |
+| uncertainty, derates, port budgets, driver and load | as specified | port register skew 9.0 ps at SS | signoff-5 |
+| outline | aspect up to 1.3, 56% at start, die frozen at 25,308 um2 | die 158.868 x 159.300 um (25,307.7 um2), aspect 1.003, 55.87% at start, 60.4% routed | signoff-5 |
+| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-5 |
+| static IR drop per rail | 2% | 1.54% VDD, 1.29% VSS (estimate, memories' power) | signoff-5 |
+| SLVT share | at most 35% of cells | 15.8% | signoff-5 (`make vt-mix`) |
+| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-5 (views) |
+| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-5 (bench) |
+| unsplit latency | at most 20 cycles | 17 cycles | signoff-5 (bench) |
+| cells | about 50,000 planned, about 58,600 for one lane at the freeze | 58,644 synthesized, 71,986 placed | signoff-5 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-5 |
+| coverage | 90% of lines and branches | 97.9% and 96.2% | signoff-5 |
+| mutants | 85% of all, 70% of control | 100% and 90% (survivors in the clock-gate enable, see below) | signoff-5 |
+| power, hair workload at SS | recorded | 75.2 mW (estimate, 41.4 mW in the memories) | signoff-5 |
+
+The two surviving control mutants change only the lane's clock-gate enable,
+which no port shows. `make gate-check` checks the gate rule of the
+specification in every cycle of every bench run and fails all 11 runs with the
+first mutant, and `make gate-proof` proves the second equivalent
+(doc/design_review.rst, F1).
+
+## Views
+
+`make views` builds the hand-off views below `build/views` from the signed-off
+layout, `make views-check` reads them back, and `make signoff` runs both.
+Nothing built is committed. The integration notes (`doc/integration.rst`) give
+the outline, pins, supply, clocks, port budgets, resets and scan for the
+parent.
+
+| view | corners |
+|---|---|
+| GDS (`csx.gds`), memory cells empty as the kit ships them | |
+| LEF abstract (`csx.lef`), supply on M8 and M9 | |
+| Liberty timing models (`csx_ss.lib`, `csx_ff.lib`) | SS 0.63 V 100 C, FF 0.77 V 0 C |
+| routed netlist with scan (`csx.v`) | |
+| SPEF (`csx_ss.spef`, `csx_ff.spef`), one extraction model for both | SS, FF |
+| SDC (`csx_func.sdc`, `csx_shift.sdc`), standalone | func, shift |
+| register sites and displacement (`columns.tcl`, `displacement.rpt`) | |
+
+## Open and estimated
+
+- The memories' figures are estimates, as stated above.
+- The static drop is the block's alone, from ideal supplies at its M9 pins; the parent's drop adds to it.
+- The SPEF views are not compared with the sign-off's extraction, and the timing models not with flat timing in a parent.
+- Scan capture, test patterns and fault coverage are not provided.
+- A lane schedule that gives a wide split the write register first would take depth-3 curves in 11 cycles instead of 12 and depth-1 curves in 2 instead of 8/3, but its layout needed 2,600 more cells (runs route-5 and route-6). No target asks for it.
 
 ## Documents
 
@@ -61,6 +104,7 @@ are estimates.
 | `doc/floorplan.rst` | floorplan, macro placement, register columns, power grid, scan chains and their derivation |
 | `doc/design_review.rst` | findings of the plan's review, their fixes and the tests that cover them |
 | `doc/checks.rst` | the project's own checks for what the sign-off command does not measure |
+| `doc/integration.rst` | integration notes for the parent: outline, pins, supply, clocks, port budgets, resets, scan and views |
 | `runs/` | the run table (`runs/runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools behind synthesis, layout, simulation and equivalence, and their versions |
 
@@ -68,14 +112,17 @@ are estimates.
 
 The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, and
-the `signoff` command, which is the project's sign-off.
+`tools/README.rst`, OpenROAD and KLayout for pictures, the slack report and
+the GDS merge, ImageMagick for the committed pictures, SymbiYosys for the
+clock-gate proof, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the bench with coverage and mutants, synthesis, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift |
+| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the bench with coverage and mutants, synthesis, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift |
 | `make route` | every layout stage to the routed database, DEF, netlist and GDS under `build/pnr/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off, the project's own checks, the views and their read-back, and the slack report |
+| `make views` | the hand-off views below `build/views` |
+| `make publish-pictures` | the committed layout pictures, from the routed DEF |
 | `make sim` | the testbench runs in the simulator |
 
 `build/` holds every result and is never committed.
@@ -83,7 +130,9 @@ the `signoff` command, which is the project's sign-off.
 ## RTL freeze
 
 The RTL was frozen at commit `9740e3d` ("Shorten the converter, issue and
-frame-buffer paths"), the last change to `rtl/`. Since then an RTL change
-needs a reason from a report, a review or a failing test. At the frozen RTL,
+frame-buffer paths"). Since then an RTL change needs a reason from a report,
+a review or a failing test. One change to the lane's schedule was made for a
+failing unit check and returned after runs route-5 and route-6, so `rtl/`
+equals the frozen RTL. At the frozen RTL,
 56% starting utilization gives a core of 154.548 x 154.980 um (23,952 um2) and
 a die of 158.868 x 159.300 um (25,308 um2), an aspect ratio of 1.003.
