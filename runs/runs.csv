@@ -19,3 +19,4 @@ signoff-3,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,ECO output of the mak
 signoff-4,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,clean checkout of ca8805e with the outline goal (die 25307.7 of 25308 um2); SIGNOFF PASS; own checks pass
 route-5,2026-12-23,detail_route,-100.7,-460.8,10.1,16636,1482,,58053,lane schedule change (commit 478bf28); synthesis mapped the split network to FAx1; not converging and stopped before the ECO stage
 route-6,2026-12-23,detail_route,23.9,0,12.5,13982,0,14891,61241,lane schedule change with FAx1 kept out; routed clean but 57.15% starting utilization in the frozen outline; not taken
+signoff-5,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,release 1.0 on commit 4bf864c (tag v1.0): make signoff from a clean build and the release run both SIGNOFF PASS; own checks and views-check pass

@@ -27,8 +27,8 @@ macro that it drives.
 
 ## Status
 
-**Release 1.0, signed off.** Release 1.0 is built from the commit tagged
-`v1.0`: `make signoff` from a clean checkout ended
+**Release 1.0, signed off.** Release 1.0 is built from commit `4bf864c`,
+tagged `v1.0`: `make signoff` from a clean checkout ended
 `SIGNOFF PASS csx`, the release run `signoff run signoff/csx.toml --release`
 on the same build ended `SIGNOFF PASS csx` with nothing open, and the
 project's own checks and the views' read-back passed on the same layout
@@ -41,7 +41,7 @@ timing and power views. Figures that rest on them are estimates: the power
 power, and the timing of paths into and out of the memories, which carry a 10%
 derate. No arc of the timing models passes through a memory.
 
-Every figure below is from run signoff-5 on the commit tagged `v1.0`.
+Every figure below is from run signoff-5 on commit `4bf864c` (`v1.0`).
 
 | target | specification | measured | run |
 |---|---|---|---|
