@@ -5,7 +5,7 @@ Gelnor-CSX integration notes
 resets, one supply pair and 32 scan chains. Twelve copies are placed on the
 chip, one per builder slice. These notes give what a parent needs to place,
 supply, clock, constrain and test a copy. The figures are those of run
-signoff-4 (the whole sign-off of a clean checkout) unless another run is named.
+signoff-5, the release 1.0 sign-off of a clean build of commit ``4bf864c``.
 The ports and their protocols are specified in the interface description
 (doc/interface.rst).
 
