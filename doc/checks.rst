@@ -133,7 +133,10 @@ renamed cell models. A bench passes when the simulator exits cleanly and its
 only verdict line is ``PASS`` with its own name. The target prints one line a
 bench and ``unit: N passed, M failed``, and fails on any failure or when no
 bench runs. The lane bench holds each depth to the steady state of the
-specification (section Lane schedule) plus 0.02 cycles per curve.
+specification (section Lane schedule) plus 0.02 cycles per curve. A copy of the
+emitter bench that expected a latency of five cycles failed the target, and so
+did the lane bench with its earlier window, which measured 12.61 cycles per
+depth-3 curve from an idle lane.
 
 Clock gates
 -----------
@@ -173,6 +176,8 @@ because the layout tool's own timer picked another reference register for the
 port budgets and read up to 20 ps below the sign-off away from the worst
 paths. The report is read back line by line, and a missing parasitics file,
 a missing section, an unparsed line or counts that disagree fail the target.
+Each of these was seen to fail it, as were parasitics cut to 20,000 nets
+(unannotated nets) and constraints without their derates.
 
 Hand-off views
 --------------
