@@ -16,11 +16,14 @@ read_lef $platform/lef/fakeram7_64x256.lef $platform/lef/fakeregfile_128x64.lef
 
 # cells kept out
 # Every flop must have a scan twin for the swap after the floorplan, and only
-# the LVT flavour gives flops and clock gates.
+# the LVT flavour gives flops and clock gates. The small xp cells stay in use,
+# because the kit's inverting complex gates (OAI22, AOI22 and larger) come only
+# in those sizes, and they take the inverter after a flop's QN into the hold
+# multiplexer and the logic behind it.
 set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
     *DFF*_ASAP7_75t_SL *DFF*_ASAP7_75t_R
-    *x1p*_ASAP7* *xp*_ASAP7*
+    *x1p*_ASAP7*
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
@@ -34,7 +37,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # The lane and emitter clock gates are instantiated and must stay as written.
 set_dont_touch [get_cells -hierarchical *u_clock_gate*]
 
-synthesize -stages $out/stages
+# The longer search keeps the clock with the xp cells in use, where the
+# default one misses it by about 100 ps by its own estimate.
+synthesize -effort high -stages $out/stages
 write_netlist $out/csx.v
 
 # reports
