@@ -61,7 +61,14 @@ $(PLACE_PICTURE): flow/picture.tcl $(PLACED_DEF)
 		$(PICTURE_TOOL) -gui -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
-place-report: $(DISPLACEMENT) $(PLACE_PICTURE)
+# placed cell area and density of the lane band, the channel and the east strip
+BANDS := $(PNR_DIR)/bands.rpt
+
+$(BANDS): flow/report_bands.tcl flow/settings.tcl $(PLACED_DEF)
+	$(PNR_ENV) BANDS_DEF=$(PLACED_DEF) BANDS_REPORT=$@ $(PNR) -no_init -exit flow/report_bands.tcl \
+		> $(PNR_DIR)/report_bands.log 2>&1 || { tail -20 $(PNR_DIR)/report_bands.log; exit 1; }
+
+place-report: $(DISPLACEMENT) $(PLACE_PICTURE) $(BANDS)
 
 floor-check: $(PLACED_DEF) $(DISPLACEMENT)
 	$(FLOOR_CHECK)

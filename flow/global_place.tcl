@@ -3,6 +3,29 @@ open_stage $results/7_columns.odb
 
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_signal_layer-$max_routing_layer
 
+# register port region
+# Only the flops are held there. Their logic follows them, and other cells
+# may share the rows.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block register_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] \
+    [expr {round($register_port_share * [[$block getDieArea] xMax])}] \
+    [expr {[$core yMin] + round($register_port_rows * $row_height * [$block getDbUnitsPerMicron])}]
+set group [odb::dbGroup_create $region register_port]
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp $register_port_pattern [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        $group addInst $inst
+        incr held
+    }
+}
+if {$held == 0} {
+    error "no register port flops match $register_port_pattern"
+}
+puts "register port region holds $held flops"
+
 # The scripted registers stay FIRM here, so the placer builds the logic
 # around them.
 global_placement -timing_driven -routability_driven \

@@ -40,7 +40,12 @@ set rob_width [expr {[$rob getWidth] / 1000.0}]
 set rob_height [expr {[$rob getHeight] / 1000.0}]
 
 # reorder buffer column near the east edge, pins facing west
-set rob_x [snap [expr {$core_ux - $east_strip - $rob_width}] $site_width]
+# The column's pin edge keeps the offset from the M3 and M5 track grids that
+# it had in release 1.0. At another offset the router could not reach the
+# pins (1,457 violations on M4 along the column's west edge).
+set rob_x [expr {ceil(($core_ux - $east_strip - $rob_width - $rob_track_phase) / $macro_track_period) \
+    * $macro_track_period + $rob_track_phase}]
+set rob_x [snap $rob_x $site_width]
 set column_height [expr {4 * $rob_height + 3 * $rob_gap}]
 set rob_y [snap [expr {$core_ly + ($core_height + $column_height) / 2.0 - $rob_height}] $row_height]
 foreach name [lsort -dictionary $robs] {
@@ -54,8 +59,8 @@ foreach name [lsort -dictionary $robs] {
 set west_x [snap [expr {$core_lx + $west_strip_share * $core_width}] $site_width]
 set east_x [snap [expr {$rob_x - $rob_channel - $store_width}] $site_width]
 set lane_gap [expr {$east_x - $west_x - $store_width}]
-if {$lane_gap < 4 * $macro_halo} {
-    error "no room between the store macros: lane gap [format %.2f $lane_gap] um"
+if {$lane_gap < [least_lane_gap $store_height] - 1e-6} {
+    error "no room between the store macros: lane gap [format %.3f $lane_gap] um"
 }
 set bands [dict create \
     0 [list [expr {$core_uy - $store_height}] MY R0] \

@@ -42,7 +42,7 @@ set high_x [expr {$die_width - $pin_edge_margin}]
 # The pins stop below the north band, whose west store macro is flush with
 # the west edge and blocks M4 there.
 set store [[ord::get_db] findMaster $store_master]
-set band_bottom [expr {$die_height - $core_margin - [$store getHeight] / 1000.0 - $macro_halo - $pin_edge_margin}]
+set band_bottom [expr {$die_height - $core_margin_y - [$store getHeight] / 1000.0 - $macro_halo - $pin_edge_margin}]
 set curve_head [concat curve_valid curve_ready curve_mode curve_strand_start [bus curve_id 32]]
 set curve_points [bus curve_points 512]
 set west [concat $curve_head [lrange $curve_points 0 255] clk_core rst_core_n [lrange $curve_points 256 end]]
@@ -56,7 +56,7 @@ spread_pins $east east $high_y $low
 # register port at the west end of the south edge
 set south [concat clk_cfg rst_cfg_n cfg_req cfg_write [bus cfg_addr 8] [bus cfg_wdata 32] \
     cfg_ack [bus cfg_rdata 32]]
-spread_pins $south south $low [expr {0.35 * $die_width}]
+spread_pins $south south $low [expr {$register_port_share * $die_width}]
 
 # scan
 set north [list scan_en]

@@ -31,10 +31,11 @@ set row_height 0.27
 set site_width 0.054
 set target_utilization 0.56
 set max_aspect 1.3
-set core_margin 2.16
-# The outline was frozen with the RTL at 56% (core 574 rows by 2,862 sites), and
-# later netlists keep it.
-set frozen_core {154.548 154.980}
+# core to die ring, in whole rows and sites
+set core_margin_rows 1
+set core_margin_sites 4
+set core_margin_x [expr {$core_margin_sites * $site_width}]
+set core_margin_y [expr {$core_margin_rows * $row_height}]
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -42,15 +43,28 @@ set tap_distance 25
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_edge_margin 4.32
+set register_port_share 0.35
 
 # macros
 # The store macros of the north band start at the west edge. The lane gap
-# between them takes what the core's width leaves after the east channels.
+# between them takes what the core's width leaves after the east channels,
+# and is at least wide enough for the placed area of the lane band in
+# release 1.0 at that band's density, with a halo on each side.
 set west_strip_share 0.0
-set rob_channel 12.96
+set lane_band_area 1501.1
+set lane_band_density 0.678
+set rob_channel 10.8
 set east_strip 15.12
+set macro_track_period 0.432
+set rob_track_phase 0.162
 set rob_gap 2.16
 set macro_halo 2.16
+
+proc least_lane_gap {store_height} {
+    global lane_band_area lane_band_density macro_halo site_width
+    set gap [expr {$lane_band_area / $lane_band_density / $store_height + 2 * $macro_halo}]
+    return [expr {ceil($gap / $site_width - 1e-6) * $site_width}]
+}
 
 # grid
 set grid_layers {M1 M2 M5 M6 M7 M8 M9}
@@ -132,6 +146,12 @@ proc unit_flops {block} {
     }
     return $flops
 }
+
+# register port
+# Its flops are held beside its pins, in the rows along the south edge under
+# the pins' span.
+set register_port_pattern {^u_regs\.}
+set register_port_rows 30
 
 # placement
 # Repair keeps to the cells that synthesis may use, and the flops stay LVT.

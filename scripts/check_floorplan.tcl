@@ -172,6 +172,53 @@ foreach inst $robs {
     }
 }
 
+# core ring, band and column sizes
+set dbu [$block getDbUnitsPerMicron]
+set ring [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+foreach margin $ring pitch {site_width row_height site_width row_height} count {core_margin_sites core_margin_rows core_margin_sites core_margin_rows} {
+    if {$margin != round([set $count] * [set $pitch] * $dbu)} {
+        fail "core ring [expr {$margin / double($dbu)}] um, expected [set $count] of [set $pitch] um"
+    }
+}
+set store [$db findMaster $store_master]
+set rob [$db findMaster $rob_master]
+set column_height [expr {4 * [$rob getHeight] + 3 * round($rob_gap * $dbu) + 2 * round($macro_halo * $dbu)}]
+if {[$core dy] < $column_height} {
+    fail "core height [expr {[$core dy] / double($dbu)}] um under the reorder-buffer column's [expr {$column_height / double($dbu)}] um"
+}
+set least_gap [expr {round([least_lane_gap [expr {[$store getHeight] / double($dbu)}]] * $dbu)}]
+foreach lane [lsort [dict keys $stores]] {
+    set boxes [lsort -integer -index 0 [lmap inst [dict get $stores $lane] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box xMax]
+    }]]
+    set gap [expr {[lindex $boxes 1 0] - [lindex $boxes 0 1]}]
+    puts [format "lane %s gap %.3f um, least %.3f um" $lane [expr {$gap / double($dbu)}] [expr {$least_gap / double($dbu)}]]
+    if {$gap < $least_gap} {
+        fail "lane $lane: gap between the store macros [expr {$gap / double($dbu)}] um, under [expr {$least_gap / double($dbu)}] um"
+    }
+}
+
+# register port flops beside their pins
+set port_x [expr {[$die xMin] + round($register_port_share * [$die dx])}]
+set port_y [expr {[$core yMin] + round($register_port_rows * $row_height * $dbu)}]
+set held 0
+foreach inst [$block getInsts] {
+    if {![regexp $register_port_pattern [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    incr held
+    set box [$inst getBBox]
+    if {[$box xMax] > $port_x || [$box yMax] > $port_y} {
+        fail "[$inst getName] lies outside the register port's rows beside its pins"
+    }
+}
+puts "register port flops: $held"
+if {$held == 0} {
+    fail "no register port flops match $register_port_pattern"
+}
+
 # keep-outs around the macros
 set halo [expr {round($macro_halo * 1000) - 1}]
 foreach macro $macros {
