@@ -30,6 +30,33 @@ foreach inst $scripted {
 estimate_parasitics -placement
 repair_design
 
+# input port buffers
+# Every data input gets a buffer beside its pin, so that the block's timing
+# models see a short wire at every input. Inputs whose net ran far from the
+# pin had a model setup up to 3.9 ps short of the flat timing. The buffers are
+# kept from later repair, which otherwise moves or replaces them.
+set core [$block getCoreArea]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr buffered
+}
+puts "input port buffers: $buffered"
+
 foreach inst $scripted {
     $inst setPlacementStatus FIRM
 }

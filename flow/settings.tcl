@@ -54,7 +54,7 @@ set west_strip_share 0.0
 set lane_band_area 1501.1
 set lane_band_density 0.678
 set rob_channel 10.8
-set east_strip 15.12
+set east_strip 12.96
 set macro_track_period 0.432
 set rob_track_phase 0.162
 set rob_gap 2.16
@@ -160,6 +160,7 @@ set dont_use {
     *DFF*_ASAP7_75t_SL *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_SL SDF*_ASAP7_75t_R
 }
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
 set pad_left 1
 set pad_right 1
 

@@ -10,7 +10,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/,csx.gds csx.lef csx.v columns.tcl displacemen
 VIEWS_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(FINAL_ODB)
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 
 views: $(VIEWS)
 
@@ -73,9 +73,26 @@ $(VIEWS_ENV) VIEWS_CHECK=$(VIEWS_CHECK) $2 $(PNR) -no_init -exit flow/$1.tcl > $
 grep -E '^(FAIL|views-check)' $(VIEWS_CHECK)/$3.log || status=1
 endef
 
+# models against the flat timing of the routed netlist, one session a corner
+VIEWS_COMPARE := $(VIEWS_WORK)/compare
+
+define views_compare_step
+$(VIEWS_ENV) VIEWS_COMPARE=$(VIEWS_COMPARE) VIEWS_CORNER=$1 $(PNR) -no_init -exit flow/views_compare.tcl \
+	> $(VIEWS_COMPARE)/$1.log 2>&1 \
+	|| { status=1; grep -q '^views-compare' $(VIEWS_COMPARE)/$1.log || tail -5 $(VIEWS_COMPARE)/$1.log; }; \
+grep -E '^(FAIL|views-compare)' $(VIEWS_COMPARE)/$1.log || status=1
+endef
+
+views-compare: $(VIEWS)
+	mkdir -p $(VIEWS_COMPARE)
+	status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call views_compare_step,$(corner));) \
+	exit $$status
+
 views-check: $(VIEWS)
-	mkdir -p $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK) $(VIEWS_COMPARE)
 	status=0; \
 	$(call views_check_step,views_check,,abstract); \
 	$(foreach mode,$(VIEW_MODES),$(call views_check_step,views_check_netlist,VIEWS_MODE=$(mode),netlist_$(mode));) \
+	$(foreach corner,$(VIEW_CORNERS),$(call views_compare_step,$(corner));) \
 	exit $$status

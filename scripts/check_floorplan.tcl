@@ -170,6 +170,10 @@ foreach inst $robs {
     if {[$core xMax] - [[$inst getBBox] xMax] > 2 * $east_strip * 1000} {
         fail "[$inst getName]: not near the east edge"
     }
+    set period [expr {round($macro_track_period * 1000)}]
+    if {([[$inst getBBox] xMin] - round($rob_track_phase * 1000)) % $period != 0} {
+        fail "[$inst getName]: pin edge at x [expr {[[$inst getBBox] xMin] / 1000.0}] um, off the offset $rob_track_phase um on the $macro_track_period um track period"
+    }
 }
 
 # core ring, band and column sizes
