@@ -192,8 +192,111 @@ Findings on the signed-off design
      - The register port's logic is placed in the south-east corner, 40 to 90
        um from its pins at the west end of the south edge.
      - minor
-     - None. Its paths run at 250 MHz, and the worst register-port path to a
-       ``clk_cfg`` register had 1.28 ns of setup slack at SS in the routed
-       layout's final report.
-     - run signoff-4 (slack), layout picture
+     - Release 1.0: none, since its paths run at 250 MHz and the worst
+       register-port path to a ``clk_cfg`` register had 1.28 ns of setup slack
+       at SS. Release 1.1 holds the port's 348 flops in the 30 rows under its
+       pins' span.
+     - run signoff-4 (slack); floorplan check (every ``u_regs`` flop in those
+       rows), run outline-1, layout picture
 
+Review of the smaller outline (release 1.1)
+-------------------------------------------
+
+The plan for release 1.1 keeps the function, clocks, ports, memories and
+targets of release 1.0 in a smaller outline. Its review found AR1 to AR4.
+The changed floorplan sections (core size and ring, macros and bands, pins)
+were then reviewed against the requirements alone, hunting budget faults,
+which gave FR1 to FR5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR1
+     - The 5% die target (24,040 um2) rests on two yields that were not
+       estimated. The ring alone would have to fall to 0.14 um, and all
+       568 um2 of inverters with the 2.16 um ring give 24,265 um2.
+     - serious
+     - The ring is derived first (one row north and south, four sites west
+       and east). A trial synthesis counts what the inverters and the cells
+       actually give before the floorplan is sized: with the kit's xp cells
+       in use, 6,296 fewer inverters and 1,162.1 um2 fewer cells. The ring
+       alone gives 24,102.5 um2.
+     - runs synth-area-1 and outline-1; doc/floorplan.rst, "Core size" and
+       "Core ring"
+   * - AR2
+     - A register is not removable because both of its stages have slack:
+       two stages at +150 ps merge to 150 + 150 + tCQ + tSU - 879 < -379 ps.
+     - minor
+     - No register was removed, since the target is met without it. The RTL
+       is that of release 1.0.
+     - ``rtl/`` equal to tag ``v1.0``
+   * - AR3
+     - Taps and end caps (133.9 um2) are inside the 56% core, so counting
+       them in the ring counts them twice.
+     - minor
+     - The ring holds only the pins' depth and the end-of-line space to the
+       straps' ends, in whole rows and sites.
+     - doc/floorplan.rst, "Core ring"; router violations 0 at the edges in
+       run outline-1 (f, g) and sign-off's drc
+   * - AR4
+     - At aspect 1.3 the core can fall below the reorder-buffer column
+       (134.4 um plus gaps), and width lost comes out of the lane band.
+     - minor
+     - The core is at least as high as the column with its gaps and halos
+       (538 rows). The lane gap holds 1.0's placed band area at 1.0's
+       density. A square core for the 1.1 netlist left a lane gap of
+       44.618 um, under the 45.79 um that the columns need.
+     - floorplan check (column height, lane gap); run outline-1 (c);
+       ``make place-report`` band densities
+   * - FR1
+     - The 1.1 ring is not a whole number of M4 and M5 pitches (0.216 um is
+       4.5 M5 pitches), so the macros' pin edges sit at other offsets from
+       the tracks than in 1.0. The column's offset alone was restored, after
+       it had cost 1,457 violations.
+     - serious
+     - The M2 tracks repeat with the row (0.27 um), so rows keep their
+       tracks at any whole row. The macro stage puts every memory's M4 pins
+       on M4 tracks in y. In x the column keeps 1.0's offset, which the
+       floorplan check now holds. The west store macro's pin edge is at
+       another offset (0.202 against 0.418 um on the 0.432 um period) and its
+       pins routed with no violation.
+     - router violations 0 in run outline-1 (f, g); sign-off drc
+   * - FR2
+     - With the east strip fixed at 15.12 um the north band set the width,
+       and the start utilization was 55.14%, 0.86 points under 56%, while the
+       east strip was the emptiest band (45.3%).
+     - serious
+     - The east strip is 12.96 um, enough for 1.0's east-strip cells at
+       55.6%. The core's width then follows from the 56% area at the least
+       height, and the start utilization is within one row pair of 56%.
+     - floorplan check (start utilization); ``make place-report``; sign-off
+       port budgets of the east edge
+   * - FR3
+     - The tap estimate counts four end caps a row, but the north band's rows
+       are cut into three pieces and need six, about 364 cells or 5.3 um2.
+     - minor
+     - None. It changes the estimate by 0.02 points, and the floorplan check
+       measures the placed taps.
+     - floorplan check (start utilization from the placed cells)
+   * - FR4
+     - The floorplan section gave 10.8 um for the channel where the layout
+       has 10.814 um, 15.12 um for an east strip of 15.022 um, and figures
+       without the run that made them.
+     - minor
+     - The section gives the placed widths and names its runs.
+     - doc/floorplan.rst
+   * - FR5
+     - The register port's region (x 0 to 35% of the die, 30 rows) overlaps
+       the south band's west store macro of a second lane by 62% of the
+       region, and that macro's keep-out would also cut the west pins.
+     - minor
+     - None for one lane. With a second lane the region and the register
+       port's pins have to move east of the south band's west macro, which
+       the flow does not do yet.
+     - open; the floorplan check fails a cell in a macro's keep-out

@@ -42,29 +42,85 @@ includes the standard cells, the growth of every flop into its scan twin, the
 taps and the macros, over the core area. The scan twin of ``DFFHQNx1`` is
 ``SDFHx1``, 0.27 um wider, which adds 0.0729 um2 a flop. Taps depend on the
 core's size, so the script sizes the core twice and counts in the second pass
-a tap every two tap distances in each row and four end caps a row. The core
-is square to within one row, with an even number of rows so that both supply
-rails end on the core's edges.
+a tap every two tap distances in each row and four end caps a row.
 
-The figures below are those of run place-2 (runs/place-2.rst), on the
-one-lane netlist.
+The core is square where that area also holds the macros. Otherwise it is as
+narrow as the north band allows and as low as the reorder-buffer column
+allows, and its area then exceeds the sized area.
+
+=======================  =========================================================  ==========
+bound                    sum                                                        um
+=======================  =========================================================  ==========
+least width              store macros 2 x 33.25, lane gap 51.678, channel 10.8,     150.298
+                         reorder buffer 8.36, east strip 12.96
+least height             reorder buffer 4 x 33.6, gaps 3 x 2.16, halos 2 x 2.16     145.2
+                         (538 rows)                                                 145.26
+=======================  =========================================================  ==========
+
+The lane gap is not scaled with the core. It holds the cell area that the
+lane band of release 1.0 had at detailed placement (1,501.1 um2, 8,573 cells
+between the store macros and above their lower edge) at that band's density
+of 67.8% over the 46.8 um height of the store macros, plus a halo on each
+side, rounded up to whole sites. The 16 value columns need 41.47 um and their
+halos 4.32 um, so the gap also leaves room for the split network. The channel
+between the east store macro and the reorder-buffer column is 10.8 um, against
+12.96 um in release 1.0. The placer fills it with drain and arbitration logic
+and front-end cells to about the same density in both (62.7% against 60.8% at
+detailed placement), since nothing in it is fixed. The east strip beyond the
+column is 12.96 um, against 15.12 um, which holds the 876.1 um2 that release
+1.0 placed there at 55.6% over its rows, where the lane band runs at 67.8%.
+
+The figures below are those of the floorplan stage on the release 1.1 netlist
+(``build/pnr/floorplan.rpt`` of run signoff-7).
 
 =====================================  ==============
 item                                   area (um2)
 =====================================  ==============
-standard cells                         7,684.0
-scan twins (10,735 flops)              782.6
-taps and end caps (estimate)           131.1
+standard cells                         7,042.6
+scan twins (11,452 flops)              834.9
+taps and end caps (estimate)           126.0
 macros (2 x 64x256, 4 x 128x64)        4,235.8
-total                                  12,833.5
-core at 56%                            22,918.5
+total                                  12,239.3
+core at 56%                            21,855.0
+core as placed, 150.336 x 145.800      21,919.0
 =====================================  ==============
 
-The core is 151.038 um wide and 151.740 um high (562 rows of 0.27 um), an
-aspect ratio of 1.005. The die adds a margin of 2.16 um on every side, giving
-155.358 um by 156.060 um. The taps actually inserted (1,063 taps and 1,488 end
-caps) take less than the estimate, so the measured starting utilization is
-55.89%.
+The 56% area would give a square core of 147.8 um, narrower than the north
+band. The core is therefore as wide as the band (150.298 um), its height
+follows from the area in an even number of rows (540), and its width from
+the area at that height. The starting utilization measured on the placed
+cells by the floorplan check is 55.73%.
+
+Core ring
+~~~~~~~~~
+
+The ring between core and die is one row (0.27 um) on the north and south
+edges and four sites (0.216 um) on the west and east edges, so the die is
+150.768 by 146.340 um (22,063.4 um2). It holds only the pins and the space beside them.
+Taps and end caps are inside the core, the supply straps end at the core's
+edge, and the grid has no ring.
+
+==============================================  ===================  ===================
+item                                            north and south      west and east
+==============================================  ===================  ===================
+pin layer and depth                             M5, 0.084 um         M4, 0.084 um
+end-of-line space to the next shape on it       0.040 um             0.040 um
+needed                                          0.124 um             0.124 um
+whole rows or sites                             1 row, 0.270 um      3 sites, 0.162 um
+chosen                                          1 row, 0.270 um      4 sites, 0.216 um
+==============================================  ===================  ===================
+
+The M5 straps of the core and of the macro grids end at the core's north and
+south edges, so a pin on M5 needs its depth and the end-of-line space of M5
+before the strap's end. A pin in line with a strap is reached by a jog on M4,
+and one row holds three free M4 tracks between the pin's end and the core
+edge (at 0.108, 0.156 and 0.204 um). M4 carries no supply, and on the west
+and east edges the next M4 shapes are signal wires and the memories' pins.
+The west and east ring is rounded up from three sites to four, so that the
+core starts on the 0.108 um period that the site shares with the M1 and M3
+tracks, as the 2.16 um ring of release 1.0 did. The router reached every pin
+with no violation in run outline-1 (runs f and g) and in the layout of run
+signoff-7.
 
 Macros and bands
 ----------------
@@ -82,13 +138,18 @@ lane 0 store, east       fakeram7_64x256   R0           flush with the north edg
 reorder buffer (4)       fakeregfile       R0           column at the east edge, pins west
 =======================  ================  ===========  ======================================
 
-The east strip beyond the reorder-buffer column is 15.12 um wide, so its row
-pieces exceed 14 um and receive taps, and it holds the output registers and
-the frame buffer. A channel of 12.96 um between the east store macro and the
-reorder-buffer column holds the write arbitration and drain logic. The four
-reorder-buffer macros are 2.16 um apart and centred on the core's height. The
-gap between the two store macros takes the rest of the core's width
-(51.58 um in run place-3).
+The east strip beyond the reorder-buffer column is set to 12.96 um and holds
+the output registers and the frame buffer. The column's west edge, which
+carries its pins, is moved east onto the offset from the M3 and M5 track grids
+that it had in release 1.0 (0.162 um on a period of 0.432 um, the least common
+multiple of the site and both track pitches), which narrows the strip to
+12.862 um. At the offset that the site grid alone gave, the router left 1,457
+violations on M4 along the column's west edge (run outline-1, e). The
+channel between the east store macro and the column is set to 10.8 um
+(10.814 um as placed, on whole sites) and holds the write arbitration and
+drain logic. The four reorder-buffer macros are 2.16 um apart and centred on
+the core's height. The gap between the two store macros takes the rest of
+the core's width (51.800 um, at least 51.678 um).
 
 A second lane, where the lane count is raised, takes the south band: its west
 macro is R180 and its east macro MX, both flush with the south edge, so that
@@ -97,6 +158,21 @@ the bands mirror about the horizontal centre line.
 Every macro keeps a halo of 2.16 um (eight rows) free of rows and cells on its
 sides inside the core. Rows are cut there by the tap stage, which gives the
 router room to reach the macro pins on M4.
+
+``make place-report`` writes the placed cell area and density of the lane
+band, the channel and the east strip (``flow/report_bands.tcl``).
+
+=========  ============  ===============  ==========  ============  ===============  ==========
+band       1.0 width     1.0 cell area    1.0         1.1 width     1.1 cell area    1.1
+           (um)          (um2)            density     (um)          (um2)            density
+=========  ============  ===============  ==========  ============  ===============  ==========
+lane       51.584        1,501.1          67.8%       51.800        1,504.8          67.7%
+channel    12.974        816.1            60.8%       10.814        593.3            62.7%
+east       15.130        876.1            43.6%       12.862        758.9            48.6%
+=========  ============  ===============  ==========  ============  ===============  ==========
+
+Densities are over the rows, halos excluded, at detailed placement, from the
+layouts of runs signoff-5 and signoff-7.
 
 Pins
 ----
@@ -119,6 +195,19 @@ north      ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` by chain       m
 
 The west pins stop 4.32 um below the keep-out of the north band, because the
 west store macro stands on the west edge and blocks M4 there.
+
+Every data input is buffered beside its pin (``BUFx2_ASAP7_75t_L``) after
+electrical repair, 622 in all. The two clock inputs and the four unread sign
+bits of the control radii get none. The buffers are marked so that later
+repair neither moves, resizes nor removes them, so that every input of the
+timing models drives a short wire.
+
+The register port's flops (``u_regs``, 348 in all, both clock domains) are
+held in a region of the 30 rows along the south edge under the span of the
+port's pins (the west 35% of the die's width), which the global and detailed
+placers keep. Their logic, which has no names of its own in the flat netlist,
+follows them there. In release 1.0 the register file was placed in the
+south-east corner, 40 to 90 um from its pins.
 
 Register columns
 ----------------
@@ -363,6 +452,10 @@ database, and fails on any of the following.
   columns, or not flush with its band's edge, and a reorder-buffer macro not
   R0 with pins to the west, or away from the east edge.
 * A cell inside a macro's keep-out.
+* A core ring other than the settings' rows and sites, a core lower than the
+  reorder-buffer column with its gaps and halos, or a lane gap under the
+  least one derived above.
+* A register-port flop outside the rows under its pins' span.
 * A port on the wrong edge, or a register-port pin outside the west half of the
   south edge.
 * A supply net without pins and straps on M8 and M9, or a signal wire above
