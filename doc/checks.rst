@@ -194,3 +194,21 @@ removed failed all three steps, and an SDC with one reference pin renamed
 failed the mode's step. The views and what was read are listed in
 ``doc/integration.rst``.
 
+``make views-check`` also compares the Liberty models with the block's own
+timing (``flow/views_compare.tcl``, one session a corner). The timer reads the
+one-instance top around the model and the routed netlist with that corner's
+SPEF under the same constraints: ``constraints/func.sdc`` without the driving
+cell, port delays and path exceptions, which a model cannot hold, every data
+port at delay 0 on each clock, 40 ps at every input and the specified 5 fF at
+every output. For each port and clock it takes setup as the period less the
+worst setup slack, hold as the negated worst hold slack, and the latest and
+earliest arrival at each output, rise and fall, and fails where the model and
+the netlist differ by more than 2 ps, where a check exists on one side only,
+or where a port has no check and is not an unread input, a constant output or
+a clock. The tolerance is about four times the largest difference left on
+values that need no interpolation (0.51 ps), since 40 ps is a breakpoint of
+every transition axis and only the load axis is interpolated. A model with one
+hold value raised by 3 ps failed on that value, one with a port's setup arcs
+removed failed on both sides' lists, and a missing SPEF stopped the step
+without a verdict, which fails it.
+
