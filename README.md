@@ -27,7 +27,17 @@ macro that it drives.
 
 ## Status
 
-**Release 1.0, signed off.** Release 1.0 is built from commit `4bf864c`,
+**Release 1.0 is the signed-off release.** The main branch now builds the
+release 1.1 candidate: the same RTL, clocks, modes, ports, memories and
+targets in a smaller outline (die 150.768 x 146.340 um, 22,063.4 um2, from
+the floorplan stage at commit `562408d`, against 25,307.7 um2). Its whole
+sign-off has not yet ended, so no figure of the table below is from main. The
+earlier 1.1 layout of commit `ec128d6` (die 22,296.9 um2) passed every check
+of its whole sign-off (run signoff-6) but the comparison with the recorded
+1.0 figures, which the new outline changes by design. The runs behind the
+1.1 outline are in `runs/synth-area-1.rst` and `runs/outline-1.rst`.
+
+Release 1.0 is built from commit `4bf864c`,
 tagged `v1.0`: `make signoff` from a clean checkout ended
 `SIGNOFF PASS csx`, the release run `signoff run signoff/csx.toml --release`
 on the same build ended `SIGNOFF PASS csx` with nothing open, and the
