@@ -20,3 +20,12 @@ signoff-4,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,clean checkout of ca8
 route-5,2026-12-23,detail_route,-100.7,-460.8,10.1,16636,1482,,58053,lane schedule change (commit 478bf28); synthesis mapped the split network to FAx1; not converging and stopped before the ECO stage
 route-6,2026-12-23,detail_route,23.9,0,12.5,13982,0,14891,61241,lane schedule change with FAx1 kept out; routed clean but 57.15% starting utilization in the frozen outline; not taken
 signoff-5,2026-12-23,signoff,38.9,0,12.9,0,0,10121.7,71986,release 1.0 on commit 4bf864c (tag v1.0): make signoff from a clean build and the release run both SIGNOFF PASS; own checks and views-check pass
+synth-area-1,2026-12-23,synthesis,,,,,,6942.4,53547,release 1.1 synthesis (T9): xp cells in use and the longer search on the RTL of v1.0; estimate misses the clock by 8 ps; 6467 inverters against 12763; cell area without macros; cells with macros
+outline-1a,2026-12-23,eco,13.4,0,13.3,,0,,,ring 0.27/0.216 um with the 1.0 netlist; square core; die 24102.5 um2; flow extraction
+outline-1b,2026-12-23,eco,4.8,0,11.9,,26,,,ring 0.27/0.216 um with the free-policy netlist (T5); die 23585.5 um2; 26 router violations left; not taken
+outline-1c,2026-12-23,columns,,,,,,,,xp netlist in a square core 147.582 um wide; lane gap 44.618 um under the 45.79 um of the columns; stopped
+outline-1d,2026-12-23,eco,26.4,0,13.3,,0,,,xp netlist; width set to 150.498 um; channel 10.8 um; die 22005.6 um2
+outline-1e,2026-12-23,detail_route,,,,,1457,,,derived core shape; reorder-buffer column on the site grid; 1457 violations at the column's pins
+outline-1f,2026-12-23,eco,22.5,0,11.8,,0,,,column on its 1.0 track offset; die 22296.9 um2; layout of ec128d6
+outline-1g,2026-12-23,eco,30.8,0,10.1,,0,,,east strip 12.96 um and 622 input port buffers; die 22063.4 um2; layout of 562408d
+signoff-6,2026-12-23,signoff,34.8,0,6.7,0,0,9202.6,53541,clean clone of ec128d6 (die 22296.9 um2); every check passes but record (figures of 1.0 recorded); own checks pass
