@@ -206,8 +206,12 @@ The register port's flops (``u_regs``, 348 in all, both clock domains) are
 held in a region of the 30 rows along the south edge under the span of the
 port's pins (the west 35% of the die's width), which the global and detailed
 placers keep. Their logic, which has no names of its own in the flat netlist,
-follows them there. In release 1.0 the register file was placed in the
-south-east corner, 40 to 90 um from its pins.
+follows them to the region's edge. In release 1.0 the register file was
+placed in the south-east corner, 40 to 90 um from its pins. The placers keep
+nearly every other cell out of the region (56 cells of 4.1 um2 in the layout
+of run signoff-7), so the flops fill 127.3 of its 425.7 um2 and its
+south-west corner stays empty. A region of about 14 rows would hold the flops
+at the lane band's density.
 
 Register columns
 ----------------
@@ -268,7 +272,7 @@ Where it has not, the rows left over are spread evenly between the slices.
    segment stores 0 and 1 and the M4 wires of the store macros' pins in grey
    (lane cells yellow, emitter cyan, front end green, clock buffers blue). It
    is drawn by ``flow/picture.tcl`` from the routed DEF of a clean build of
-   commit ``ca8805e`` and copied here by ``make publish-pictures``.
+   commit ``562408d`` (release 1.1) and copied here by ``make publish-pictures``.
 
 The emitter's slices start below the lane band, on the die's centre side, and
 grow away from it across the width of both store macros. Coordinate bit b of

@@ -5,7 +5,7 @@ Gelnor-CSX integration notes
 resets, one supply pair and 32 scan chains. Twelve copies are placed on the
 chip, one per builder slice. These notes give what a parent needs to place,
 supply, clock, constrain and test a copy. The figures are those of run
-signoff-5, the release 1.0 sign-off of a clean build of commit ``4bf864c``.
+signoff-7, the release 1.1 sign-off of a clean build of commit ``562408d``.
 The ports and their protocols are specified in the interface description
 (doc/interface.rst).
 
@@ -15,8 +15,10 @@ Outline and pins
 ==========================  ============================================
 item                        value
 ==========================  ============================================
-die                         158.868 x 159.300 um (25,307.7 um2)
-core                        154.548 x 154.980 um, 2.16 um inside the die
+die                         150.768 x 146.340 um (22,063.4 um2)
+core                        150.336 x 145.800 um, one row (0.27 um) inside
+                            the die on the north and south, four sites
+                            (0.216 um) on the west and east
 placement site              ``asap7sc7p5t``, rows of 0.27 um
 signal and clock routing    M2 to M7 (M1 for cell pins only)
 supply                      ``VDD`` and ``VSS`` straps on M8 and M9
@@ -35,7 +37,11 @@ north      M5     65     ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``, in 
 
 Curves enter on the west edge, and records and frame words leave on the east
 edge. The pin order along each edge is given in the floorplan description
-(doc/floorplan.rst, section Pins).
+(doc/floorplan.rst, section Pins). Every data input drives one
+``BUFx2_ASAP7_75t_L`` beside its pin, so each input pin sees the same small
+load, and the register file sits beside its pins at the west end of the south
+edge. The die is a whole number of sites (2,792) and rows (542), so copies
+abut on the placement grid.
 
 The LEF blocks M1 to M7 over the whole outline. The parent routes no signal
 over the block: M8 and M9 hold the block's supply straps, 1.6 um wide at a
@@ -47,17 +53,17 @@ Supply
 
 The specification allows a static drop of 2% of the supply on each rail at
 SS (12.6 mV of 0.63 V). Fed ideally at its M9 pin shapes (14 for each net),
-the block's own drop is 1.54% on ``VDD`` (9.71 mV) and 1.29% on ``VSS``
-(8.16 mV) at the hair workload, both at the reorder-buffer column. The drop of
-the parent's grid and bumps adds to these, so the parent has 0.46 points of
-the 2% left on ``VDD`` and 0.71 on ``VSS`` for the same limit on the whole
-path. The memories' power, and so part of the drop, rests on their
+the block's own drop is 1.10% on ``VDD`` (6.91 mV, beside the reorder-buffer
+column) and 1.14% on ``VSS`` (7.18 mV, between the store macros) at the hair
+workload. The drop of the parent's grid and bumps adds to these, so the
+parent has 0.90 points of the 2% left on ``VDD`` and 0.86 on ``VSS`` for the
+same limit on the whole path. The memories' power, and so part of the drop, rests on their
 typical-only views and is an estimate.
 
-Power at the hair workload (``+test=workload``) at SS is 75.2 mW, of which
+Power at the hair workload (``+test=workload``) at SS is 72.1 mW, of which
 41.4 mW is in the six memory macros (an estimate from their typical views and
-the specification's 2.5 mW and 1.5 mW per macro), 5.3 mW in the clock network
-and 1.8 mW leakage.
+the specification's 2.5 mW and 1.5 mW per macro), 4.8 mW in the clock network
+and 1.5 mW leakage.
 
 Clocks
 ------
@@ -77,8 +83,8 @@ registers, and their spread, are:
 =============  ==========  ==========  ==========  ===================================
 clock          SS          TT          FF          port register skew at SS
 =============  ==========  ==========  ==========  ===================================
-``clk_core``   217.6 ps    164.9 ps    135.1 ps    9.0 ps over 1,863 port registers
-``clk_cfg``    127.3 ps    97.7 ps     80.7 ps     1.7 ps over 72 port registers
+``clk_core``   213.3 ps    160.3 ps    130.4 ps    10.0 ps over 1,869 port registers
+``clk_cfg``    82.5 ps     60.9 ps     48.9 ps     1.0 ps over 72 port registers
 =============  ==========  ==========  ==========  ===================================
 
 Port budgets
@@ -101,7 +107,8 @@ these streams
 ``scan_in[0]``, ``scan_out[0]``           ``clk_cfg``   50% (2 ns)          50% (2 ns)
 ========================================  ============  ==================  ===================
 
-Hold is met with no delay outside the block. Every timed path from an input
+Hold is met with no delay outside the block, with 7.5 ps to spare at FF on
+the worst curve inputs. Every timed path from an input
 ends at a register inside the block, and every timed path to an output starts
 at one. The timing models below give each port's setup, hold and clock to
 output at SS and FF.
@@ -158,7 +165,7 @@ chains     clock          flops    length
 
 ``scan_en`` high selects shift and opens every clock gate through its test
 enable. Shift mode runs both clocks at 100 MHz (10 ns), where setup has
-510 ps of slack at SS. Both resets must be released during shift. The
+550 ps of slack at SS. Both resets must be released during shift. The
 project's scan-shift check flushes a pattern through every chain of the
 routed netlist (``make scan-shift``). Capture through the functional paths is
 not checked, and no test patterns are supplied.
@@ -191,10 +198,24 @@ Each model was written in a session of its own with one corner loaded, from
 constraints without the driving cell. Setup and hold arcs carry the block's
 derates, and the clock-to-output arcs do not, so a parent's own derate on the
 instance covers them. No arc passes through a memory macro, because every port
-is registered, so no arc rests on the memories' typical-only views. The model
-gives ``scan_en`` a setup check against ``clk_cfg``, which the block's own
-constraints bound by one core period only. The area in the models is the
-outline's.
+is registered, so no arc rests on the memories' typical-only views. The area
+in the models is the outline's.
+
+The models agree with the routed netlist and its SPEF in the same timer
+within 0.76 ps at SS and FF, for setup and hold at every input and the latest
+and earliest clock to output at every output, against a tolerance of 2 ps
+(at 40 ps of input transition and 5 fF, run views-2). ``make views-check``
+repeats this comparison.
+
+The models give ``scan_en`` setup and hold checks against ``clk_cfg`` as well
+as against ``clk_core``, because it drives the scan enable of the 179
+``clk_cfg`` flops of chain 0. The block's own constraints time ``scan_en`` on
+``clk_core`` and bound its paths to the ``clk_cfg`` flops by the 909 ps limit
+between the asynchronous clocks, which a model cannot hold, so a parent that
+times ``scan_en`` on ``clk_core`` treats the ``clk_cfg`` check as a crossing
+under its own constraints. ``scan_en`` is held at 0 in ``func`` and changes
+only between shift and capture, since the block alone needs about 626 ps of
+the 909 ps period for it at SS.
 
 Open items
 ----------
@@ -202,10 +223,11 @@ Open items
 The pending list is empty. The following are estimates or not measured:
 
 * The memories have typical-only timing and power views. Paths into and out of
-  them carry a 10% derate, and their power (41.4 of 75.2 mW) and its share of
+  them carry a 10% derate, and their power (41.4 of 72.1 mW) and its share of
   the static drop are estimates.
 * The drop is the block's alone, from ideal supplies at its M9 pins.
-* The SPEF files are not compared with the sign-off's own extraction, and the
-  timing models are not compared with flat timing of the block in a parent.
+* The SPEF files are not compared with the sign-off's own extraction. The
+  timing models are compared with the block's flat timing at one operating
+  point (40 ps, 5 fF), not over their tables and not in a parent.
 * The LEF has no antenna data, because the kit has no antenna rules.
 * Scan capture, test patterns and fault coverage are not provided.

@@ -29,3 +29,5 @@ outline-1e,2026-12-23,detail_route,,,,,1457,,,derived core shape; reorder-buffer
 outline-1f,2026-12-23,eco,22.5,0,11.8,,0,,,column on its 1.0 track offset; die 22296.9 um2; layout of ec128d6
 outline-1g,2026-12-23,eco,30.8,0,10.1,,0,,,east strip 12.96 um and 622 input port buffers; die 22063.4 um2; layout of 562408d
 signoff-6,2026-12-23,signoff,34.8,0,6.7,0,0,9202.6,53541,clean clone of ec128d6 (die 22296.9 um2); every check passes but record (figures of 1.0 recorded); own checks pass
+signoff-7,2026-12-23,signoff,41.1,0,7.5,0,0,9091.3,53541,release 1.1 on commit 562408d: make signoff from a clean clone and the release run both SIGNOFF PASS; die 22063.4 um2; own checks and views-check with the model comparison pass
+views-2,2026-12-23,views,,,,,,,,release 1.1 views of signoff-7; models within 0.76 ps of flat timing at SS and FF (tolerance 2 ps); 1.0 views failed on 20 inputs by up to 3.9 ps

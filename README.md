@@ -9,69 +9,87 @@ depth-first by midpoint de Casteljau subdivision, and writes one 16-bit
 quantized linear swept sphere or axis-aligned box per subsegment into a
 reorder buffer that drains in order, two 128-bit records a cycle. It is one
 flat hard macro on ASAP7 at 1.1 GHz with one split lane, six SRAM macros and
-about 58,600 cells.
+about 53,500 cells in a die of 22,063 um2.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout with the supply and signal wires hidden, drawn by the
-picture step (`flow/picture.tcl`) from the routed DEF of a clean build of
-commit `ca8805e` and copied here by `make publish-pictures`. The standard
-cells are coloured by unit: front end green, lane yellow, emitter cyan,
-reorder buffer magenta, register port and synchronizers red, and clock-tree
-buffers blue. Repair and port buffers stay grey. The lane's two segment-store
-macros (yellow) stand at the north edge with the lane's register slices
-between them, and the four reorder-buffer macros (magenta) form the column
-near the east edge. Only registers and macros keep their unit in their
-names, so every other cell is given the unit of the nearest register or
-macro that it drives.
+The routed layout of release 1.1 with the supply and signal wires hidden,
+drawn by the picture step (`flow/picture.tcl`) from the routed DEF of commit
+`562408d` and copied here by `make publish-pictures`. The standard cells are
+coloured by unit: front end green, lane yellow, emitter cyan, reorder buffer
+magenta, register port and synchronizers red, and clock-tree buffers blue.
+Repair and port buffers stay grey. The lane's two segment-store macros
+(yellow) stand at the north edge with the lane's register slices between
+them, the four reorder-buffer macros (magenta) form the column near the east
+edge, and the register port sits beside its pins at the west end of the south
+edge. Only registers and macros keep their unit in their names, so every
+other cell is given the unit of the nearest register or macro that it drives.
 
 ## Status
 
-**Release 1.0 is the signed-off release.** The main branch now builds the
-release 1.1 candidate: the same RTL, clocks, modes, ports, memories and
-targets in a smaller outline (die 150.768 x 146.340 um, 22,063.4 um2, from
-the floorplan stage at commit `562408d`, against 25,307.7 um2). Its whole
-sign-off has not yet ended, so no figure of the table below is from main. The
-earlier 1.1 layout of commit `ec128d6` (die 22,296.9 um2) passed every check
-of its whole sign-off (run signoff-6) but the comparison with the recorded
-1.0 figures, which the new outline changes by design. The runs behind the
-1.1 outline are in `runs/synth-area-1.rst` and `runs/outline-1.rst`.
+**Release 1.1, signed off.** Release 1.1 is the block of release 1.0 (same
+RTL, clocks, modes, ports, memories and targets) in a smaller outline. It is
+built from commit `562408d`, and the tag `v1.1` marks the commit that adds
+its record and documents to it with no change of a flow file:
+`make signoff` from a clean checkout ended `SIGNOFF PASS csx`, the release
+run `signoff run signoff/csx.toml --release` on the same build ended
+`SIGNOFF PASS csx` with nothing open and the lock compared, and the project's
+own checks, the views' read-back and the comparison of the timing models
+with flat timing passed on the same layout (run signoff-7). The pending list
+is empty. The RTL is that of the freeze at commit `9740e3d`.
 
-Release 1.0 is built from commit `4bf864c`,
-tagged `v1.0`: `make signoff` from a clean checkout ended
-`SIGNOFF PASS csx`, the release run `signoff run signoff/csx.toml --release`
-on the same build ended `SIGNOFF PASS csx` with nothing open, and the
-project's own checks and the views' read-back passed on the same layout
-(run signoff-5). The pending list is empty. The RTL is that of the freeze at
-commit `9740e3d`.
+Release 1.0 stays buildable from its tag `v1.0` (commit `4bf864c`, run
+signoff-5): `git checkout v1.0 && make signoff`.
+
+The die fell by 12.8%, against the project's own target for 1.1 of at most
+24,040 um2 (5% below 1.0). The locked limits keep the 1.0 outline of
+25,308 um2 as the ceiling. The gain comes from three changes, each measured
+(`runs/synth-area-1.rst`, `runs/outline-1.rst`): a core-to-die ring of one
+row and four sites instead of 2.16 um, synthesis with the kit's xp cells,
+whose inverting gates take the inverter behind each flop's QN (1,162 um2
+and 6,296 inverters fewer), and a core shape derived from the macros. No
+register was removed. Area-oriented resynthesis buys nothing at this point,
+because the macros, not the cell area, bound the core's width and height.
+
+| figure | release 1.0 (signoff-5, `4bf864c`) | release 1.1 (signoff-7, `562408d`) |
+|---|---|---|
+| die | 158.868 x 159.300 um, 25,307.7 um2 | 150.768 x 146.340 um, 22,063.4 um2 |
+| core | 154.548 x 154.980 um, 23,951.8 um2 | 150.336 x 145.800 um, 21,919.0 um2 |
+| cells, synthesized and placed | 58,644 and 71,986 | 53,541 and 67,421 |
+| cell area, placed | 10,121.7 um2 | 9,091.3 um2 |
+| start utilization | 55.87% | 55.73% |
+| power, hair workload, SS | 75.2 mW (estimate) | 72.1 mW (estimate) |
+| setup slack, SS | +38.9 ps | +41.1 ps |
+| hold slack, FF | +12.9 ps | +7.5 ps |
+| static IR drop, VDD and VSS | 1.54% and 1.29% | 1.10% and 1.14% |
 
 The memories (`fakeram7_64x256`, `fakeregfile_128x64`) have typical-only
 timing and power views. Figures that rest on them are estimates: the power
-(41.4 of the 75.2 mW are in the memories), the static drop, which follows the
+(41.4 of the 72.1 mW are in the memories), the static drop, which follows the
 power, and the timing of paths into and out of the memories, which carry a 10%
 derate. No arc of the timing models passes through a memory.
 
-Every figure below is from run signoff-5 on commit `4bf864c` (`v1.0`).
+Every figure below is from run signoff-7 on commit `562408d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz (0.909 ns) | setup slack +38.9 ps; no endpoint within 30 ps | signoff-5 |
-| hold, FF 0.77 V 0 C | met | +12.9 ps; 11,774 of 24,170 endpoints within 30 ps | signoff-5 |
-| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-5 |
-| scan shift mode | 100 MHz | setup slack +510 ps; 32 chains flushed | signoff-5 |
-| uncertainty, derates, port budgets, driver and load | as specified | port register skew 9.0 ps at SS | signoff-5 |
-| outline | aspect up to 1.3, 56% at start, die frozen at 25,308 um2 | die 158.868 x 159.300 um (25,307.7 um2), aspect 1.003, 55.87% at start, 60.4% routed | signoff-5 |
-| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-5 |
-| static IR drop per rail | 2% | 1.54% VDD, 1.29% VSS (estimate, memories' power) | signoff-5 |
-| SLVT share | at most 35% of cells | 15.8% | signoff-5 (`make vt-mix`) |
-| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-5 (views) |
-| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-5 (bench) |
-| unsplit latency | at most 20 cycles | 17 cycles | signoff-5 (bench) |
-| cells | about 50,000 planned, about 58,600 for one lane at the freeze | 58,644 synthesized, 71,986 placed | signoff-5 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-5 |
-| coverage | 90% of lines and branches | 97.9% and 96.2% | signoff-5 |
-| mutants | 85% of all, 70% of control | 100% and 90% (survivors in the clock-gate enable, see below) | signoff-5 |
-| power, hair workload at SS | recorded | 75.2 mW (estimate, 41.4 mW in the memories) | signoff-5 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz (0.909 ns) | setup slack +41.1 ps; no endpoint within 30 ps | signoff-7 |
+| hold, FF 0.77 V 0 C | met | +7.5 ps at curve inputs with no delay outside; 13,831 of 24,170 endpoints within 30 ps | signoff-7 |
+| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-7 |
+| scan shift mode | 100 MHz | setup slack +550 ps; 32 chains flushed | signoff-7 |
+| uncertainty, derates, port budgets, driver and load | as specified | port register skew 10.0 ps at SS | signoff-7 |
+| outline | aspect up to 1.3, 56% at start; die at most 25,308 um2 (locked), 24,040 um2 (1.1 target) | die 150.768 x 146.340 um (22,063.4 um2), core aspect 0.970, 55.73% at start, 61.3% routed | signoff-7 |
+| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-7 |
+| static IR drop per rail | 2% | 1.10% VDD, 1.14% VSS (estimate, memories' power) | signoff-7 |
+| SLVT share | at most 35% of cells | 15.1% | signoff-7 (`make vt-mix`) |
+| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-7 (views) |
+| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-7 (bench) |
+| unsplit latency | at most 20 cycles | 17 cycles | signoff-7 (bench) |
+| cells | about 50,000 planned, about 58,600 for one lane at the freeze | 53,541 synthesized, 67,421 placed | signoff-7 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-7 |
+| coverage | 90% of lines and branches | 97.9% and 96.2% | signoff-7 |
+| mutants | 85% of all, 70% of control | 100% and 90% (survivors in the clock-gate enable, see below) | signoff-7 |
+| power, hair workload at SS | recorded | 72.1 mW (estimate, 41.4 mW in the memories) | signoff-7 |
 
 The two surviving control mutants change only the lane's clock-gate enable,
 which no port shows. `make gate-check` checks the gate rule of the
@@ -82,7 +100,9 @@ first mutant, and `make gate-proof` proves the second equivalent
 ## Views
 
 `make views` builds the hand-off views below `build/views` from the signed-off
-layout, `make views-check` reads them back, and `make signoff` runs both.
+layout, `make views-check` reads them back and compares both timing models
+with the routed netlist's own timing (within 0.76 ps against a tolerance of
+2 ps, run views-2), and `make signoff` runs both.
 Nothing built is committed. The integration notes (`doc/integration.rst`) give
 the outline, pins, supply, clocks, port budgets, resets and scan for the
 parent.
@@ -101,7 +121,9 @@ parent.
 
 - The memories' figures are estimates, as stated above.
 - The static drop is the block's alone, from ideal supplies at its M9 pins; the parent's drop adds to it.
-- The SPEF views are not compared with the sign-off's extraction, and the timing models not with flat timing in a parent.
+- The SPEF views are not compared with the sign-off's extraction. The timing models are compared with the block's flat timing at one operating point, not over their tables and not in a parent.
+- Hold at the curve inputs is +7.5 ps at FF with no delay outside the block, thinner than release 1.0's +12.9 ps.
+- The register port's region holds only its flops, which fill 30% of it, so a corner of about 200 um2 stays empty; a region of about 14 rows would do. With a second lane the region and the register port's pins would have to move east of the south band's store macro, which the flow does not do.
 - Scan capture, test patterns and fault coverage are not provided.
 - A lane schedule that gives a wide split the write register first would take depth-3 curves in 11 cycles instead of 12 and depth-1 curves in 2 instead of 8/3, but its layout needed 2,600 more cells (runs route-5 and route-6). No target asks for it.
 
@@ -145,4 +167,6 @@ a review or a failing test. One change to the lane's schedule was made for a
 failing unit check and returned after runs route-5 and route-6, so `rtl/`
 equals the frozen RTL. At the frozen RTL,
 56% starting utilization gives a core of 154.548 x 154.980 um (23,952 um2) and
-a die of 158.868 x 159.300 um (25,308 um2), an aspect ratio of 1.003.
+a die of 158.868 x 159.300 um (25,308 um2), an aspect ratio of 1.003, the
+outline of release 1.0. Release 1.1 keeps the RTL and sizes a smaller outline
+by the same 56% rule (doc/floorplan.rst, "Core size").
