@@ -4,8 +4,7 @@ open_stage $results/7_columns.odb
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_signal_layer-$max_routing_layer
 
 # register port region
-# Only the flops are held there. Their logic follows them, and other cells
-# may share the rows.
+# Only the flops are held there, and their logic follows them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block register_port]
