@@ -63,6 +63,16 @@ wire length                            639,948 um      582,424 um
 The memories' views are typical only, so their 41.4 mW of the power, the
 static drop and the timing of paths into and out of them are estimates.
 
+At placement
+------------
+
+Before the clock tree and routing, the placed layout was checked as the
+floorplan requires: the global router's congestion report at detailed
+placement showed no edge over capacity on M2 to M7 (26.2% of the tracks
+used), setup slack at SS with ideal clocks was +21.4 ps, and all 3,870 lane
+and emitter registers lay on their scripted sites (worst 0.000 um, against a
+limit of 1 um). The store macros' pins on M4 routed with no violation.
+
 Slack
 -----
 
