@@ -39,7 +39,9 @@ with flat timing passed on the same layout (run signoff-7). The pending list
 is empty. The RTL is that of the freeze at commit `9740e3d`.
 
 Release 1.0 stays buildable from its tag `v1.0` (commit `4bf864c`, run
-signoff-5): `git checkout v1.0 && make signoff`.
+signoff-5): `git checkout v1.0 && make signoff`. `make route` at the tag, in
+a clean clone, rebuilt the release 1.0 layout equal, DEF for DEF, to the one
+built before the 1.1 work began.
 
 The die fell by 12.8%, against the project's own target for 1.1 of at most
 24,040 um2 (5% below 1.0). The locked limits keep the 1.0 outline of
