@@ -82,13 +82,20 @@ Registers
 address    name         access  reset           content
 =========  ===========  ======  ==============  ==============================================================
 0x00       ``ID``       RO      0x43535801      ``"CSX"`` and the lane count in bits 7:0
-0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``; other bits read as zero
+0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``, bit 2 ``box_only``; other bits read as zero
 0x02       ``TOL``      RW      0x00000000      tolerance, FP32 (0.0 splits every curved segment three times)
 0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``
 0x04       ``CURVES``   RO      0               curves accepted since the last core reset, modulo 2^32
 0x05       ``RECORDS``  RO      0               records transferred since the last core reset, modulo 2^32
 other      none         RO      0               reads return zero, writes are ignored
 =========  ===========  ======  ==============  ==============================================================
+
+``CTRL.max_depth`` limits the subdivision depth of every curve. With
+``CTRL.box_only`` set, every curve is issued as mode 1 and gives axis-aligned
+boxes whatever its ``curve_mode``. The frame word's mode bit then reads 1,
+while its other fields, the depth, the slots and the strand-local indices are
+those of the same curve with ``box_only`` clear. Bits 31:3 of a ``CTRL`` write
+are ignored. ``box_only`` exists from release 1.2. In 1.1, bit 2 reads as zero.
 
 Writes to read-only registers are ignored. ``STATUS.core_alive`` is the core's
 running state, synchronized into ``clk_cfg``: it is 0 while the core is in reset
@@ -106,13 +113,37 @@ both are exact.
 When control values take effect
 -------------------------------
 
-A curve is issued with the control values that the core holds when the curve
-reaches the depth decision, about six cycles after its acceptance. A curve
-accepted after a read of ``STATUS`` that returns ``pending = 0`` uses the values
-of every write acknowledged before that read. For a curve accepted while
-``pending`` is 1, either the old or the new values may apply, so software that
-changes ``TOL`` or ``CTRL`` between two batches of curves waits for
-``pending = 0`` before it sends the second batch.
+The core takes a new copy of ``TOL``, ``CTRL.max_depth`` and ``CTRL.box_only``
+in one cycle. A curve uses ``TOL`` as it enters the issue stage, at least five
+cycles after its acceptance, and ``max_depth`` and ``box_only`` one cycle or
+more later, at the depth decision, which waits while the lane or the reorder
+buffer holds the curve back. The curve's frame word leaves the block at that
+decision or later. When a copy lands between the two steps, the curve uses the
+old ``TOL`` with the new ``CTRL`` values, and never the new ``TOL`` with the
+old ``CTRL`` values. For one write, the curves fall into three groups.
+
+=================================================================  ========================================
+curve                                                              values
+=================================================================  ========================================
+its frame word has transferred before the write's ``cfg_req``      old
+accepted after a read of ``STATUS`` that returns ``pending = 0``,
+with the read after the write's ``cfg_ack``                        new
+any other curve                                                    old or new, ``TOL`` no newer than ``CTRL``
+=================================================================  ========================================
+
+A curve accepted before the write can therefore still get the new values when
+it waits behind a busy lane or a full reorder buffer (``rec_ready`` held low).
+Software that changes ``TOL`` or ``CTRL`` between two batches of curves waits
+until the last frame word of the first batch has transferred, writes, reads
+``STATUS`` until ``pending`` is 0, and then sends the second batch. The same
+rule holds in release 1.1 for ``TOL`` and ``max_depth``.
+
+To find out whether the block has ``box_only``, software writes ``CTRL`` with
+bit 2 set and reads it back. Because the write reaches curves in flight, the
+probe is made only while no curve is in flight: after a reset and before the
+first curve, or once every frame word and record has left. Software then
+writes the previous ``CTRL`` value again and waits for ``pending = 0`` before it
+sends curves.
 
 Resets
 ------
@@ -129,7 +160,7 @@ Core reset alone (``rst_core_n``):
   window before the ports go quiet, and are then correct.
 * ``curve_ready``, ``rec_valid`` and ``frame_valid`` stay low during the reset.
   After it, ``curve_ready`` rises once the configuration side has sent the
-  register values again, which takes about 20 ``clk_cfg`` cycles.
+  register values again (``TOL`` and ``CTRL`` as last written), which takes about 20 ``clk_cfg`` cycles.
 * On the configuration side, ``STATUS.core_alive`` reads 0 and
   ``STATUS.pending`` reads 1 until the values have landed. A register access in
   flight completes normally. ``CURVES`` and ``RECORDS`` keep their last copies
@@ -143,8 +174,9 @@ Configuration reset alone (``rst_cfg_n``):
   high, as a new access.
 * The core keeps its control values and keeps running. When the reset ends,
   the configuration side sends the reset values (``TOL`` = 0.0,
-  ``max_depth`` = 3), which the core then uses. Curves accepted before they land
-  may use either set.
+  ``max_depth`` = 3, ``box_only`` = 0), which the core then uses. Curves
+  accepted before they land may use either set, or the old ``TOL`` with the
+  reset ``CTRL`` values.
 
 Both resets together: every state above is cleared, and ``curve_ready`` rises
 after both resets have ended and the reset values have landed.

@@ -127,7 +127,12 @@ Primitives
 ~~~~~~~~~~
 
 Each leaf ``P0`` to ``P3`` gives one 128-bit record. Its kind follows the
-curve's ``mode`` bit: 0 for a linear swept sphere and 1 for an axis-aligned box.
+curve's issued mode: 0 for a linear swept sphere and 1 for an axis-aligned box.
+The issued mode is the curve's ``mode`` bit, or 1 when the core's copy of
+``CTRL.box_only`` is 1 as the curve passes the depth decision, the second
+issue stage, where the depth is limited to ``max_depth``. The depth, the
+slots, the strand-local indices and every other field of the frame word do not
+depend on ``box_only``.
 The 16-bit grid has a step of ``2^17`` units of ``X``, so a grid value ``q`` is
 worth ``q * 2^(F-138)`` in world space and spans eight times the largest input
 value. The three guard bits hold the box extents and the widened radius without
@@ -191,7 +196,7 @@ bits        field
 79:72       first slot
 95:80       first strand-local index (the base)
 97:96       depth ``d``
-98          ``mode``
+98          issued mode, the kind of the curve's records
 99          ``strand_start``
 100         ``special``: some input value was an infinity or a NaN
 127:101     zero
@@ -394,9 +399,15 @@ Registers and crossings
 -----------------------
 
 The register file lives in the ``clk_cfg`` domain and always acknowledges a
-request without waiting on the core. Control values (``TOL`` and
-``CTRL.max_depth``, 34 bits) reach the core through a held copy qualified by a
-four-phase request and acknowledge, each through a two-flop synchronizer.
+request without waiting on the core. Control values (``TOL``,
+``CTRL.max_depth`` and ``CTRL.box_only``, 35 bits) reach the core through a
+held copy qualified by a four-phase request and acknowledge, each through a
+two-flop synchronizer. The core copies all 35 bits in one cycle. It applies
+``TOL`` in the first issue stage, where the threshold is formed, and
+``max_depth`` and ``box_only`` together in the second, where the depth is
+limited and the mode is issued. A copy that lands while a curve is between the
+two stages therefore gives that curve the old ``TOL`` and the new ``CTRL``
+values.
 
 * The configuration side sends the registers after every write, after its own
   reset, and whenever the core-alive bit, synchronized into ``clk_cfg``, rises.
