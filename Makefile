@@ -18,6 +18,7 @@ include flow/views.mk
 include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 all: synth
 
