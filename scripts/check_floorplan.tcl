@@ -309,21 +309,32 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+# A routed wire is read with the database's decoder, whose layer is that of
+# the current segment or via end.
 set top_index [lsearch $layer_order $top_signal_layer]
+set decoder [odb::dbWireDecoder]
+set layered [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_POINT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[lsearch $layer_order [[$shape getTechLayer] getName]] > $top_index} {
-                fail "net [$net getName] is routed above $top_signal_layer"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed_nets
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $layered && [lsearch $layer_order [[$decoder getLayer] getName]] > $top_index} {
+            fail "net [$net getName] is routed above $top_signal_layer"
+            break
         }
     }
 }
+puts "routed signal nets read: $routed_nets"
+
 
 # scan chains
 # Each chain is followed from its scan_in port through SI and QN to its
