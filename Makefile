@@ -126,19 +126,26 @@ verify:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
 # the set that CI runs
-CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift
+CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift eco-bench
 
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
 
-# the whole sign-off from a clean build, then the project's own checks
+# the whole sign-off from a clean build, then the project's own checks, for
+# release 1.1 and then for ECO 1 on its layout
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k views views-check slack-report || status=1; \
+	if $(MAKE) eco; then \
+		$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) -k eco-checks eco-mutants eco-proof eco-views eco-slack-report || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
 
 clean:

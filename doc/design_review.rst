@@ -300,3 +300,113 @@ which gave FR1 to FR5.
        port's pins have to move east of the south band's west macro, which
        the flow does not do yet.
      - open; the floorplan check fails a cell in a macro's keep-out
+
+Review of ECO 1 (release 1.2)
+-----------------------------
+
+The plan for release 1.2 adds ``CTRL.box_only`` to the frozen release 1.1 as
+an ECO on its routed database. Its review found ER1 to ER7. ER8 was found
+later by the ECO's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER1
+     - The lane is busy at depth 2 and the reorder buffer is full, so three
+       or four curves of batch A wait before the depth decision. Software
+       writes ``box_only = 1`` right after batch A's last curve is accepted;
+       the core's copy changes about 12 core cycles later, and every waiting
+       curve of batch A comes out as boxes. The same holds for ``max_depth``
+       and ``TOL`` in 1.1.
+     - serious
+     - The interface document states which curves a write reaches: a curve
+       whose frame word left before the write keeps the old values, one
+       accepted after a read of ``pending = 0`` gets the new ones, and any
+       other may get either. Software waits for the earlier batch's last
+       frame word before it writes.
+     - ``box_only_suite`` (window part): a write at a batch boundary in
+       streaming with ``rec_ready`` held low, each curve checked against the
+       rule, failing unless some curve of the earlier batch took the new
+       value; and the same change made by the rule, where every curve must
+       be exact
+   * - ER2
+     - Every free site of the routed 1.1 database holds a filler, so three
+       flops and their gates either move start cells or need free sites, and
+       the frozen placement comparison fails.
+     - serious
+     - The ECO removes only the fillers under its new cells, places each
+       cell on the nearest run of filler-only sites beside the cell that it
+       serves, and refills the rest of those runs. Fillers are not part of
+       the frozen comparison.
+     - ECO report (cells added, fillers removed, start cells moved 0);
+       sign-off ``frozen`` (placement, pins, pin order, outline, clock tree)
+       and ``drc``
+   * - ER3
+     - The start database is rebuilt by make. A changed tool or thread count
+       gives another layout, the frozen comparison still passes against it,
+       and "cells moved 0" then describes the rebuild, not 1.1.
+     - minor
+     - make compares the rebuilt routed DEF with the hash of run signoff-7's
+       (``eco/start.sha256``) and stops before the ECO if they differ.
+     - ``make eco-start-check``, seen to fail on a start DEF with one cell
+       moved by one site (run eco-1)
+   * - ER4
+     - The new copy leaves ``u_regs`` and enters ``u_issue``, two instances
+       of ``csx``. Without a new connection in ``csx``, synthesis ties the
+       input off and the first box-only curve fails.
+     - minor
+     - The patch changes ``csx_regs``, ``csx_issue`` and ``csx``.
+     - ECO bench; sign-off ``equiv`` and ``rtl`` of the ECO's netlist;
+       mutants ``issue_tied0`` and ``issue_tied1``
+   * - ER5
+     - A netlist of the patched RTL has no scan chains, so its ``scan_out``
+       bits differ from the ECO netlist's in every cycle unless the scan
+       ports are listed as inserted, and nothing ties the ECO netlist to the
+       patched RTL itself.
+     - minor
+     - The ECO's configuration runs ``equiv`` against a synthesis of the
+       patched RTL and ``rtl`` against the patched RTL, with the scan ports
+       inserted at layout as in 1.1.
+     - sign-off ``equiv`` and ``rtl`` of ``signoff/csx_eco.toml``
+   * - ER6
+     - A driver writes bit 2, reads ``CTRL`` and clears the bit, about
+       32 ns. Curves that reach the depth decision in between come out as
+       boxes that the host never asked for.
+     - minor
+     - The probe is made only while no curve is in flight, and software
+       waits for ``pending = 0`` after restoring the bit.
+     - interface document; ``box_only_suite`` (probe part, after reset and
+       on a block drained after traffic)
+   * - ER7
+     - After a core reset ``curve_ready`` stays low until the configuration
+       side's value has overwritten the core's copy, so a mutant reset value
+       of the copy never reaches a curve.
+     - minor
+     - A survivor in the changed lines gets a better test or, where no port
+       can show it, a proof that it is equivalent, and is listed.
+     - ``make eco-mutants`` (24 mutants of the changed lines);
+       ``make eco-proof`` for the copy's reset value and its lost reset
+   * - ER8
+     - The threshold is formed from ``TOL`` as a curve enters the first issue
+       stage, while ``max_depth`` and ``box_only`` are applied a stage later.
+       A configuration reset in mid-traffic with ``TOL`` and ``box_only``
+       changed gave one curve the old ``TOL`` with the reset ``CTRL``
+       values, a set that neither the old nor the new state holds. Release
+       1.1 does the same with ``TOL`` and ``max_depth``.
+     - minor
+     - None in the RTL, since ECO 1 keeps 1.1's behaviour with
+       ``box_only = 0``. The specification and the interface document state
+       it: the core takes the three values in one cycle, and a curve between
+       the two issue stages at that cycle uses the old ``TOL`` with the new
+       ``CTRL`` values, never the reverse. Software that follows the batch
+       rule of ER1 never sees it. Copies of ``max_depth`` and ``box_only``
+       in the first issue stage would remove it in a later change.
+     - ``box_only_suite`` (resets part), checked by the stated rule; the
+       same run under ``+same_set``, which demands one state per curve,
+       fails and is kept as a listed miss (doc/checks.rst)

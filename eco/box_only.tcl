@@ -157,7 +157,8 @@ set rdata_value_n [net_at $rdata_gate B2]
 # new cells
 set added {}
 set box [add_cell SDFHx1_ASAP7_75t_L {u_regs.reg_box_only$_DFFE_PP_}]
-set held [add_cell SDFHx1_ASAP7_75t_L {u_regs.ctrl_held[34]$_DFFE_PP_}]
+# Bus indices in instance names are stored escaped, as synthesis wrote them.
+set held [add_cell SDFHx1_ASAP7_75t_L {u_regs.ctrl_held\[34\]$_DFFE_PP_}]
 set copy [add_cell SDFHx2_ASAP7_75t_L {u_regs.box_only$_DFFE_PP_}]
 set write_inverter [add_cell INVx1_ASAP7_75t_R eco_box_only_write_inv]
 set box_next [add_cell OAI22xp33_ASAP7_75t_R eco_box_only_mux]

@@ -61,7 +61,7 @@ $(ECO_PNR)/finish.sha: $(ECO_PNR)/3_detail_route.odb FORCE
 
 # Views and checks of an earlier ECO layout are cleared with it.
 $(ECO_PNR)/eco.odb: $(ECO_PNR)/finish.sha
-	rm -rf $(ECO_DIR)/views $(ECO_DIR)/checks $(ECO_DIR)/floor
+	rm -rf $(ECO_DIR)/views $(ECO_DIR)/checks $(ECO_DIR)/floor $(ECO_DIR)/route
 	$(call eco_stage,finish)
 
 $(ECO_PNR)/eco.def $(ECO_PNR)/eco.v: $(ECO_PNR)/eco.odb ;
@@ -85,30 +85,61 @@ eco-gds: eco
 eco-bench: $(ECO_SRC)/patched
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff-eco-bench
 
-# The main flow's checks and views run on the ECO's layout. Its files are
-# taken as they are (-o), so that no stage of the main flow starts in the
-# ECO's folders.
+# The main flow's checks and views run on the ECO's layout, through folders
+# of links under the names that the main flow reads. The links are taken as
+# they are (-o), so that no stage of the main flow starts there.
+ECO_ROUTE := $(ECO_DIR)/route
 ECO_FLOOR := $(ECO_DIR)/floor
-ECO_MAKE = $(MAKE) -o $(ECO_PNR)/eco.odb -o $(ECO_PNR)/eco.def -o $(ECO_PNR)/eco.v -o $(ECO_PNR)/eco.gds \
+ECO_MAKE = $(MAKE) -o $(ECO_ROUTE)/eco.odb -o $(ECO_ROUTE)/eco.def -o $(ECO_ROUTE)/eco.v -o $(ECO_ROUTE)/eco.gds \
 	-o $(ECO_FLOOR)/10_detail_place.odb -o $(ECO_FLOOR)/10_detail_place.def \
-	ROUTE_DIR=$(ECO_PNR) PNR_NETLIST=$(ECO_SYNTH)/csx.v CHECKS_DIR=$(ECO_DIR)/checks
+	ROUTE_DIR=$(ECO_ROUTE) PNR_NETLIST=$(ECO_SYNTH)/csx.v CHECKS_DIR=$(ECO_DIR)/checks
 
-eco-checks: $(ECO_PNR)/eco.odb
+define eco_link
+ln -sfn $(abspath $1) $2
+endef
+
+$(ECO_ROUTE)/linked: $(ECO_PNR)/eco.gds
+	mkdir -p $(ECO_ROUTE)
+	$(foreach file,eco.odb eco.def eco.v eco.gds columns.sites scan_chains.rpt,\
+		$(call eco_link,$(ECO_PNR)/$(file),$(ECO_ROUTE)/$(file));)
+	touch $@
+
+eco-checks: $(ECO_ROUTE)/linked
 	mkdir -p $(ECO_FLOOR)
-	ln -sfn $(abspath $(ECO_PNR)/eco.odb) $(ECO_FLOOR)/10_detail_place.odb
-	ln -sfn $(abspath $(ECO_PNR)/eco.def) $(ECO_FLOOR)/10_detail_place.def
-	ln -sfn $(abspath $(PNR_DIR)/7_columns.def) $(ECO_FLOOR)/7_columns.def
-	cp $(PNR_DIR)/columns.sites $(ECO_FLOOR)/columns.sites
+	$(call eco_link,$(ECO_PNR)/eco.odb,$(ECO_FLOOR)/10_detail_place.odb)
+	$(call eco_link,$(ECO_PNR)/eco.def,$(ECO_FLOOR)/10_detail_place.def)
+	$(call eco_link,$(PNR_DIR)/7_columns.def,$(ECO_FLOOR)/7_columns.def)
+	$(call eco_link,$(PNR_DIR)/columns.sites,$(ECO_FLOOR)/columns.sites)
 	status=0; \
 	$(ECO_MAKE) PNR_DIR=$(ECO_FLOOR) floor-check || status=1; \
 	$(ECO_MAKE) xprop XPROP_RTL="$(ECO_RTL)" || status=1; \
-	$(ECO_MAKE) scan-shift SCAN_DB=$(ECO_PNR)/eco.odb SCAN_REPORT=$(ECO_PNR)/scan_chains.rpt || status=1; \
-	$(ECO_MAKE) vt-mix VT_INPUT=$(ECO_PNR)/eco.def || status=1; \
+	$(ECO_MAKE) scan-shift SCAN_DB=$(ECO_ROUTE)/eco.odb SCAN_REPORT=$(ECO_ROUTE)/scan_chains.rpt || status=1; \
+	$(ECO_MAKE) vt-mix VT_INPUT=$(ECO_ROUTE)/eco.def || status=1; \
 	exit $$status
 
-eco-views: $(ECO_PNR)/eco.gds
+eco-views: $(ECO_ROUTE)/linked
 	$(ECO_MAKE) VIEWS_DIR=$(ECO_DIR)/views views views-check
 
-eco-slack-report:
-	$(MAKE) slack-report ROUTE_DIR=$(ECO_PNR) SLACK_DB=$(ECO_PNR)/eco.def \
+eco-slack-report: $(ECO_ROUTE)/linked
+	$(ECO_MAKE) slack-report SLACK_DB=$(ECO_ROUTE)/eco.def \
 		SLACK_SPEF_DIR=build/signoff/csx-eco/parasitics SLACK_DIR=$(ECO_DIR)/slack
+
+# mutants of the changed lines, and the proofs that cover their survivors
+ECO_MUTANT_SIM = $(SIM) sim --threads 1 --seed 1 $(addprefix -v ,$(SIM_CELLS))
+ECO_PROOF_MUTANTS := copy_reset_1 copy_reset_lost copy_inverted
+
+eco-mutants: $(ECO_SRC)/patched $(SIM_CELLS)
+	python3 eco/mutants.py eco/mutants.toml eco/design.json $(ECO_SRC) $(ECO_DIR)/mutants 8 600 \
+		-- $(ECO_MUTANT_SIM)
+
+# The task on copy_inverted must find its counterexample, which shows that
+# the proof can fail.
+eco-proof: $(ECO_SRC)/patched
+	rm -rf $(ECO_DIR)/formal
+	for mutant in $(ECO_PROOF_MUTANTS); do \
+		python3 eco/mutants.py --module eco/mutants.toml $$mutant $(ECO_SRC)/rtl/csx_regs.sv \
+			$(ECO_DIR)/formal/$$mutant.sv csx_regs_mutant || exit 1; \
+	done
+	sby -f --prefix $(ECO_DIR)/formal/copy_reset eco/copy_reset.sby > $(ECO_DIR)/formal/copy_reset.log 2>&1 \
+		|| { grep -E 'summary|DONE' $(ECO_DIR)/formal/copy_reset.log; exit 1; }
+	grep -E 'DONE' $(ECO_DIR)/formal/copy_reset.log

@@ -39,7 +39,7 @@ puts $channel "pins over a limit at SS: slew [sta::max_slew_violation_count], ca
 close $channel
 
 # paths through the new cells
-set new_pins [get_pins -quiet {eco_*/Y u_regs.reg_box_only$_DFFE_PP_/QN {u_regs.ctrl_held[34]$_DFFE_PP_/QN} u_regs.box_only$_DFFE_PP_/QN}]
+set new_pins [get_pins -quiet {eco_*/Y u_regs.reg_box_only$_DFFE_PP_/QN {u_regs.ctrl_held\[34\]$_DFFE_PP_/QN} u_regs.box_only$_DFFE_PP_/QN}]
 if {[llength $new_pins] != 9} {
     error "found [llength $new_pins] of the nine outputs of the new cells"
 }
