@@ -212,3 +212,75 @@ hold value raised by 3 ps failed on that value, one with a port's setup arcs
 removed failed on both sides' lists, and a missing SPEF stopped the step
 without a verdict, which fails it.
 
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 adds ``CTRL.box_only`` to the routed database of release 1.1
+(``eco/``). Its checks are make targets of ``eco/eco.mk`` and write only below
+``build/eco``.
+
+=====================  ==========================================  =================================================
+target                 input                                       passes when
+=====================  ==========================================  =================================================
+``eco-start-check``    rebuilt routed DEF of 1.1                   its SHA-256 equals run signoff-7's
+                                                                   (``eco/start.sha256``)
+``eco-checks``         ECO layout and patched RTL                  floorplan check, four-state reset run, scan
+                                                                   shift through every chain and Vt mix pass
+``eco-mutants``        patched sources, ``eco/mutants.toml``       the unmutated bench passes and every mutant of
+                                                                   the changed lines is caught or proved equivalent
+``eco-proof``          patched ``csx_regs`` and three mutants      both reset mutants of the core's copy are proved
+                                                                   equivalent, and the inverted copy is refuted
+``eco-views``          ECO layout                                  the hand-off views are built and read back, and
+                                                                   the models agree with flat timing
+=====================  ==========================================  =================================================
+
+Every layout stage of the ECO depends on ``eco-start-check``, so the ECO
+never starts from another layout than the signed-off one. A start DEF with
+one register moved by one site stopped make before the ECO (run eco-1).
+
+The floorplan check now reads the routed wires of every signal net (there are
+none in the placed database that it reads in the main flow) and fails a net
+above M7. With M6 given as the top layer it failed 2,818 nets of the ECO's
+layout.
+
+Mutants of the changed lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws its mutants over the whole design, so few land in
+the lines that the ECO changes. ``eco/mutants.py`` runs the ECO's bench on
+each mutant listed in ``eco/mutants.toml``: each operator, constant, register
+bit and reset of the changed statements of ``csx_regs``, ``csx_issue`` and
+``csx``, inverted, stuck or lost, 24 in all. A mutant is caught when a run
+prints no ``BENCH PASS``, prints ``BENCH FAIL``, exits with an error or runs
+past 600 s. The unmutated sources must pass every run first. A survivor
+passes only where the list names a proof that covers it.
+
+Two mutants change the reset value of the core's copy of ``box_only`` (to 1,
+or no reset at all). After a core reset ``curve_ready`` stays low until the
+configuration side's value has overwritten the copy, so no port can show
+them (review ER7). ``eco/copy_reset.sby`` proves each equivalent with an open
+model checker (PDR): the patched ``csx_regs`` and the mutant run side by side
+from one state with both resets held until each clock has seen them, the
+resets free after that, and in every later cycle every output is equal and
+``box_only`` is equal whenever ``ctrl_valid`` is high. That the core reads
+``box_only`` only for curves accepted while ``ctrl_valid`` is high rests on
+the acceptance gate and on a core reset clearing every valid bit, which the
+proof does not cover. A third task runs the same proof on the mutant that
+inverts the copy and must find a counterexample.
+
+Listed miss: one control state per curve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's bench checks a curve in flight during a control transfer by the
+rule of the interface document, which allows the old ``TOL`` with the new
+``CTRL`` values (review ER8). The plusarg ``+same_set`` makes it demand the
+whole set from one state instead. That run fails on the patched RTL and on
+release 1.1, and is kept as a listed miss outside the sign-off's bench:
+
+.. code-block:: text
+
+   +test=box_only_resets +seed=16 +same_set
+   ERROR curve 197: its first frame word matches none of the 2 control values
+   allowed for it from 2 states, but matches TOL 3b000000 of state 0 with
+   CTRL max_depth 3, box_only 0 of state 1

@@ -442,6 +442,40 @@ The chain assignment matches the scan constraints of both modes (chain 0 on
 ``clk_cfg``). The chain end drives its ``scan_out`` port through a
 ``BUFx2_ASAP7_75t_L``, which replaces the tie-off of the netlist.
 
+ECO 1 cells
+-----------
+
+Release 1.2 adds ``CTRL.box_only`` by a script on the routed database of 1.1
+(``eco/box_only.tcl``). Each new cell takes its logic from a gate that the
+1.1 netlist already has, found by its register and checked by its kind: the
+write term of ``reg_max_depth[0]``, the data term of ``reg_tol[2]``, the load
+terms of ``ctrl_held[33]`` and ``tol[0]``, and the read qualifier of
+``cfg_rdata[1]``. It is placed on the nearest run of filler-only sites to the
+cell that it serves, in the same row or up to twelve rows away, and only the
+fillers under it are removed. The flops of the configuration side and the
+core's copy stand in the register port's region and join its group.
+
+=========================================  =====================  ==================  =====================================
+cell                                       master                 at (um)             beside
+=========================================  =====================  ==================  =====================================
+``u_regs.reg_box_only``                    SDFHx1_ASAP7_75t_L     10.692, 7.290       ``u_regs.reg_max_depth[1]``
+``eco_box_only_write_inv``                 INVx1_ASAP7_75t_R      11.286, 7.830       ``u_regs.reg_max_depth[1]``
+``eco_box_only_mux``                       OAI22xp33_ASAP7_75t_R  11.502, 7.830       ``u_regs.reg_max_depth[1]``
+``u_regs.ctrl_held[34]``                   SDFHx1_ASAP7_75t_L     11.610, 5.940       ``u_regs.ctrl_held[33]``
+``eco_ctrl_held_34_mux``                   OAI22xp33_ASAP7_75t_R  12.150, 5.670       ``u_regs.ctrl_held[33]``
+``u_regs.box_only``                        SDFHx2_ASAP7_75t_L     14.580, 6.750       ``u_regs.max_depth[1]``
+``eco_box_only_copy_mux``                  OAI32xp33_ASAP7_75t_R  15.066, 7.290       ``u_regs.max_depth[1]``
+``eco_issued_mode_nor``                    AND2x2_ASAP7_75t_R     111.942, 73.170     ``u_issue.out_mode``
+``eco_cfg_rdata_2_or``                     OA31x2_ASAP7_75t_R     29.970, 4.860       ``u_regs.cfg_rdata[2]``
+=========================================  =====================  ==================  =====================================
+
+The script removed 64 fillers, placed 8 new ones in the gaps that the new
+cells left, moved no start cell and removed the wires of the 27 nets that
+touch a new cell. The two configuration flops follow ``reg_max_depth[1]`` in
+chain 0 (181 flops), and the core's copy follows ``max_depth[1]`` in chain 1
+(365 flops). Incremental global routing and one call of the detailed router
+then routed those nets with no violation (run eco-1).
+
 Checks
 ------
 

@@ -143,3 +143,13 @@ eco-proof: $(ECO_SRC)/patched
 	sby -f --prefix $(ECO_DIR)/formal/copy_reset eco/copy_reset.sby > $(ECO_DIR)/formal/copy_reset.log 2>&1 \
 		|| { grep -E 'summary|DONE' $(ECO_DIR)/formal/copy_reset.log; exit 1; }
 	grep -E 'DONE' $(ECO_DIR)/formal/copy_reset.log
+
+# Listed miss: one control state for every curve, which the RTL does not keep
+# when a copy lands between the two issue stages. This run fails.
+eco-same-set: $(ECO_SRC)/patched $(SIM_CELLS)
+	mkdir -p $(ECO_DIR)/sim
+	$(SIM_RUN) --timescale 1ns/1ps --top csx_tb $(addprefix -v ,$(SIM_CELLS)) \
+		$(shell python3 -c 'import json; d = json.load(open("eco/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+		+test=box_only_resets +seed=16 +same_set +period_ns=0.909 > $(ECO_DIR)/sim/same_set.log 2>&1 || true
+	grep -E '^(ERROR|BENCH)' $(ECO_DIR)/sim/same_set.log | head -5
+	grep -q '^BENCH PASS' $(ECO_DIR)/sim/same_set.log
