@@ -237,7 +237,7 @@ target                 input                                       passes when
 
 Every layout stage of the ECO depends on ``eco-start-check``, so the ECO
 never starts from another layout than the signed-off one. A start DEF with
-one register moved by one site stopped make before the ECO (run eco-1).
+one register moved by one site stopped make before the ECO (run box-only-1).
 
 The floorplan check now reads the routed wires of every signal net (there are
 none in the placed database that it reads in the main flow) and fails a net

@@ -355,7 +355,7 @@ later by the ECO's testbench.
      - make compares the rebuilt routed DEF with the hash of run signoff-7's
        (``eco/start.sha256``) and stops before the ECO if they differ.
      - ``make eco-start-check``, seen to fail on a start DEF with one cell
-       moved by one site (run eco-1)
+       moved by one site (run box-only-1)
    * - ER4
      - The new copy leaves ``u_regs`` and enters ``u_issue``, two instances
        of ``csx``. Without a new connection in ``csx``, synthesis ties the

@@ -474,7 +474,7 @@ cells left, moved no start cell and removed the wires of the 27 nets that
 touch a new cell. The two configuration flops follow ``reg_max_depth[1]`` in
 chain 0 (181 flops), and the core's copy follows ``max_depth[1]`` in chain 1
 (365 flops). Incremental global routing and one call of the detailed router
-then routed those nets with no violation (run eco-1).
+then routed those nets with no violation (run box-only-1).
 
 Checks
 ------

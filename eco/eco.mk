@@ -1,4 +1,5 @@
-.PHONY: eco-src eco-synth eco eco-gds eco-bench eco-start-check eco-checks eco-views eco-slack-report
+.PHONY: eco-src eco-synth eco eco-gds eco-bench eco-start-check eco-checks eco-views eco-slack-report \
+	eco-mutants eco-proof eco-same-set eco-publish-pictures
 
 # ECO 1 (CTRL.box_only) on the routed database of release 1.1
 ECO_DIR := build/eco
@@ -153,3 +154,14 @@ eco-same-set: $(ECO_SRC)/patched $(SIM_CELLS)
 		+test=box_only_resets +seed=16 +same_set +period_ns=0.909 > $(ECO_DIR)/sim/same_set.log 2>&1 || true
 	grep -E '^(ERROR|BENCH)' $(ECO_DIR)/sim/same_set.log | head -5
 	grep -q '^BENCH PASS' $(ECO_DIR)/sim/same_set.log
+
+# pictures of the ECO's layout: the whole die, and the register port's corner
+# with the new cells
+$(ECO_PNR)/eco_cells.png: eco/picture.tcl $(ECO_PNR)/eco.def
+	PNR_RESULTS=$(ECO_PNR) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_init -exit eco/picture.tcl \
+		> $(ECO_PNR)/eco_cells.log 2>&1 || { tail -20 $(ECO_PNR)/eco_cells.log; exit 1; }
+
+eco-publish-pictures: $(ECO_ROUTE)/linked $(ECO_PNR)/eco_cells.png
+	$(ECO_MAKE) $(ECO_ROUTE)/eco.png
+	$(PICTURE_PALETTE) $(ECO_ROUTE)/eco.png -colors 64 PNG8:runs/layout.png
+	$(PICTURE_PALETTE) $(ECO_PNR)/eco_cells.png -colors 64 PNG8:runs/eco-cells.png
