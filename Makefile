@@ -18,7 +18,6 @@ include flow/views.mk
 include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
-include eco/eco.mk
 
 all: synth
 
@@ -152,3 +151,5 @@ clean:
 	rm -rf build/*
 
 FORCE:
+
+include eco/eco.mk
