@@ -280,7 +280,7 @@ release 1.1, and is kept as a listed miss outside the sign-off's bench:
 
 .. code-block:: text
 
-   +test=box_only_resets +seed=16 +same_set
+   make eco-same-set    (+test=box_only_suite +part=4 +seed=16 +same_set)
    ERROR curve 197: its first frame word matches none of the 2 control values
    allowed for it from 2 states, but matches TOL 3b000000 of state 0 with
    CTRL max_depth 3, box_only 0 of state 1

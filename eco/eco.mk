@@ -151,7 +151,7 @@ eco-same-set: $(ECO_SRC)/patched $(SIM_CELLS)
 	mkdir -p $(ECO_DIR)/sim
 	$(SIM_RUN) --timescale 1ns/1ps --top csx_tb $(addprefix -v ,$(SIM_CELLS)) \
 		$(shell python3 -c 'import json; d = json.load(open("eco/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-		+test=box_only_resets +seed=16 +same_set +period_ns=0.909 > $(ECO_DIR)/sim/same_set.log 2>&1 || true
+		+test=box_only_suite +part=4 +seed=16 +same_set +period_ns=0.909 > $(ECO_DIR)/sim/same_set.log 2>&1 || true
 	grep -E '^(ERROR|BENCH)' $(ECO_DIR)/sim/same_set.log | head -5
 	grep -q '^BENCH PASS' $(ECO_DIR)/sim/same_set.log
 
