@@ -13,9 +13,9 @@ about 53,500 cells in a die of 22,063 um2.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.1 with the supply and signal wires hidden,
-drawn by the picture step (`flow/picture.tcl`) from the routed DEF of commit
-`562408d` and copied here by `make publish-pictures`. The standard cells are
+The routed layout of release 1.2 with the supply and signal wires hidden,
+drawn by the picture step (`flow/picture.tcl`) from the DEF of the ECO's
+layout and copied here by `make eco-publish-pictures`. The standard cells are
 coloured by unit: front end green, lane yellow, emitter cyan, reorder buffer
 magenta, register port and synchronizers red, and clock-tree buffers blue.
 Repair and port buffers stay grey. The lane's two segment-store macros
@@ -24,24 +24,61 @@ them, the four reorder-buffer macros (magenta) form the column near the east
 edge, and the register port sits beside its pins at the west end of the south
 edge. Only registers and macros keep their unit in their names, so every
 other cell is given the unit of the nearest register or macro that it drives.
+The nine cells that ECO 1 added are shown in `runs/eco-cells.png`, in the
+register port's corner with their wires.
 
 ## Status
 
-**Release 1.1, signed off.** Release 1.1 is the block of release 1.0 (same
-RTL, clocks, modes, ports, memories and targets) in a smaller outline. It is
-built from commit `562408d`, and the tag `v1.1` marks the commit that adds
-its record and documents to it with no change of a flow file:
-`make signoff` from a clean checkout ended `SIGNOFF PASS csx`, the release
-run `signoff run signoff/csx.toml --release` on the same build ended
-`SIGNOFF PASS csx` with nothing open and the lock compared, and the project's
-own checks, the views' read-back and the comparison of the timing models
-with flat timing passed on the same layout (run signoff-7). The pending list
-is empty. The RTL is that of the freeze at commit `9740e3d`.
+**Release 1.2 is release 1.1 plus ECO 1** (`CTRL.box_only`, doc/interface.rst).
+With `CTRL` bit 2 set, every curve is issued as an axis-aligned box whatever
+its mode bit; with it clear the block behaves as 1.1. The change was made as
+an ECO: `rtl/`, `model/`, `tb/`, `constraints/` and the 1.1 flow stay as
+they were, `make` rebuilds the 1.1 database, checks its routed DEF against
+the hash of 1.1's sign-off (`eco/start.sha256`) and stops if it differs, and
+then runs the ECO script (`eco/box_only.tcl`) on it. The RTL, model and
+testbench changes are the patch `eco/box_only.patch`, which make applies to a
+copy under `build/eco/src`. The ECO has its own sign-off configuration,
+`signoff/csx_eco.toml`, with the locked limits, a frozen table against the
+1.1 routed database, a synthesis of the patched RTL as the equivalence
+reference and the scan ports inserted as in 1.1.
 
-Release 1.0 stays buildable from its tag `v1.0` (commit `4bf864c`, run
-signoff-5): `git checkout v1.0 && make signoff`. `make route` at the tag, in
-a clean clone, rebuilt the release 1.0 layout equal, DEF for DEF, to the one
-built before the 1.1 work began.
+Run signoff-8 (a clean clone of commit `8c45145`, `make signoff`) ended
+`SIGNOFF PASS csx` and `SIGNOFF PASS csx-eco`, and the project's own checks,
+the ECO's mutants and proof, and the views of both layouts with their
+read-back and model comparison passed. The release runs are recorded in
+`runs/signoff-8.rst`. Until they pass, release 1.1 is the signed-off
+release. The tag `v1.2` marks release 1.2.
+
+The ECO's own targets, measured in run signoff-8 on the ECO's layout:
+
+| ECO target | measured |
+|---|---|
+| every target of the specification at SS and FF, same limits | met, `SIGNOFF PASS csx-eco` (table below) |
+| start cells moved | 0 (`frozen`: placement, pins, pin order, outline and clock tree unchanged) |
+| cells added | 9: three flops, six gates (doc/floorplan.rst, "ECO 1 cells") |
+| fillers removed | 64, and 8 placed in the gaps left beside the new cells |
+| nets rerouted | 27 opened by the ECO, 39 with changed wires (sign-off figure) |
+| setup and hold slack against 1.1 | +41.1 ps SS and +7.5 ps FF, equal to 1.1 |
+| mutants of the changed lines | 22 of 24 caught, 2 reset mutants of the core's copy proved equivalent |
+
+| figure | release 1.1 (signoff-7, `562408d`) | release 1.2 (signoff-8, `8c45145`) |
+|---|---|---|
+| cells added, fillers removed, cells moved, nets rerouted | | 9, 64, 0, 39 |
+| setup slack, SS | +41.1 ps | +41.1 ps |
+| hold slack, FF | +7.5 ps | +7.5 ps |
+| power, hair workload, SS | 72.1 mW (estimate) | 72.1 mW (estimate) |
+| static IR drop, VDD and VSS | 1.10% and 1.14% | 1.10% and 1.14% |
+| die | 150.768 x 146.340 um, 22,063.4 um2 | same outline |
+| placed cells, cell area | 67,421, 9,091.3 um2 | 67,430, 9,093.0 um2 |
+
+Release 1.1 (tag `v1.1`, built from commit `562408d`, run signoff-7) stays
+buildable from its tag, and `make route` at the current commit rebuilds its
+layout, which the ECO checks by hash. Release 1.1 is the block of release
+1.0 (same RTL, clocks, modes, ports, memories and targets) in a smaller
+outline. Release 1.0 stays buildable from its tag `v1.0` (commit `4bf864c`,
+run signoff-5): `git checkout v1.0 && make signoff`. `make route` at that tag,
+in a clean clone, rebuilt the release 1.0 layout equal, DEF for DEF, to the
+one built before the 1.1 work began.
 
 The die fell by 12.8%, against the project's own target for 1.1 of at most
 24,040 um2 (5% below 1.0). The locked limits keep the 1.0 outline of
@@ -71,40 +108,44 @@ timing and power views. Figures that rest on them are estimates: the power
 power, and the timing of paths into and out of the memories, which carry a 10%
 derate. No arc of the timing models passes through a memory.
 
-Every figure below is from run signoff-7 on commit `562408d`.
+Every figure below is from run signoff-8 on commit `8c45145`, the ECO configuration on the layout of release 1.2. The figures of 1.1 in the same run were equal, except the ECO's own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz (0.909 ns) | setup slack +41.1 ps; no endpoint within 30 ps | signoff-7 |
-| hold, FF 0.77 V 0 C | met | +7.5 ps at curve inputs with no delay outside; 13,831 of 24,170 endpoints within 30 ps | signoff-7 |
-| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-7 |
-| scan shift mode | 100 MHz | setup slack +550 ps; 32 chains flushed | signoff-7 |
-| uncertainty, derates, port budgets, driver and load | as specified | port register skew 10.0 ps at SS | signoff-7 |
-| outline | aspect up to 1.3, 56% at start; die at most 25,308 um2 (locked), 24,040 um2 (1.1 target) | die 150.768 x 146.340 um (22,063.4 um2), core aspect 0.970, 55.73% at start, 61.3% routed | signoff-7 |
-| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-7 |
-| static IR drop per rail | 2% | 1.10% VDD, 1.14% VSS (estimate, memories' power) | signoff-7 |
-| SLVT share | at most 35% of cells | 15.1% | signoff-7 (`make vt-mix`) |
-| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-7 (views) |
-| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-7 (bench) |
-| unsplit latency | at most 20 cycles | 17 cycles | signoff-7 (bench) |
-| cells | about 50,000 planned, about 58,600 for one lane at the freeze | 53,541 synthesized, 67,421 placed | signoff-7 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-7 |
-| coverage | 90% of lines and branches | 97.9% and 96.2% | signoff-7 |
-| mutants | 85% of all, 70% of control | 100% and 90% (survivors in the clock-gate enable, see below) | signoff-7 |
-| power, hair workload at SS | recorded | 72.1 mW (estimate, 41.4 mW in the memories) | signoff-7 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.1 GHz (0.909 ns) | setup slack +41.1 ps; no endpoint within 30 ps | signoff-8 |
+| hold, FF 0.77 V 0 C | met | +7.5 ps at curve inputs with no delay outside; 13,834 of 24,176 endpoints within 30 ps | signoff-8 |
+| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-8 |
+| scan shift mode | 100 MHz | setup slack +550 ps; 32 chains flushed | signoff-8 |
+| uncertainty, derates, port budgets, driver and load | as specified | port register skew 10.0 ps at SS | signoff-8 |
+| outline | aspect up to 1.3, 56% at start; die at most 25,308 um2 (locked) | die 150.768 x 146.340 um (22,063.4 um2), core aspect 0.970, 55.73% at start, 61.3% routed | signoff-8 |
+| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-8 |
+| static IR drop per rail | 2% | 1.10% VDD, 1.14% VSS (estimate, memories' power) | signoff-8 |
+| SLVT share | at most 35% of cells | 15.1% | signoff-8 (`make eco-checks`) |
+| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-8 (ECO views) |
+| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-8 (bench) |
+| unsplit latency | at most 20 cycles | 17 cycles | signoff-8 (bench) |
+| cells | about 50,000 planned, about 58,600 for one lane at the freeze | 53,541 synthesized in 1.1 and 9 added, 67,430 placed | signoff-8 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-8 |
+| coverage | 90% of lines and branches | 97.9% and 96.5% (patched RTL) | signoff-8 |
+| mutants | 85% of all, 70% of control | 100% and 90% (survivors in the clock-gate enable, see below) | signoff-8 |
+| power, hair workload at SS | recorded | 72.1 mW (estimate, 41.4 mW in the memories) | signoff-8 |
 
 The two surviving control mutants change only the lane's clock-gate enable,
 which no port shows. `make gate-check` checks the gate rule of the
 specification in every cycle of every bench run and fails all 11 runs with the
 first mutant, and `make gate-proof` proves the second equivalent
-(doc/design_review.rst, F1).
+(doc/design_review.rst, F1). The sign-off's draw lands on none of the lines that
+ECO 1 changed, so `make eco-mutants` runs 24 mutants of those lines
+(doc/checks.rst).
 
 ## Views
 
-`make views` builds the hand-off views below `build/views` from the signed-off
-layout, `make views-check` reads them back and compares both timing models
-with the routed netlist's own timing (within 0.76 ps against a tolerance of
-2 ps, run views-2), and `make signoff` runs both.
+The hand-off views of release 1.2 come from the ECO's layout: `make eco-views`
+builds them below `build/eco/views`, reads them back and compares both timing
+models with the routed netlist's own timing (within 0.77 ps against a
+tolerance of 2 ps, run signoff-8). `make views` and `make views-check` do the
+same for the layout of 1.1 below `build/views` (within 0.76 ps, run views-2).
+`make signoff` runs both.
 Nothing built is committed. The integration notes (`doc/integration.rst`) give
 the outline, pins, supply, clocks, port budgets, resets and scan for the
 parent.
@@ -120,6 +161,11 @@ parent.
 | register sites and displacement (`columns.tcl`, `displacement.rpt`) | |
 
 ## Open and estimated
+
+- The release runs (`--release`) of run signoff-8 are recorded in its record; until they pass, 1.1 is the signed-off release.
+- A curve that is between the two issue stages when a control copy lands uses the old `TOL` with the new `CTRL` values (review ER8). Release 1.1 does the same for `TOL` and `max_depth`. The specification states it, the bench checks it, and the stricter check of one control state per curve fails and is kept as a listed miss (`make eco-same-set`).
+- The box-only suite starts its later parts from a reset, not from power-up, so a register without its reset value is caught only by its first part. The mixed `TOL` and `CTRL` case rests on two curves of one part. The bench turns the 0.909 ns period into 0.910 ns (within the sign-off's 1%), as in 1.1.
+- The ER7 proof covers `csx_regs` alone; that the core reads `box_only` only for curves accepted while `ctrl_valid` is high rests on the acceptance gate and the core reset, by reasoning.
 
 - The memories' figures are estimates, as stated above.
 - The static drop is the block's alone, from ideal supplies at its M9 pins; the parent's drop adds to it.
@@ -148,16 +194,19 @@ The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures, the slack report and
 the GDS merge, ImageMagick for the committed pictures, SymbiYosys for the
-clock-gate proof, and the `signoff` command, which is the project's sign-off.
+clock-gate proof and the ECO's reset proof, `patch` for the ECO's sources,
+and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the bench with coverage and mutants, synthesis, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift |
+| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the bench with coverage and mutants, synthesis, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check, the scan shift and the ECO's `--only lock,design,bench` |
 | `make route` | every layout stage to the routed database, DEF, netlist and GDS under `build/pnr/` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off, the project's own checks, the views and their read-back, and the slack report |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off, the project's own checks, the views and their read-back and the slack report, first for 1.1 and then for ECO 1 on its layout |
 | `make views` | the hand-off views below `build/views` |
 | `make publish-pictures` | the committed layout pictures, from the routed DEF |
 | `make sim` | the testbench runs in the simulator |
+| `make eco` | the 1.1 database, the start check, ECO 1 and its GDS under `build/eco/` |
+| `make eco-bench`, `eco-checks`, `eco-mutants`, `eco-proof`, `eco-views` | the ECO's bench in the sign-off, its own checks on the ECO's layout, mutants of its changed lines, the proof for their survivors, its views |
 
 `build/` holds every result and is never committed.
 
@@ -171,4 +220,5 @@ equals the frozen RTL. At the frozen RTL,
 56% starting utilization gives a core of 154.548 x 154.980 um (23,952 um2) and
 a die of 158.868 x 159.300 um (25,308 um2), an aspect ratio of 1.003, the
 outline of release 1.0. Release 1.1 keeps the RTL and sizes a smaller outline
-by the same 56% rule (doc/floorplan.rst, "Core size").
+by the same 56% rule (doc/floorplan.rst, "Core size"). Release 1.2 keeps
+`rtl/` too: its change is the ECO patch `eco/box_only.patch`.
