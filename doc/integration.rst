@@ -4,8 +4,11 @@ Gelnor-CSX integration notes
 ``csx`` is one flat hard macro on ASAP7 with two clocks, two asynchronous
 resets, one supply pair and 32 scan chains. Twelve copies are placed on the
 chip, one per builder slice. These notes give what a parent needs to place,
-supply, clock, constrain and test a copy. The figures are those of run
-signoff-7, the release 1.1 sign-off of a clean build of commit ``562408d``.
+supply, clock, constrain and test a copy. They describe release 1.2, which is
+release 1.1 with ECO 1 (``CTRL.box_only``) on the same outline, pins, clocks
+and grid. The figures are those of run signoff-8, the sign-off of the ECO's
+layout from a clean build of commit ``8c45145``. The views of release 1.2 are
+built from the ECO's layout (``make eco-views``, below ``build/eco/views``).
 The ports and their protocols are specified in the interface description
 (doc/interface.rst).
 
@@ -158,8 +161,9 @@ inverted output, so each chain inverts once per flop.
 =========  =============  =======  ================================
 chains     clock          flops    length
 =========  =============  =======  ================================
-0          ``clk_cfg``    179      179
-1 to 30    ``clk_core``   10,920   364 each
+0          ``clk_cfg``    181      181
+1          ``clk_core``   365      365
+2 to 30    ``clk_core``   10,556   364 each
 31         ``clk_core``   353      353
 =========  =============  =======  ================================
 
@@ -202,13 +206,13 @@ is registered, so no arc rests on the memories' typical-only views. The area
 in the models is the outline's.
 
 The models agree with the routed netlist and its SPEF in the same timer
-within 0.76 ps at SS and FF, for setup and hold at every input and the latest
+within 0.77 ps at SS and FF, for setup and hold at every input and the latest
 and earliest clock to output at every output, against a tolerance of 2 ps
-(at 40 ps of input transition and 5 fF, run views-2). ``make views-check``
+(at 40 ps of input transition and 5 fF, run signoff-8). ``make eco-views``
 repeats this comparison.
 
 The models give ``scan_en`` setup and hold checks against ``clk_cfg`` as well
-as against ``clk_core``, because it drives the scan enable of the 179
+as against ``clk_core``, because it drives the scan enable of the 181
 ``clk_cfg`` flops of chain 0. The block's own constraints time ``scan_en`` on
 ``clk_core`` and bound its paths to the ``clk_cfg`` flops by the 909 ps limit
 between the asynchronous clocks, which a model cannot hold, so a parent that
