@@ -32,4 +32,4 @@ signoff-6,2026-12-23,signoff,34.8,0,6.7,0,0,9202.6,53541,clean clone of ec128d6 
 signoff-7,2026-12-23,signoff,41.1,0,7.5,0,0,9091.3,53541,release 1.1 on commit 562408d: make signoff from a clean clone and the release run both SIGNOFF PASS; die 22063.4 um2; own checks and views-check with the model comparison pass
 views-2,2026-12-23,views,,,,,,,,release 1.1 views of signoff-7; models within 0.76 ps of flat timing at SS and FF (tolerance 2 ps); 1.0 views failed on 20 inputs by up to 3.9 ps
 box-only-1,2026-12-23,eco,30.8,0,10.1,,0,,,ECO 1 on the routed 1.1 database (start DEF equal to signoff-7's); 9 cells added; 64 fillers removed; 0 start cells moved; 27 nets opened and rerouted; flow extraction; first partial sign-off failed parasitics on ctrl_held[34] (unescaped name); fixed
-signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis
+signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); release runs PASS (29 and 30, lock and record compared); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis

@@ -32,9 +32,9 @@ The own checks on the ECO's layout::
    views-compare ss: PASS (4196 values within 2.0 ps)
    views-compare ff: PASS (4196 values within 2.0 ps)
 
-The same figures for 1.1 were reproduced in the first half of the run
-(setup +41.1 ps, hold +7.5 ps, 67,421 placed cells), so the rebuild gave the
-layout of run signoff-7, as its DEF hash showed.
+The rebuild gave the layout of run signoff-7, as its DEF hash showed, and
+the 1.1 sign-off of the same run gave its slacks (+41.1 ps setup, +7.5 ps
+hold).
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -78,9 +78,22 @@ CI
 passed 13 steps, the ECO's bench among them, in 16.5 minutes while this
 sign-off ran beside it.
 
+Release runs
+------------
+
+On the same build, in a copy of the clone beside the locked limits,
+``signoff run signoff/csx.toml --release -j 8`` and then
+``signoff run signoff/csx_eco.toml --release -j 8`` compared the lock and the
+record as well::
+
+   SIGNOFF PASS csx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS csx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of ``csx`` gave 67,421 placed cells, +41.1 ps setup and
++7.5 ps hold, the figures of run signoff-7.
+
 Not checked here
 ----------------
 
-The release runs (``--release``) are recorded below once made. The
-sign-off's mutant draw covers the whole design; the lines that ECO 1 changed
-are covered by ``make eco-mutants`` instead.
+The sign-off's mutant draw covers the whole design; the lines that ECO 1
+changed are covered by ``make eco-mutants`` instead.

@@ -42,12 +42,14 @@ copy under `build/eco/src`. The ECO has its own sign-off configuration,
 1.1 routed database, a synthesis of the patched RTL as the equivalence
 reference and the scan ports inserted as in 1.1.
 
-Run signoff-8 (a clean clone of commit `8c45145`, `make signoff`) ended
-`SIGNOFF PASS csx` and `SIGNOFF PASS csx-eco`, and the project's own checks,
-the ECO's mutants and proof, and the views of both layouts with their
-read-back and model comparison passed. The release runs are recorded in
-`runs/signoff-8.rst`. Until they pass, release 1.1 is the signed-off
-release. The tag `v1.2` marks release 1.2.
+**Release 1.2, signed off.** Run signoff-8 (a clean clone of commit
+`8c45145`, `make signoff`) ended `SIGNOFF PASS csx` and
+`SIGNOFF PASS csx-eco`, and the project's own checks, the ECO's mutants and
+proof, and the views of both layouts with their read-back and model
+comparison passed. The release runs on the same build, with the lock and the
+record compared, ended `SIGNOFF PASS csx` (29 passed) and
+`SIGNOFF PASS csx-eco` (30 passed). The pending list is empty. The tag `v1.2`
+marks release 1.2; later commits change no build input.
 
 The ECO's own targets, measured in run signoff-8 on the ECO's layout:
 
@@ -162,7 +164,6 @@ parent.
 
 ## Open and estimated
 
-- The release runs (`--release`) of run signoff-8 are recorded in its record; until they pass, 1.1 is the signed-off release.
 - A curve that is between the two issue stages when a control copy lands uses the old `TOL` with the new `CTRL` values (review ER8). Release 1.1 does the same for `TOL` and `max_depth`. The specification states it, the bench checks it, and the stricter check of one control state per curve fails and is kept as a listed miss (`make eco-same-set`).
 - The box-only suite starts its later parts from a reset, not from power-up, so a register without its reset value is caught only by its first part. The mixed `TOL` and `CTRL` case rests on two curves of one part. The bench turns the 0.909 ns period into 0.910 ns (within the sign-off's 1%), as in 1.1.
 - The ER7 proof covers `csx_regs` alone; that the core reads `box_only` only for curves accepted while `ctrl_valid` is high rests on the acceptance gate and the core reset, by reasoning.
