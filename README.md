@@ -49,7 +49,8 @@ proof, and the views of both layouts with their read-back and model
 comparison passed. The release runs on the same build, with the lock and the
 record compared, ended `SIGNOFF PASS csx` (29 passed) and
 `SIGNOFF PASS csx-eco` (30 passed). The pending list is empty. The tag `v1.2`
-marks release 1.2; later commits change no build input.
+marks the commit that adds the run's record and documents to `8c45145`,
+with no build input changed.
 
 The ECO's own targets, measured in run signoff-8 on the ECO's layout:
 
