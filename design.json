@@ -48,7 +48,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=control_sweep +seed=9",
       "+test=counter_sweep +seed=10",
-      "+test=config_reset +seed=11"
+      "+test=config_reset +seed=11",
+      "+test=box_only_suite +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

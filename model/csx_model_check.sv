@@ -247,6 +247,18 @@ module csx_model_check;
                      fixed_point(0, 0, 268435456, 2), fixed_point(0, 0, 268435456, 2)};
     check("half right", model.leaves[1], expected_leaf);
 
+    // box only: the same curve with mode 0 gives the boxes and the frame word of mode 1
+    model.reset();
+    frame = model.process_curve(straight_curve(), 32'h11111111, 1'b1, 1'b0, 32'h0, 2'd3, 1'b1);
+    check("box only first frame", frame, 128'h0000000c_00000081_00000000_11111111);
+    frame = model.process_curve(split_curve(), 32'h33333333, 1'b0, 1'b0, 32'h0, 2'd3, 1'b1);
+    check("box only frame", frame, 128'h00000007_0001017f_00000014_33333333);
+    for (int k = 0; k < 8; k++)
+      check($sformatf("box only box %0d", k), model.records[k], split_boxes[k]);
+    frame = model.process_curve(straight_curve(), 32'h44444444, 1'b1, 1'b0, 32'h0, 2'd3, 1'b0);
+    check("box only cleared frame", frame, 128'h00000008_00000981_00000000_44444444);
+    check("box only cleared sphere", model.records[0], 128'h0101_fc00_0000_0800_0101_fc00_0000_0200);
+
     // slots wrap
     model.reset();
     frame = model.process_curve(straight_curve(), 32'h0, 1'b0, 1'b1, 32'h0, 2'd3);

@@ -270,28 +270,31 @@ package csx_model_pkg;
       record_count = 0;
     endfunction
 
-    // frame = model.process_curve(points, id, strand_start, mode, tol, max_depth) leaves the curve's
-    // records in records[0 : record_count-1] in slot order, with record_slots, leaves and depth beside them
+    // frame = model.process_curve(points, id, strand_start, mode, tol, max_depth, box_only) leaves the
+    // curve's records in records[0 : record_count-1] in slot order, with record_slots, leaves and depth beside them
     function logic [127:0] process_curve(input logic [511:0] points, input logic [31:0] id,
                                          input logic strand_start, input logic mode,
-                                         input logic [31:0] tol, input logic [1:0] max_depth);
+                                         input logic [31:0] tol, input logic [1:0] max_depth,
+                                         input logic box_only = 1'b0);
       logic [479:0] fixed;
       logic [7:0]   frame_exp;
       logic         special;
       logic [31:0]  largest_bend;
       logic [15:0]  base;
+      logic         issued_mode;
 
+      issued_mode = mode | box_only;
       fixed = convert_curve(points, frame_exp, special);
       largest_bend = second_difference(fixed);
       depth = choose_depth(largest_bend, tol_to_frame(tol, frame_exp), max_depth);
       base = strand_start ? 16'd0 : strand_index;
-      frame = frame_word(id, largest_bend, frame_exp, slot, base, depth, mode, strand_start, special);
+      frame = frame_word(id, largest_bend, frame_exp, slot, base, depth, issued_mode, strand_start, special);
 
       record_count = 1 << depth;
       for (int k = 0; k < record_count; k++) begin
         leaves[k] = leaf_segment(fixed, depth, k);
         record_slots[k] = slot + 8'(k);
-        records[k] = emit_record(leaves[k], mode, record_slots[k], base + 16'(k));
+        records[k] = emit_record(leaves[k], issued_mode, record_slots[k], base + 16'(k));
       end
 
       slot = slot + 8'(record_count);

@@ -60,6 +60,7 @@ module csx #(
     logic        ctrl_valid;
     logic [31:0] tol;
     logic [1:0]  max_depth;
+    logic        box_only;
     logic        accepted;
     logic [1:0]  drain_count;
 
@@ -79,6 +80,7 @@ module csx #(
         .ctrl_valid    (ctrl_valid),
         .tol           (tol),
         .max_depth     (max_depth),
+        .box_only      (box_only),
         .count_curve   (accepted),
         .count_records (drain_count)
     );
@@ -154,6 +156,7 @@ module csx #(
         .advance          (advance),
         .tol              (tol),
         .max_depth        (max_depth),
+        .box_only         (box_only),
         .in_valid         (fixed_valid),
         .in_points        (fixed_points),
         .in_frame         (fixed_frame),

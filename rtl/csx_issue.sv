@@ -4,6 +4,7 @@ module csx_issue (
     input  logic         advance,
     input  logic [31:0]  tol,
     input  logic [1:0]   max_depth,
+    input  logic         box_only,
     input  logic         in_valid,
     input  logic [479:0] in_points,
     input  logic [7:0]   in_frame,
@@ -178,7 +179,7 @@ module csx_issue (
             out_special <= s1_special;
             out_id <= s1_id;
             out_strand_start <= s1_strand_start;
-            out_mode <= s1_mode;
+            out_mode <= s1_mode | box_only;
         end
     end
 

@@ -14,6 +14,7 @@ module csx_regs #(
     output logic        ctrl_valid,
     output logic [31:0] tol,
     output logic [1:0]  max_depth,
+    output logic        box_only,
     input  logic        count_curve,
     input  logic [1:0]  count_records
 );
@@ -22,6 +23,7 @@ module csx_regs #(
 
     // configuration side
     logic [1:0]  reg_max_depth;
+    logic        reg_box_only;
     logic [31:0] reg_tol;
     logic [31:0] curves_copy;
     logic [31:0] records_copy;
@@ -40,7 +42,7 @@ module csx_regs #(
     logic        ctrl_start;
     logic        ctrl_done;
     logic        ctrl_drop;
-    logic [33:0] ctrl_held;
+    logic [34:0] ctrl_held;
 
     logic        count_req_sync;
     logic        count_ack;
@@ -66,7 +68,7 @@ module csx_regs #(
     always_comb begin
         case (cfg_addr)
             8'h00: read_value = ID_VALUE;
-            8'h01: read_value = {30'd0, reg_max_depth};
+            8'h01: read_value = {29'd0, reg_box_only, reg_max_depth};
             8'h02: read_value = reg_tol;
             8'h03: read_value = {30'd0, pending | ~alive_sync, alive_sync};
             8'h04: read_value = curves_copy;
@@ -80,12 +82,14 @@ module csx_regs #(
             cfg_ack <= 1'b0;
             cfg_rdata <= 32'd0;
             reg_max_depth <= 2'd3;
+            reg_box_only <= 1'b0;
             reg_tol <= 32'd0;
         end else if (access) begin
             cfg_ack <= 1'b1;
             cfg_rdata <= cfg_write ? 32'd0 : read_value;
             if (cfg_write && cfg_addr == 8'h01) begin
                 reg_max_depth <= cfg_wdata[1:0];
+                reg_box_only <= cfg_wdata[2];
             end
             if (cfg_write && cfg_addr == 8'h02) begin
                 reg_tol <= cfg_wdata;
@@ -155,7 +159,7 @@ module csx_regs #(
 
     always_ff @(posedge clk_cfg) begin
         if (!rst_cfg && ctrl_start) begin
-            ctrl_held <= {reg_max_depth, reg_tol};
+            ctrl_held <= {reg_box_only, reg_max_depth, reg_tol};
         end
     end
 
@@ -173,6 +177,7 @@ module csx_regs #(
             ctrl_valid <= 1'b0;
             tol <= 32'd0;
             max_depth <= 2'd3;
+            box_only <= 1'b0;
         end else begin
             core_alive <= 1'b1;
             if (ctrl_req_sync && !ctrl_ack) begin
@@ -180,6 +185,7 @@ module csx_regs #(
                 ctrl_valid <= 1'b1;
                 tol <= ctrl_held[31:0];
                 max_depth <= ctrl_held[33:32];
+                box_only <= ctrl_held[34];
             end else if (!ctrl_req_sync && ctrl_ack) begin
                 ctrl_ack <= 1'b0;
             end

@@ -81,6 +81,14 @@ module csx_tb;
   bit           finished = 1'b0;
   bit           verbose = 1'b0;
 
+  // counts of the scoreboards that finished parts of a suite handed over
+  int           retired_frames = 0;
+  int           retired_records = 0;
+  int           retired_boxes = 0;
+  int           retired_forced = 0;
+  int           retired_spheres = 0;
+  int           retired_mixed = 0;
+
   function automatic void fail(input string message);
     $display("ERROR %t %s", $realtime, message);
     error_count++;
@@ -98,11 +106,18 @@ module csx_tb;
 
   task automatic finish_run();
     int total;
+    int frames;
+    int records;
     total = error_count + sb.errors;
+    frames = retired_frames + sb.frames_checked;
+    records = retired_records + sb.records_checked;
+    $display("NOTE box_only: %0d curves of mode 0 issued as boxes, %0d as spheres", retired_forced + sb.forced_boxes,
+             retired_spheres + sb.plain_spheres);
+    $display("NOTE %0d curves took TOL and CTRL from two control states", retired_mixed + sb.mixed_states);
     $display("SUMMARY %s: %0d frame words, %0d records (%0d boxes), %0d other checks, %0d errors", test_name,
-             sb.frames_checked, sb.records_checked, sb.boxes_checked, checks, total);
+             frames, records, retired_boxes + sb.boxes_checked, checks, total);
     finished = 1'b1;
-    if (total == 0 && checks + sb.frames_checked + sb.records_checked > 0)
+    if (total == 0 && checks + frames + records > 0)
       $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total);
@@ -114,23 +129,32 @@ module csx_tb;
   // settings and clocks
   bit settings_ready = 1'b0;
 
+  // the first draw of rng sets the clk_cfg phase
+  function automatic real seed_sources(input int value);
+    rng = new(longint'(value) * 64'd1000003 + 64'd17);
+    noise = new(longint'(value) * 64'd7919 + 64'd3);
+    traffic_rng = new(longint'(value) * 64'd104729 + 64'd5);
+    cfg_noise = new(longint'(value) * 64'd15485863 + 64'd11);
+    return 0.1 + real'(rng.below(1800)) / 1000.0;
+  endfunction
+
   initial begin
     int core_ps;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    // +same_set holds every curve to TOL, max_depth and box_only of one control state, stricter than the
+    // specification, which lets a curve in flight over a copy take the old TOL with the new CTRL values
+    sb.same_set = $test$plusargs("same_set");
     $timeformat(-9, 3, " ns", 0);
-    rng = new(longint'(seed) * 64'd1000003 + 64'd17);
-    noise = new(longint'(seed) * 64'd7919 + 64'd3);
-    traffic_rng = new(longint'(seed) * 64'd104729 + 64'd5);
-    cfg_noise = new(longint'(seed) * 64'd15485863 + 64'd11);
     core_ps = int'(core_period * 1000.0 + 0.5);
     core_high = real'(core_ps / 2) / 1000.0;
     core_low = real'(core_ps - core_ps / 2) / 1000.0;
     core_reset_min = ((40.0 * core_period > 8.0 * cfg_period) ? 40.0 * core_period : 8.0 * cfg_period) + 0.011;
     cfg_reset_min = 8.0 * cfg_period + 0.011;
-    cfg_phase = 0.1 + real'(rng.below(1800)) / 1000.0;
+    cfg_phase = seed_sources(seed);
+    sb.edge_offset = core_high;
     settings_ready = 1'b1;
     forever begin
       #(core_low);
@@ -141,14 +165,24 @@ module csx_tb;
     end
   end
 
+  // a suite parks clk_cfg low between parts and starts it again with the next part's phase
+  bit      cfg_clock_hold = 1'b0;
+  bit      cfg_clock_parked = 1'b0;
+  realtime part_origin = 0.0;
+
   initial begin
     wait (settings_ready);
-    #(cfg_phase);
     forever begin
-      clk_cfg = 1'b1;
-      #(cfg_period / 2.0);
-      clk_cfg = 1'b0;
-      #(cfg_period / 2.0);
+      #(cfg_phase);
+      while (!cfg_clock_hold) begin
+        clk_cfg = 1'b1;
+        #(cfg_period / 2.0);
+        clk_cfg = 1'b0;
+        #(cfg_period / 2.0);
+      end
+      cfg_clock_parked = 1'b1;
+      wait (!cfg_clock_hold);
+      cfg_clock_parked = 1'b0;
     end
   end
 
@@ -156,7 +190,7 @@ module csx_tb;
   function automatic bit near_edge();
     real now;
     real offset;
-    now = $realtime;
+    now = $realtime - part_origin;
     offset = now - core_period * $floor(now / core_period);
     if (offset < 0.01 || core_period - offset < 0.01 || (offset - core_low < 0.01 && core_low - offset < 0.01))
       return 1'b1;
@@ -251,6 +285,8 @@ module csx_tb;
   curve_t  driven;
   bit      driving = 1'b0;
   bit      junk_inputs = 1'b1;
+  bit      offer_on_ready = 1'b0;
+  int      ready_rise_serial = -1;
   int      curve_gap_pct = 0;
   int      rec_ready_pct = 100;
   int      frame_ready_pct = 100;
@@ -355,6 +391,7 @@ module csx_tb;
                        $realtime - core_high - core_rise_time));
       if (!rst_cfg_n && cfg_edges_since_fall >= 6)
         fail("curve_ready rose after a core reset while the configuration side is in reset");
+      ready_rise_serial = curve_valid ? sb.serial : -1;
       core_fresh = 1'b0;
     end
 
@@ -364,7 +401,7 @@ module csx_tb;
       if (!reset_at_edge) begin
         if (verbose)
           $display("NOTE %t curve %h %h %b%b", $realtime, driven.id, driven.points, driven.strand_start, driven.mode);
-        sb.accept(driven);
+        sb.accept(driven, $realtime);
         curves_count++;
         note_count(1'b0, curves_count);
         if (log_accepts)
@@ -449,7 +486,8 @@ module csx_tb;
     if (driving && accepted_last)
       driving = 1'b0;
     accepted_last = 1'b0;
-    if (!driving && curve_queue.size() > 0 && !(curve_gap_pct > 0 && noise.below(100) < curve_gap_pct)) begin
+    if (!driving && curve_queue.size() > 0 && !(curve_gap_pct > 0 && noise.below(100) < curve_gap_pct)
+        && !(offer_on_ready && curve_ready !== 1'b1)) begin
       driven = curve_queue.pop_front();
       driving = 1'b1;
     end
@@ -538,6 +576,9 @@ module csx_tb;
   // requesters are served in the order they ask
   int cfg_next_ticket = 0;
   int cfg_serving = 0;
+  bit cfg_immediate = 1'b0;
+  realtime access_request_at = 0.0;
+  realtime access_ack_at = 0.0;
 
   task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
                             output bit clean);
@@ -551,7 +592,11 @@ module csx_tb;
     cfg_next_ticket++;
     while (cfg_serving != ticket)
       @(negedge clk_cfg);
-    @(negedge clk_cfg);
+    // an immediate request goes up at once, so the first clk_cfg edge after a reset release sees it
+    if (cfg_immediate)
+      cfg_immediate = 1'b0;
+    else
+      @(negedge clk_cfg);
     epoch = cfg_reset_count;
     strict = rst_cfg_n && cfg_edges_since_rise >= 6;
     control = write && (addr == ADDR_CTRL || addr == ADDR_TOL);
@@ -564,6 +609,7 @@ module csx_tb;
     cfg_write = write;
     cfg_addr = addr;
     cfg_wdata = wdata;
+    access_request_at = $realtime;
 
     // one or two rising edges after the one that sees the request
     edges = 0;
@@ -573,6 +619,7 @@ module csx_tb;
     end while (cfg_ack !== 1'b1 && edges < 400);
     clean = strict && epoch == cfg_reset_count && rst_cfg_n;
     rdata = cfg_rdata;
+    access_ack_at = $realtime - cfg_period / 2.0;
     if (cfg_ack !== 1'b1) begin
       fail($sformatf("no cfg_ack for a %s of address %h after %0d clk_cfg cycles", write ? "write" : "read", addr, edges));
       clean = 1'b0;
@@ -583,7 +630,7 @@ module csx_tb;
     end
     if (cfg_ack === 1'b1 && write && rst_cfg_n) begin
       if (addr == ADDR_CTRL)
-        mirror_ctrl = {30'd0, wdata[1:0]};
+        mirror_ctrl = {29'd0, wdata[2:0]};
       else if (addr == ADDR_TOL)
         mirror_tol = wdata;
     end
@@ -628,6 +675,8 @@ module csx_tb;
   endtask
 
   // wait for STATUS = core_alive and not pending; curves accepted later must use the registers
+  realtime settled_at = 0.0;
+
   task automatic wait_settled(input string what);
     logic [31:0] status;
     bit clean;
@@ -636,6 +685,7 @@ module csx_tb;
       if (clean && status[31:2] != 30'd0)
         fail($sformatf("%s: STATUS reads %h, bits 31:2 must be zero", what, status));
       if (clean && status[1:0] == 2'b01) begin
+        settled_at = access_ack_at;
         sb.settle(mirror_control());
         pass_check();
         return;
@@ -644,11 +694,11 @@ module csx_tb;
     fail($sformatf("%s: STATUS did not reach core_alive = 1, pending = 0 (last %h)", what, status));
   endtask
 
-  task automatic program_control(input logic [31:0] tol, input logic [1:0] max_depth);
+  task automatic program_control(input logic [31:0] tol, input logic [1:0] max_depth, input bit box_only = 1'b0);
     if (mirror_tol !== tol)
       cfg_write_register(ADDR_TOL, tol);
-    if (mirror_ctrl[1:0] !== max_depth)
-      cfg_write_register(ADDR_CTRL, {30'd0, max_depth});
+    if (mirror_ctrl[2:0] !== {box_only, max_depth})
+      cfg_write_register(ADDR_CTRL, {29'd0, box_only, max_depth});
     wait_settled("control values");
   endtask
 
@@ -890,6 +940,8 @@ module csx_tb;
     return points;
   endfunction
 
+  int wild_sent = 0;
+
   function automatic void queue_traffic(input int count, input real scale, input real tolerance, input int mode_policy,
                                         input int strand_pct, input int wild_pct);
     control_t control;
@@ -899,11 +951,13 @@ module csx_tb;
     int depth;
     control = mirror_control();
     for (int n = 0; n < count; n++) begin
-      if (rng.chance(wild_pct))
+      if (rng.chance(wild_pct)) begin
         points = wild_points();
-      else
+        wild_sent++;
+      end else begin
         depth = pick_depth();
         points = curve_for_depth(rng, scale, tolerance, control, depth);
+      end
       if (mode_policy == 2)
         mode = rng.chance(50);
       else
@@ -1010,6 +1064,7 @@ module csx_tb;
     logic [31:0] ctrl_word;
     int mode_policy;
     int strand_pct;
+    int special_frames;
 
     start_up();
     batches = 24;
@@ -1056,6 +1111,13 @@ module csx_tb;
     reader_on = 1'b0;
     curve_gap_pct = 0;
     drain(40000, "random");
+    special_frames = 0;
+    foreach (sb.frame_seen[n])
+      special_frames += sb.frame_seen[n][100];
+    $display("NOTE random: %0d of %0d curves with wild values, %0d frame words flagged special", wild_sent, sb.serial,
+             special_frames);
+    if (wild_sent == 0 || special_frames == 0)
+      fail("random: no curve with wild values or no special frame word");
     check_counters("random");
   endtask
 
@@ -1479,8 +1541,9 @@ module csx_tb;
 
     // read-write registers
     for (int v = 0; v < 4; v++) begin
-      cfg_write_register(ADDR_CTRL, rng.bits32() & 32'hffff_fffc | v);
-      expect_read(ADDR_CTRL, v, "CTRL");
+      value = rng.bits32() & 32'hffff_fffc | v;
+      cfg_write_register(ADDR_CTRL, value);
+      expect_read(ADDR_CTRL, value & 32'h7, "CTRL");
     end
     for (int n = 0; n < 6; n++) begin
       value = rng.bits32();
@@ -1974,22 +2037,749 @@ module csx_tb;
     check_counters("config resets");
   endtask
 
+  // box_only
+  int issued_depths [2][4];
+
+  // Every curve in [first, last) has given its frame word and was issued with box_only as given, with no
+  // other control value allowed for it.
+  task automatic expect_issued(input int first, input int last, input bit box_only, input string what,
+                               output int boxes, output int spheres);
+    int depth;
+    boxes = 0;
+    spheres = 0;
+    for (int n = first; n < last; n++) begin
+      if (!sb.frame_seen.exists(n)) begin
+        fail($sformatf("%s: curve %0d gave no frame word", what, n));
+        continue;
+      end
+      if (sb.candidate_count[n] != 1 || sb.issued_box_only[n] !== box_only)
+        fail($sformatf("%s: curve %0d was checked against %0d control values, box_only %b", what, n,
+                       sb.candidate_count[n], sb.issued_box_only[n]));
+      if (sb.frame_seen[n][98] !== (sb.mode_of[n] | box_only))
+        fail($sformatf("%s: curve %0d of mode %b has issued mode %b with box_only %b", what, n, sb.mode_of[n],
+                       sb.frame_seen[n][98], box_only));
+      else
+        pass_check();
+      depth = int'(sb.frame_seen[n][97:96]);
+      issued_depths[sb.mode_of[n]][depth]++;
+      if (!sb.mode_of[n] && sb.frame_seen[n][98])
+        boxes++;
+      else if (!sb.mode_of[n])
+        spheres++;
+    end
+  endtask
+
+  task automatic clear_issued_depths();
+    for (int mode = 0; mode < 2; mode++)
+      for (int depth = 0; depth < 4; depth++)
+        issued_depths[mode][depth] = 0;
+  endtask
+
+  // CTRL written with random bits 31:3, then read back
+  task automatic write_ctrl(input logic [1:0] max_depth, input bit box_only, input string what);
+    logic [31:0] written;
+    written = rng.bits32();
+    written[2:0] = {box_only, max_depth};
+    cfg_write_register(ADDR_CTRL, written);
+    expect_read(ADDR_CTRL, {29'd0, box_only, max_depth}, what);
+  endtask
+
+  task automatic test_box_only();
+    real tolerance;
+    logic [31:0] tol_value;
+    logic [31:0] written;
+    logic [511:0] by_depth [$];
+    logic [511:0] deep [$];
+    logic [511:0] points;
+    control_t control;
+    int first;
+    int boxes;
+    int spheres;
+
+    start_up();
+    expect_read(ADDR_CTRL, CTRL_RESET, "CTRL after reset");
+    for (int n = 0; n < 12; n++) begin
+      written = rng.bits32();
+      written[2] = n[0];
+      cfg_write_register(ADDR_CTRL, written);
+      expect_read(ADDR_CTRL, written & 32'h7, "CTRL read-back");
+    end
+    expect_read(ADDR_TOL, TOL_RESET, "TOL after CTRL writes");
+
+    // every depth through TOL
+    tolerance = power_of_two(-10);
+    tol_value = fp32(tolerance);
+    cfg_write_register(ADDR_TOL, tol_value);
+    write_ctrl(2'd3, 1'b1, "CTRL with box_only");
+    wait_settled("box_only set");
+    control = mirror_control();
+    for (int depth = 0; depth < 4; depth++)
+      for (int n = 0; n < 5; n++) begin
+        points = curve_for_depth(rng, 1.0, tolerance, control, depth);
+        by_depth.push_back(points);
+        if (depth >= 2)
+          deep.push_back(points);
+      end
+    clear_issued_depths();
+    first = sb.serial;
+    rec_ready_pct = 70;
+    frame_ready_pct = 80;
+    foreach (by_depth[i]) begin
+      send(by_depth[i], i % 5 == 0, 1'b0);
+      send(by_depth[i], 1'b0, 1'b1);
+    end
+    wait_sent(8000, "box_only by TOL");
+    drain(8000, "box_only by TOL");
+    expect_issued(first, sb.serial, 1'b1, "box_only by TOL", boxes, spheres);
+    $display("NOTE box_only by TOL: %0d curves of mode 0 issued as boxes, %0d as spheres", boxes, spheres);
+
+    // every depth through max_depth, with TOL 0 asking for depth 3
+    cfg_write_register(ADDR_TOL, 32'd0);
+    for (int limit = 0; limit < 4; limit++) begin
+      write_ctrl(2'(limit), 1'b1, "CTRL with box_only and max_depth");
+      wait_settled("box_only with max_depth");
+      sb.want_depth = limit;
+      first = sb.serial;
+      rec_ready_pct = (limit % 2 == 0) ? 100 : 50;
+      foreach (deep[i]) begin
+        send(deep[i], i == 0, 1'b0);
+        send(deep[i], i == 3, 1'b1);
+      end
+      wait_sent(8000, "box_only by max_depth");
+      drain(8000, "box_only by max_depth");
+      sb.want_depth = -1;
+      expect_issued(first, sb.serial, 1'b1, "box_only by max_depth", boxes, spheres);
+    end
+    for (int mode = 0; mode < 2; mode++)
+      for (int depth = 0; depth < 4; depth++)
+        if (issued_depths[mode][depth] == 0)
+          fail($sformatf("box_only: no curve of mode %0d came out at depth %0d", mode, depth));
+    $display("NOTE box_only set: curves by depth %0d %0d %0d %0d (mode 0), %0d %0d %0d %0d (mode 1)",
+             issued_depths[0][0], issued_depths[0][1], issued_depths[0][2], issued_depths[0][3],
+             issued_depths[1][0], issued_depths[1][1], issued_depths[1][2], issued_depths[1][3]);
+
+    // cleared again, the same curves
+    cfg_write_register(ADDR_TOL, tol_value);
+    write_ctrl(2'd3, 1'b0, "CTRL with box_only cleared");
+    wait_settled("box_only cleared");
+    first = sb.serial;
+    rec_ready_pct = 80;
+    foreach (by_depth[i]) begin
+      send(by_depth[i], i % 7 == 0, 1'b0);
+      send(by_depth[i], 1'b0, 1'b1);
+    end
+    wait_sent(8000, "box_only cleared");
+    drain(8000, "box_only cleared");
+    expect_issued(first, sb.serial, 1'b0, "box_only cleared", boxes, spheres);
+    if (spheres == 0)
+      fail("box_only cleared: no sphere came out");
+    $display("NOTE box_only cleared: %0d curves of mode 0 issued as boxes, %0d as spheres", boxes, spheres);
+    check_counters("box_only");
+  endtask
+
+  // Curves in [first, last) against the rule for one write: the old value when the frame word transferred
+  // before the write's cfg_req, the new value when the curve was accepted after the cfg_ack of the STATUS read
+  // that returned pending = 0, and either otherwise. The scoreboard has already matched every frame word and
+  // record bit for bit against a control value allowed for the curve.
+  task automatic check_window(input int first, input int last, input bit old_value, input bit new_value,
+                              input realtime request_at, input realtime read_at, input string what,
+                              output int took_new, output int either);
+    bit issued;
+    took_new = 0;
+    either = 0;
+    // A curve whose edge coincides with the write or the read counts as either. The half picosecond keeps that
+    // tie from being decided by the rounding of large time values.
+    for (int n = first; n < last; n++) begin
+      if (!sb.frame_seen.exists(n)) begin
+        fail($sformatf("%s: curve %0d gave no frame word", what, n));
+        continue;
+      end
+      issued = sb.frame_seen[n][98];
+      if (sb.frame_at[n] < request_at - 0.0005) begin
+        if (issued !== (sb.mode_of[n] | old_value))
+          fail($sformatf("%s: curve %0d, frame word before the write, has issued mode %b, mode %b and box_only %b before",
+                         what, n, issued, sb.mode_of[n], old_value));
+        else
+          pass_check();
+      end else if (sb.accepted_at[n] > read_at + 0.0005) begin
+        if (issued !== (sb.mode_of[n] | new_value))
+          fail($sformatf("%s: curve %0d, accepted after pending = 0, has issued mode %b, mode %b and box_only %b after",
+                         what, n, issued, sb.mode_of[n], new_value));
+        else
+          pass_check();
+      end else begin
+        either++;
+        if (!sb.mode_of[n] && issued === new_value)
+          took_new++;
+      end
+    end
+  endtask
+
+  // Batch 1 is offered only while curve_ready is high and stops once acceptance stops, so that every curve of
+  // it is accepted before the write. With rec_ready low its last curves wait ahead of the depth decision.
+  task automatic window_round(input bit old_value, input bit release_early, input real tolerance,
+                              output int took_new);
+    control_t control;
+    logic [31:0] ctrl_word;
+    realtime request_at;
+    int first;
+    int split;
+    int blocked;
+    int waited;
+    int without_frame;
+    int either;
+    int second_new;
+    int delay;
+    bit new_value;
+
+    new_value = !old_value;
+    program_control(fp32(tolerance), 2'd3, old_value);
+    control = mirror_control();
+    rec_ready_pct = 0;
+    frame_ready_pct = 100;
+    first = sb.serial;
+    offer_on_ready = 1'b1;
+    for (int n = 0; n < 100; n++)
+      send(curve_for_depth(rng, 1.0, tolerance, control, 2), n % 16 == 0, n % 8 == 7);
+    blocked = 0;
+    waited = 0;
+    while (blocked < 150 && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+      blocked = (curve_ready === 1'b1) ? 0 : blocked + 1;
+    end
+    if (blocked < 150)
+      fail("window: acceptance did not stop with rec_ready low");
+    curve_queue.delete();
+    while (driving)
+      @(posedge clk_core);
+    offer_on_ready = 1'b0;
+    split = sb.serial;
+    without_frame = 0;
+    for (int n = first; n < split; n++)
+      if (!sb.frame_at.exists(n))
+        without_frame++;
+
+    ctrl_word = rng.bits32();
+    ctrl_word[2:0] = {new_value, 2'd3};
+    delay = rng.range(0, 40);
+    if (release_early) begin
+      fork
+        cfg_write_register(ADDR_CTRL, ctrl_word);
+        begin
+          @(posedge cfg_req);
+          wait_core_cycles(delay);
+          rec_ready_pct = 100;
+        end
+      join
+    end else begin
+      cfg_write_register(ADDR_CTRL, ctrl_word);
+    end
+    request_at = access_request_at;
+    wait_settled("window");
+    rec_ready_pct = 100;
+    queue_traffic(24, 1.0, tolerance, 2, 20, 0);
+    wait_sent(8000, "window second batch");
+    drain(20000, "window");
+    check_window(first, split, old_value, new_value, request_at, settled_at, "window first batch", took_new, either);
+    $display("NOTE window box_only %0d to %0d, rec_ready released %s: first batch %0d curves, %0d without a frame word at the write, %0d either, %0d of mode 0 took the new value",
+             old_value, new_value, release_early ? $sformatf("%0d clk_core cycles after cfg_req", delay) : "after pending = 0",
+             split - first, without_frame, either, took_new);
+    check_window(split, sb.serial, old_value, new_value, request_at, settled_at, "window second batch", second_new,
+                 either);
+    if (either != 0)
+      fail($sformatf("window: %0d curves of the second batch were accepted before pending = 0", either));
+  endtask
+
+  // The first batch's frame words have all left before the write, while its records are still in the lane.
+  task automatic window_in_order(input bit old_value, input real tolerance);
+    control_t control;
+    logic [31:0] ctrl_word;
+    realtime request_at;
+    int first;
+    int waited;
+    int held;
+    int took_new;
+    int either;
+    bit new_value;
+
+    new_value = !old_value;
+    program_control(fp32(tolerance), 2'd3, old_value);
+    control = mirror_control();
+    rec_ready_pct = 100;
+    frame_ready_pct = 100;
+    first = sb.serial;
+    for (int n = 0; n < 30; n++)
+      send(curve_for_depth(rng, 1.0, tolerance, control, n % 4 == 0 ? 2 : 3), n == 0, n % 8 == 7);
+    wait_sent(4000, "batch before box_only");
+    waited = 0;
+    while (!sb.frame_at.exists(sb.serial - 1) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!sb.frame_at.exists(sb.serial - 1))
+      fail("box_only in order: the last frame word of the first batch did not leave");
+    ctrl_word = rng.bits32();
+    ctrl_word[2:0] = {new_value, 2'd3};
+    cfg_write_register(ADDR_CTRL, ctrl_word);
+    request_at = access_request_at;
+    wait_settled("box_only in order");
+    held = sb.outstanding_records();
+    if (held == 0)
+      fail("box_only in order: no record of the first batch was left once the write had landed");
+    rec_ready_pct = 60;
+    queue_traffic(24, 1.0, tolerance, 2, 20, 0);
+    wait_sent(8000, "batch after box_only");
+    drain(20000, "box_only in order");
+    check_window(first, sb.serial, old_value, new_value, request_at, settled_at, "box_only in order", took_new,
+                 either);
+    if (either != 0)
+      fail($sformatf("box_only in order: %0d curves fell between the write and pending = 0", either));
+    for (int n = first; n < sb.serial; n++)
+      if (sb.candidate_count.exists(n) && sb.candidate_count[n] != 1)
+        fail($sformatf("box_only in order: curve %0d was checked against %0d control values", n, sb.candidate_count[n]));
+    $display("NOTE box_only %0d to %0d in order: %0d curves exact, %0d records of the first batch not yet transferred when pending cleared",
+             old_value, new_value, sb.serial - first, held);
+  endtask
+
+  task automatic test_box_only_window();
+    real tolerance;
+    int took_new;
+    int late_total;
+    int early_total;
+
+    start_up();
+    tolerance = power_of_two(-10);
+    late_total = 0;
+    early_total = 0;
+    for (int round = 0; round < 4; round++) begin
+      window_round(round[0], round >= 2, tolerance, took_new);
+      if (round < 2)
+        late_total += took_new;
+      else
+        early_total += took_new;
+    end
+    $display("NOTE window: %0d first-batch curves took the new value with rec_ready released after pending = 0, %0d with it released early",
+             late_total, early_total);
+    if (late_total == 0)
+      fail("window: no curve of a first batch took the new value, the window was not exercised");
+    window_in_order(1'b0, tolerance);
+    window_in_order(1'b1, tolerance);
+    check_counters("box_only window");
+  endtask
+
+  // feature probe on an idle block
+  task automatic feature_probe(input string what);
+    logic [31:0] previous;
+    logic [31:0] value;
+    if (!sb.idle() || curve_queue.size() > 0 || driving)
+      fail($sformatf("%s: the block is not idle", what));
+    cfg_read(ADDR_CTRL, previous);
+    if (previous !== mirror_ctrl)
+      fail($sformatf("%s: CTRL reads %h, expected %h", what, previous, mirror_ctrl));
+    cfg_write_register(ADDR_CTRL, previous | 32'h4);
+    cfg_read(ADDR_CTRL, value);
+    if (value !== (previous | 32'h4))
+      fail($sformatf("%s: CTRL reads %h after a write of %h, box_only not found", what, value, previous | 32'h4));
+    else
+      pass_check();
+    cfg_write_register(ADDR_CTRL, previous);
+    wait_settled(what);
+    expect_read(ADDR_CTRL, previous, {what, ": CTRL restored"});
+  endtask
+
+  task automatic test_box_only_probe();
+    real tolerance;
+    int first;
+    int boxes;
+    int spheres;
+    int total;
+
+    start_up();
+    tolerance = power_of_two(-10);
+    total = 0;
+    feature_probe("probe after reset");
+    first = sb.serial;
+    for (int n = 0; n < 30; n++)
+      send(curve_for_depth(rng, 1.0, tolerance, control_of(TOL_RESET, CTRL_RESET), 3), n == 0, n % 3 == 2);
+    wait_sent(4000, "after the probe");
+    drain(8000, "after the probe");
+    expect_issued(first, sb.serial, 1'b0, "after the probe", boxes, spheres);
+    total += spheres;
+
+    for (int round = 0; round < 2; round++) begin
+      program_control(fp32(tolerance), round == 0 ? 2'd2 : 2'd1);
+      rec_ready_pct = 70;
+      queue_traffic(40, 1.0, tolerance, 2, 20, 0);
+      wait_sent(8000, "before the probe");
+      drain(8000, "before the probe");
+      feature_probe("probe after traffic");
+      first = sb.serial;
+      queue_traffic(40, 1.0, tolerance, 2, 20, 0);
+      wait_sent(8000, "after the probe");
+      drain(8000, "after the probe");
+      expect_issued(first, sb.serial, 1'b0, "after the probe", boxes, spheres);
+      total += spheres;
+    end
+    $display("NOTE probe: %0d curves of mode 0 after the probes, all spheres", total);
+    if (total == 0)
+      fail("probe: no curve of mode 0 was sent after a probe");
+    check_counters("box_only probe");
+  endtask
+
+  // resets with box_only set
+  task automatic read_after_reset(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit clean;
+    // one step later, so the bench's own reset bookkeeping has run first; no clock edge is that close
+    #(0.001);
+    cfg_immediate = 1'b1;
+    cfg_access(1'b0, addr, 32'd0, value, clean);
+    if (value !== expected)
+      fail($sformatf("%s: first read of %h after the reset returned %h, expected %h", what, addr, value, expected));
+    else
+      pass_check();
+  endtask
+
+  // the acceptance is logged at the falling edge after the one that took the curve
+  task automatic check_ready_rise(input int after, input string what);
+    @(negedge clk_core);
+    @(negedge clk_core);
+    if (ready_rise_serial != after)
+      fail($sformatf("%s: the curve on offer was not taken as curve_ready rose (serial %0d, expected %0d)", what,
+                     ready_rise_serial, after));
+    else
+      pass_check();
+  endtask
+
+  // With reset_tol, TOL stays at its reset value, so that a configuration reset changes CTRL alone. With
+  // want_mixed, the run fails unless some curve needed TOL and CTRL from two control states.
+  task automatic test_box_only_resets(input bit reset_tol, input bit want_mixed);
+    real tolerance;
+    logic [31:0] tol_value;
+    logic [31:0] value;
+    int after;
+    int kind;
+    int boxes;
+    int spheres;
+    int took_new;
+    int either;
+    int first_boxes;
+    int first_spheres;
+    logic [1:0] limit;
+
+    start_up();
+    tolerance = power_of_two(-9);
+    tol_value = reset_tol ? TOL_RESET : fp32(tolerance);
+    limit = reset_tol ? 2'd1 : 2'd3;
+    traffic_tolerance = tolerance;
+    program_control(tol_value, limit, 1'b1);
+    reader_on = 1'b0;
+    first_boxes = 0;
+    first_spheres = 0;
+
+    for (int round = 0; round < 9; round++) begin
+      kind = round % 3;
+      traffic_mode = (round < 6) ? 0 : 2;
+      traffic_depth = reset_tol ? 1 : -1;
+      rec_ready_pct = rng.chance(50) ? 100 : rng.range(30, 90);
+      frame_ready_pct = rng.chance(50) ? 100 : rng.range(30, 90);
+      traffic_on = 1'b1;
+      wait_core_cycles(rng.range(40, 160));
+      case (kind)
+        0: begin
+          pulse_core_reset(core_reset_min);
+          after = sb.serial;
+          read_after_reset(ADDR_CTRL, {29'd0, 1'b1, limit}, "core reset");
+          wait_core_ready(600, "core reset");
+          check_ready_rise(after, "core reset");
+          wait_core_cycles(rng.range(60, 200));
+          traffic_on = 1'b0;
+          drain(20000, "core reset");
+          expect_issued(after, sb.serial, 1'b1, "after a core reset", boxes, spheres);
+          if (sb.frame_seen.exists(after) && !sb.mode_of[after])
+            first_boxes += sb.frame_seen[after][98];
+        end
+        1: begin
+          after = sb.serial;
+          pulse_cfg_reset(cfg_reset_min);
+          read_after_reset(ADDR_CTRL, CTRL_RESET, "configuration reset");
+          wait_settled("configuration reset");
+          wait_core_cycles(rng.range(60, 200));
+          traffic_on = 1'b0;
+          drain(20000, "configuration reset");
+          check_window(after, sb.serial, 1'b1, 1'b0, 0.0, settled_at, "configuration reset", took_new, either);
+          expect_read(ADDR_CTRL, CTRL_RESET, "CTRL after a configuration reset");
+          $display("NOTE configuration reset: %0d curves between the reset and pending = 0, %0d of them of mode 0 already spheres",
+                   either, took_new);
+        end
+        default: begin
+          if (round % 2 == 0) begin
+            pulse_both_resets(core_reset_min, 0, 0.0);
+            after = sb.serial;
+            read_after_reset(ADDR_CTRL, CTRL_RESET, "both resets");
+          end else begin
+            // each released at its own minimum, the register access straight after the configuration release
+            away_from_edges();
+            rst_core_n = 1'b0;
+            rst_cfg_n = 1'b0;
+            #(cfg_reset_min);
+            away_from_edges();
+            rst_cfg_n = 1'b1;
+            fork
+              begin
+                #(core_reset_min - cfg_reset_min);
+                away_from_edges();
+                rst_core_n = 1'b1;
+              end
+            join_none
+            read_after_reset(ADDR_CTRL, CTRL_RESET, "both resets, configuration released first");
+            wait (rst_core_n === 1'b1);
+            after = sb.serial;
+          end
+          wait_core_ready(600, "both resets");
+          check_ready_rise(after, "both resets");
+          wait_core_cycles(rng.range(60, 200));
+          traffic_on = 1'b0;
+          drain(20000, "both resets");
+          expect_issued(after, sb.serial, 1'b0, "after both resets", boxes, spheres);
+          if (sb.frame_seen.exists(after) && !sb.mode_of[after])
+            first_spheres += !sb.frame_seen[after][98];
+        end
+      endcase
+      program_control(tol_value, limit, 1'b1);
+    end
+    traffic_depth = -1;
+    $display("NOTE resets: the curve taken as curve_ready rose was of mode 0 and a box %0d times after a core reset, a sphere %0d times after both",
+             first_boxes, first_spheres);
+
+    // pending covers the reset values: with clk_core stopped they cannot land
+    wait_core_cycles(2);
+    core_clock_on = 1'b0;
+    pulse_cfg_reset(cfg_reset_min);
+    read_after_reset(ADDR_CTRL, CTRL_RESET, "configuration reset with clk_core stopped");
+    for (int n = 0; n < 4; n++) begin
+      wait_cfg_cycles(4);
+      cfg_read(ADDR_STATUS, value);
+      if (value[1] !== 1'b1)
+        fail($sformatf("STATUS reads %h after a configuration reset with clk_core stopped, pending must be 1", value));
+      else
+        pass_check();
+    end
+    core_clock_on = 1'b1;
+    wait_settled("clk_core restarted");
+    after = sb.serial;
+    for (int n = 0; n < 24; n++)
+      send(curve_for_depth(rng, 1.0, tolerance, control_of(TOL_RESET, CTRL_RESET), 3), n == 0, n % 2 == 1);
+    wait_sent(4000, "after the stopped clock");
+    drain(8000, "after the stopped clock");
+    expect_issued(after, sb.serial, 1'b0, "after the stopped clock", boxes, spheres);
+    check_counters("box_only resets");
+    if (want_mixed && sb.mixed_states == 0)
+      fail("box_only resets: no curve took TOL and CTRL from two control states, the mixed case was not exercised");
+    else if (want_mixed)
+      pass_check();
+  endtask
+
+  // all box_only runs in one
+  int part_errors = 0;
+  int part_checks = 0;
+
+  // Both resets, then the bench as it stands at time 0 of a separate run with this seed: a new scoreboard, the
+  // default traffic settings, and the next part started where clk_core and clk_cfg have the phases that run gives
+  // them, with the sources seeded alike.
+  task automatic restart_bench(input int part_seed);
+    realtime now;
+    longint core_ps;
+    longint start;
+
+    while (cfg_serving != cfg_next_ticket)
+      @(negedge clk_cfg);
+    if (!sb.idle() || curve_queue.size() > 0 || driving)
+      fail("suite: the block is not idle at the end of a part");
+    reader_on = 1'b0;
+    traffic_on = 1'b0;
+    away_from_edges();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    wait (core_flushed);
+
+    // scoreboard
+    error_count += sb.errors;
+    retired_frames += sb.frames_checked;
+    retired_records += sb.records_checked;
+    retired_boxes += sb.boxes_checked;
+    retired_forced += sb.forced_boxes;
+    retired_spheres += sb.plain_spheres;
+    retired_mixed += sb.mixed_states;
+    sb = new();
+    sb.same_set = $test$plusargs("same_set");
+    sb.edge_offset = core_high;
+
+    // counter history, as the first core reset leaves it
+    curves_when.delete();
+    curves_value.delete();
+    records_when.delete();
+    records_value.delete();
+    note_count(1'b0, 0);
+    note_count(1'b1, 0);
+
+    // traffic and port settings
+    curve_queue.delete();
+    lost_curves = 0;
+    junk_inputs = 1'b1;
+    offer_on_ready = 1'b0;
+    ready_rise_serial = -1;
+    curve_gap_pct = 0;
+    rec_ready_pct = 100;
+    frame_ready_pct = 100;
+    rec_bursty = 1'b0;
+    frame_bursty = 1'b0;
+    rec_run_left = 0;
+    frame_run_left = 0;
+    rec_run_level = 1'b1;
+    frame_run_level = 1'b1;
+    watch_armed = 1'b1;
+    watch_limit = 6000;
+    latency_armed = 1'b0;
+    latency_accept_cycle = -1;
+    latency_record_cycle = -1;
+    log_accepts = 1'b0;
+    accept_cycles.delete();
+    stalled_cycles = 0;
+    accepted_slots = 0;
+    count_slots = 1'b0;
+    reader_kind = 0;
+    traffic_scale = 1.0;
+    traffic_tolerance = 0.001;
+    traffic_mode = 2;
+    traffic_depth = -1;
+    wild_sent = 0;
+    core_clock_on = 1'b1;
+    control_write_active = 1'b0;
+    cfg_immediate = 1'b0;
+    settled_at = 0.0;
+    clear_issued_depths();
+
+    // The next part starts at a clk_core fall, which stands for time 0, with clk_cfg restarted at the phase
+    // that a separate run of its seed draws.
+    cfg_clock_hold = 1'b1;
+    wait (cfg_clock_parked);
+    // One simulator truncates $realtime to whole ns inside an integer cast, so the time is copied to a real first
+    now = $realtime;
+    core_ps = longint'(core_low * 1000.0) + longint'(core_high * 1000.0);
+    start = longint'(now * 1000.0) / core_ps + 1;
+    while (real'(start * core_ps) / 1000.0 <= now)
+      start++;
+    #(real'(start * core_ps) / 1000.0 - now);
+    part_origin = $realtime;
+    cfg_phase = seed_sources(part_seed);
+    cfg_clock_hold = 1'b0;
+
+    // Seed again after the clk_core fall of this step, which a run from time 0 does not have. The first clk_cfg
+    // edge comes at least 100 ps later.
+    fork
+      begin
+        #(0.05);
+        void'(seed_sources(part_seed));
+      end
+    join_none
+  endtask
+
+  task automatic begin_part(input int part, input string name);
+    part_errors = error_count + sb.errors;
+    part_checks = checks;
+    $display("NOTE part %0d, %s with seed %0d, starts at %t", part, name, seed + part, $realtime);
+  endtask
+
+  task automatic end_part(input int part, input string name);
+    $display("NOTE part %0d, %s: %0d frame words, %0d records (%0d boxes), %0d other checks, %0d curves with TOL and CTRL from two states, %0d errors, ends at %t",
+             part, name, sb.frames_checked, sb.records_checked, sb.boxes_checked, checks - part_checks,
+             sb.mixed_states, error_count + sb.errors - part_errors, $realtime);
+    if (sb.frames_checked == 0 || sb.records_checked == 0)
+      fail($sformatf("part %0d, %s: no frame word or no record was checked", part, name));
+  endtask
+
+  // part k draws as the separate run with seed + k, so +seed=12 repeats seeds 12 to 17
+  // Each part is called from one place, so that simulators that inline tasks build it once. +part=N runs part N
+  // alone, as its own run with the seed given.
+  task automatic test_box_only_suite();
+    string name;
+    int only;
+    bit alone;
+    alone = $value$plusargs("part=%d", only);
+    for (int part = 0; part < 6; part++) begin
+      if (alone && part != only)
+        continue;
+      if (part > 0 && !alone)
+        restart_bench(seed + part);
+      case (part)
+        0: name = "box_only";
+        1, 2: name = "box_only_window";
+        3: name = "box_only_probe";
+        4: name = "box_only_resets";
+        default: name = "box_only_resets with TOL at reset";
+      endcase
+      begin_part(part, name);
+      case (part)
+        0: test_box_only();
+        1, 2: test_box_only_window();
+        3: test_box_only_probe();
+        default: test_box_only_resets(part == 5, part == 4);
+      endcase
+      end_part(part, name);
+    end
+  endtask
+
   // run
+  // The tests are started from three processes, because a simulator that
+  // inlines tasks compiles each process as one function, and one function
+  // holding every test took the compiler many minutes.
   initial begin
     wait (settings_ready);
     case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "special": test_special();
-      "fill": test_fill();
-      "registers": test_registers();
-      "resets": test_resets();
-      "control_sweep": test_control_sweep();
-      "counter_sweep": test_counter_sweep();
-      "config_reset": test_config_reset();
-      default: fail({"unknown test ", test_name});
+      "workload", "random", "special", "fill", "registers", "resets", "control_sweep", "counter_sweep",
+      "config_reset", "box_only_suite": ;
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name inside {"workload", "random", "special", "fill"}) begin
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "special": test_special();
+        default: test_fill();
+      endcase
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name inside {"registers", "resets", "control_sweep", "counter_sweep", "config_reset"}) begin
+      case (test_name)
+        "registers": test_registers();
+        "resets": test_resets();
+        "control_sweep": test_control_sweep();
+        "counter_sweep": test_counter_sweep();
+        default: test_config_reset();
+      endcase
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name == "box_only_suite") begin
+      test_box_only_suite();
+      finish_run();
+    end
   end
 
   initial begin

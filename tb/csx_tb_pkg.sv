@@ -34,12 +34,14 @@ package csx_tb_pkg;
   typedef struct packed {
     logic [31:0] tol;
     logic [1:0]  max_depth;
+    logic        box_only;
   } control_t;
 
   function automatic control_t control_of(input logic [31:0] tol, input logic [31:0] ctrl);
     control_t value;
     value.tol = tol;
     value.max_depth = ctrl[1:0];
+    value.box_only = ctrl[2];
     return value;
   endfunction
 
@@ -189,24 +191,33 @@ package csx_tb_pkg;
     return points;
   endfunction
 
-  // accepted curve waiting for its results
+  // TOL from one control state with max_depth and box_only from another
+  function automatic control_t mixed_control(input control_t tol_from, input control_t ctrl_from);
+    control_t value;
+    value = ctrl_from;
+    value.tol = tol_from.tol;
+    return value;
+  endfunction
+
+  // accepted curve waiting for its results, with the control states it may meet, oldest first
   class accepted_curve;
     curve_t   curve;
     int       serial;
-    control_t candidates [$];
+    control_t states [$];
   endclass
 
   localparam int BY_NONE   = 0;
   localparam int BY_FRAME  = 1;
   localparam int BY_RECORD = 2;
 
-  // the model turns accepted curves into expected frame words and records, in order. A curve is
-  // expanded only when its first result appears, because until then the core may still pick either
-  // control value of an unsettled write.
+  // The model turns accepted curves into expected frame words and records, in order. A curve is expanded
+  // only when its first result appears, because until then the core may still take a control state of an
+  // unsettled write.
   class scoreboard;
     csx_model      model;
     accepted_curve waiting [$];
     control_t      current [$];
+    bit            same_set;
 
     logic [127:0]  frame_expected [$];
     int            frame_serial [$];
@@ -223,15 +234,32 @@ package csx_tb_pkg;
     int            depth_count [4];
     int            want_depth;
 
+    // per curve, by serial, for the tests that check when control values took effect
+    realtime       edge_offset;
+    realtime       accepted_at [int];
+    realtime       frame_at [int];
+    logic [127:0]  frame_seen [int];
+    logic          mode_of [int];
+    logic          issued_box_only [int];
+    int            candidate_count [int];
+    int            forced_boxes;
+    int            plain_spheres;
+    int            mixed_states;
+
     function new();
       model = new();
       serial = 0;
+      same_set = 1'b0;
       settle(control_of(TOL_RESET, CTRL_RESET));
       frames_checked = 0;
       records_checked = 0;
       boxes_checked = 0;
       errors = 0;
       want_depth = -1;
+      edge_offset = 0.0;
+      forced_boxes = 0;
+      plain_spheres = 0;
+      mixed_states = 0;
       for (int d = 0; d < 4; d++)
         depth_count[d] = 0;
     endfunction
@@ -241,29 +269,61 @@ package csx_tb_pkg;
       current.push_back(control);
     endfunction
 
-    // a control value that the core may pick up from now on, for curves not yet issued too
+    // A control state that the core may take from now on, for curves not yet issued too. The states stay in
+    // the order they were written, repeats included, because a curve may combine an older TOL with a newer CTRL.
     function void unsettle(input control_t control);
-      bit known;
-      known = 1'b0;
-      foreach (current[i])
-        known |= current[i] == control;
-      if (!known)
+      if (current[$] != control)
         current.push_back(control);
-      foreach (waiting[i]) begin
-        known = 1'b0;
-        foreach (waiting[i].candidates[j])
-          known |= waiting[i].candidates[j] == control;
-        if (!known)
-          waiting[i].candidates.push_back(control);
-      end
+      foreach (waiting[i])
+        if (waiting[i].states[$] != control)
+          waiting[i].states.push_back(control);
     endfunction
 
-    function void accept(input curve_t curve);
+    // TOL from a state no newer than the one that gives max_depth and box_only; +same_set takes all three from one.
+    // The single states come first, so a curve counts as mixed only when no single state explains it.
+    function void allowed_controls(input accepted_curve entry, output control_t allowed [$]);
+      control_t value;
+      allowed.delete();
+      foreach (entry.states[ctrl_from])
+        if (!(entry.states[ctrl_from] inside {allowed}))
+          allowed.push_back(entry.states[ctrl_from]);
+      if (same_set)
+        return;
+      foreach (entry.states[ctrl_from])
+        for (int tol_from = 0; tol_from < ctrl_from; tol_from++) begin
+          value = mixed_control(entry.states[tol_from], entry.states[ctrl_from]);
+          if (!(value inside {allowed}))
+            allowed.push_back(value);
+        end
+    endfunction
+
+    // a pairing of states that the rule refuses and that explains what was seen, for the error message
+    function string refused_match(input accepted_curve entry, input int by, input logic [127:0] seen,
+                                  input logic [7:0] start_slot, input logic [15:0] start_index);
+      logic [127:0] frame;
+      foreach (entry.states[ctrl_from])
+        foreach (entry.states[tol_from]) begin
+          if (tol_from == ctrl_from || (tol_from < ctrl_from && !same_set))
+            continue;
+          model.slot = start_slot;
+          model.strand_index = start_index;
+          frame = run_model(entry, mixed_control(entry.states[tol_from], entry.states[ctrl_from]));
+          if ((by == BY_FRAME && frame === seen) || (by == BY_RECORD && model.records[0] === seen))
+            return $sformatf(", but matches TOL %h of state %0d with CTRL max_depth %0d, box_only %b of state %0d",
+                             entry.states[tol_from].tol, tol_from, entry.states[ctrl_from].max_depth,
+                             entry.states[ctrl_from].box_only, ctrl_from);
+        end
+      return "";
+    endfunction
+
+    function void accept(input curve_t curve, input realtime now);
       accepted_curve entry = new();
       entry.curve = curve;
       entry.serial = serial;
-      entry.candidates = current;
+      entry.states = current;
       waiting.push_back(entry);
+      accepted_at[serial] = now - edge_offset;
+      mode_of[serial] = curve.mode;
       serial++;
     endfunction
 
@@ -287,42 +347,57 @@ package csx_tb_pkg;
 
     function logic [127:0] run_model(input accepted_curve entry, input control_t control);
       return model.process_curve(entry.curve.points, entry.curve.id, entry.curve.strand_start, entry.curve.mode,
-                                 control.tol, control.max_depth);
+                                 control.tol, control.max_depth, control.box_only);
     endfunction
 
-    // pick the candidate that explains what was seen, then commit it
+    // pick the allowed control value that explains what was seen, then commit it
     function void expand(input int by, input logic [127:0] seen);
       accepted_curve entry = waiting.pop_front();
       logic [7:0] start_slot = model.slot;
       logic [15:0] start_index = model.strand_index;
       logic [127:0] frame;
+      control_t allowed [$];
       int chosen = 0;
 
-      if (entry.candidates.size() > 1 && by != BY_NONE) begin
+      allowed_controls(entry, allowed);
+      if (allowed.size() > 1 && by != BY_NONE) begin
         chosen = -1;
-        foreach (entry.candidates[i]) begin
+        foreach (allowed[i]) begin
           model.slot = start_slot;
           model.strand_index = start_index;
-          frame = run_model(entry, entry.candidates[i]);
+          frame = run_model(entry, allowed[i]);
           if ((by == BY_FRAME && frame === seen) || (by == BY_RECORD && model.records[0] === seen)) begin
             chosen = i;
             break;
           end
         end
-        if (chosen < 0)
+        if (chosen < 0) begin
+          $display("ERROR curve %0d: its first %s matches none of the %0d control values allowed for it from %0d states%s",
+                   entry.serial, by == BY_FRAME ? "frame word" : "record", allowed.size(), entry.states.size(),
+                   refused_match(entry, by, seen, start_slot, start_index));
+          errors++;
           chosen = 0;
+        end
       end
 
       model.slot = start_slot;
       model.strand_index = start_index;
-      frame = run_model(entry, entry.candidates[chosen]);
+      frame = run_model(entry, allowed[chosen]);
       frame_expected.push_back(frame);
       frame_serial.push_back(entry.serial);
       for (int k = 0; k < model.record_count; k++) begin
         record_expected.push_back(model.records[k]);
         record_serial.push_back(entry.serial);
-        record_mode.push_back(entry.curve.mode);
+        record_mode.push_back(entry.curve.mode | allowed[chosen].box_only);
       end
+      issued_box_only[entry.serial] = allowed[chosen].box_only;
+      candidate_count[entry.serial] = entry.states.size();
+      if (!(allowed[chosen] inside {entry.states}))
+        mixed_states++;
+      if (!entry.curve.mode && allowed[chosen].box_only)
+        forced_boxes++;
+      else if (!entry.curve.mode)
+        plain_spheres++;
       depth_count[model.depth]++;
       expanded_depth.push_back(int'(model.depth));
       if (want_depth >= 0 && int'(model.depth) != want_depth) begin
@@ -345,6 +420,8 @@ package csx_tb_pkg;
       expected = frame_expected.pop_front();
       number = frame_serial.pop_front();
       frames_checked++;
+      frame_at[number] = now - edge_offset;
+      frame_seen[number] = seen;
       if (seen !== expected) begin
         $display("ERROR %0t frame word of curve %0d: expected %h, seen %h", now, number, expected, seen);
         errors++;
