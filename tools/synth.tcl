@@ -32,6 +32,11 @@ read_rtl -top csx -parameter LANES=$lanes $sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set"
+}
+# output budgets from the registers' edge (see the constraints)
+set ::synthesis_budgets 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # The lane and emitter clock gates are instantiated and must stay as written.

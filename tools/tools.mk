@@ -1,4 +1,8 @@
 THREADS ?= 4
+# core clock period in ps that synthesis and layout target: the 1.2 GHz speed
+# grade (release 1.3); the constraints read it from the environment
+CORE_PERIOD ?= 833
+export CORE_PERIOD
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # libraries, LVT first
