@@ -2,7 +2,12 @@
 # so the units are set here rather than taken from whichever library loads first.
 set_cmd_units -time ps -capacitance fF
 
-set core_period 909
+# The core period comes from the configuration: CORE_PERIOD in ps, 909 for
+# 1.1 GHz and 833 for the 1.2 GHz speed grade. Without it the constraints stop.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD (core clock period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
 set cfg_period 4000
 
 # clocks
@@ -37,6 +42,19 @@ if {[info exists ::SIGNOFF_MODE]} {
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set cfg_clock [at_mean_arrival clk_cfg]
+
+# Synthesis has no tree and counts an output's budget from the clock's source,
+# so the output paths lose the tree's depth that layout gives back through the
+# mean arrival. For synthesis alone the outputs go on virtual clocks, which
+# count from the registers' edge.
+set core_out_clock $core_clock
+set cfg_out_clock $cfg_clock
+if {[info exists ::synthesis_budgets] && $::synthesis_budgets} {
+    create_clock -name clk_core_ports -period $core_period
+    create_clock -name clk_cfg_ports -period $cfg_period
+    set core_out_clock {-clock clk_core_ports}
+    set cfg_out_clock {-clock clk_cfg_ports}
+}
 set core_in [expr {0.45 * $core_period}]
 set core_out [expr {0.40 * $core_period}]
 
@@ -44,28 +62,28 @@ set core_out [expr {0.40 * $core_period}]
 set curve_inputs [get_ports {curve_valid curve_points* curve_id* curve_strand_start curve_mode}]
 set_input_delay {*}$core_clock -max $core_in $curve_inputs
 set_input_delay {*}$core_clock -min 0 $curve_inputs
-set_output_delay {*}$core_clock -max $core_out [get_ports curve_ready]
-set_output_delay {*}$core_clock -min 0 [get_ports curve_ready]
+set_output_delay {*}$core_out_clock -max $core_out [get_ports curve_ready]
+set_output_delay {*}$core_out_clock -min 0 [get_ports curve_ready]
 
 # records
 set_input_delay {*}$core_clock -max $core_in [get_ports rec_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports rec_ready]
-set_output_delay {*}$core_clock -max $core_out [get_ports {rec_valid* rec_data*}]
-set_output_delay {*}$core_clock -min 0 [get_ports {rec_valid* rec_data*}]
+set_output_delay {*}$core_out_clock -max $core_out [get_ports {rec_valid* rec_data*}]
+set_output_delay {*}$core_out_clock -min 0 [get_ports {rec_valid* rec_data*}]
 
 # frame words
 set_input_delay {*}$core_clock -max $core_in [get_ports frame_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports frame_ready]
-set_output_delay {*}$core_clock -max $core_out [get_ports {frame_valid frame_data*}]
-set_output_delay {*}$core_clock -min 0 [get_ports {frame_valid frame_data*}]
+set_output_delay {*}$core_out_clock -max $core_out [get_ports {frame_valid frame_data*}]
+set_output_delay {*}$core_out_clock -min 0 [get_ports {frame_valid frame_data*}]
 
 # register port
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$cfg_clock -max [expr {0.5 * $cfg_period}] $cfg_inputs
 set_input_delay {*}$cfg_clock -min 0 $cfg_inputs
-set_output_delay {*}$cfg_clock -max [expr {0.5 * $cfg_period}] $cfg_outputs
-set_output_delay {*}$cfg_clock -min 0 $cfg_outputs
+set_output_delay {*}$cfg_out_clock -max [expr {0.5 * $cfg_period}] $cfg_outputs
+set_output_delay {*}$cfg_out_clock -min 0 $cfg_outputs
 
 # scan
 # Chain 0 holds the configuration domain's flops and the other chains the
@@ -88,12 +106,12 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports "scan_en $core_scan_in"]
 set_input_delay {*}$core_clock -min 0 [get_ports "scan_en $core_scan_in"]
-set_output_delay {*}$core_clock -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
-set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$core_out_clock -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_out_clock -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg_clock -max [expr {0.5 * $cfg_period}] [get_ports $cfg_scan_in]
 set_input_delay {*}$cfg_clock -min 0 [get_ports $cfg_scan_in]
-set_output_delay {*}$cfg_clock -max [expr {0.5 * $cfg_period}] [get_ports $cfg_scan_out]
-set_output_delay {*}$cfg_clock -min 0 [get_ports $cfg_scan_out]
+set_output_delay {*}$cfg_out_clock -max [expr {0.5 * $cfg_period}] [get_ports $cfg_scan_out]
+set_output_delay {*}$cfg_out_clock -min 0 [get_ports $cfg_scan_out]
 
 # crossings
 # The two clocks are asynchronous. Every path between them ends at a two-flop

@@ -3,6 +3,12 @@
 set_cmd_units -time ps -capacitance fF
 
 set shift_period 10000
+# The crossings and reset wires are bounded to one core period of the
+# configuration (CORE_PERIOD in ps), as in the functional mode.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD (core clock period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
 
 # clocks
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
@@ -80,8 +86,8 @@ set_output_delay {*}$cfg_clock -min 0 [get_ports $cfg_scan_out]
 # crossings
 # No chain mixes the two clocks, which stay asynchronous while shifting. Paths
 # between them are bounded as in functional mode, and hold does not apply.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
@@ -92,4 +98,4 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # padding behind the tree, and the wire is bounded to one core period.
 set_input_delay 0 {*}$core_clock [get_ports rst_core_n]
 set_input_delay 0 {*}$cfg_clock [get_ports rst_cfg_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]

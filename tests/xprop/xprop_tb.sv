@@ -4,7 +4,7 @@ module xprop_tb;
 
     parameter int LANES = 1;
 
-    localparam real CORE_PERIOD = 0.909;
+    localparam real CORE_PERIOD = 0.833;
     localparam real CFG_PERIOD = 4.0;
 
     // reset lengths and quiet windows of the specification
