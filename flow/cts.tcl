@@ -131,6 +131,144 @@ dict for {macro pairs} $macro_leaves {
     puts "macro clock $macro beside [$leaf_buffer getName]"
 }
 
+# port registers' clock arrival
+# The tree is balanced to its latest register, so its depth and the port
+# registers' place in it follow the placement; the builder once sized two
+# levels at BUFx8 where release 1.2's tree had BUFx12f and BUFx16f, and the
+# port registers came 7 to 13 ps later than in 1.2, which the parent has timed
+# against. The buffers between the root and the leaves above the port
+# registers are stepped a size up or down, one at a time, taking each time the
+# step that brings the interfaces' mean arrivals nearest to 1.2's.
+proc port_clock_pins {inputs outputs} {
+    set found {}
+    foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $cell_pin is_register_clock]} {
+                dict set found [get_full_name $cell_pin] $cell_pin
+            }
+        }
+    }
+    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only] {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $found]
+}
+
+proc mean_rise {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# clock buffers above a register's clock pin, leaf first
+proc clock_buffers_above {pin} {
+    set above {}
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match {BUF*} [get_property [get_lib_cells -of_objects $cell] name]]} {
+            break
+        }
+        lappend above [get_full_name $cell]
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $above
+}
+
+proc port_excess {} {
+    global port_pins port_arrival_target
+    set excess {}
+    dict for {name pins} $port_pins {
+        dict set excess $name [expr {[mean_rise $pins] - [dict get $port_arrival_target $name]}]
+    }
+    return $excess
+}
+
+proc port_deviation {} {
+    set sum 0.0
+    foreach value [dict values [port_excess]] {
+        set sum [expr {$sum + $value * $value}]
+    }
+    return $sum
+}
+
+set size_up {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set size_down [lreverse $size_up]
+set port_pins {}
+set trunk {}
+dict for {name ports} $port_interfaces {
+    set pins [port_clock_pins {*}$ports]
+    if {[llength $pins] == 0} {
+        error "no port registers of $name"
+    }
+    dict set port_pins $name $pins
+    foreach pin $pins {
+        foreach cell [lrange [clock_buffers_above $pin] 1 end] {
+            dict set trunk $cell 1
+        }
+    }
+}
+if {[dict size $trunk] == 0} {
+    error "no clock buffers above the port registers"
+}
+
+estimate_parasitics -placement
+set stepped 0
+for {set round 0} {$round < 16} {incr round} {
+    set excess [port_excess]
+    puts "port arrival round $round: $excess"
+    if {[tcl::mathfunc::max {*}[lmap value [dict values $excess] {expr {abs($value)}}]] <= $port_arrival_tolerance} {
+        break
+    }
+    set base [port_deviation]
+    set best {}
+    set best_deviation $base
+    foreach cell [dict keys $trunk] {
+        set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+        foreach steps [list $size_up $size_down] {
+            if {![dict exists $steps $master]} {
+                continue
+            }
+            replace_cell [get_cells $cell] [dict get $steps $master]
+            estimate_parasitics -placement
+            set deviation [port_deviation]
+            replace_cell [get_cells $cell] $master
+            if {$deviation < $best_deviation - 0.25} {
+                set best [list $cell [dict get $steps $master]]
+                set best_deviation $deviation
+            }
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
+    incr stepped
+    estimate_parasitics -placement
+}
+set port_arrival_lines {}
+dict for {name value} [port_excess] {
+    lappend port_arrival_lines [format "port arrival slow %s %+.1f ps against release 1.2" $name $value]
+}
+puts "clock buffers stepped: $stepped"
+puts [join $port_arrival_lines \n]
+detailed_placement
+
 # port budgets behind the tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -155,6 +293,8 @@ check_placement -verbose
 estimate_parasitics -placement
 set report $results/cts.rpt
 set channel [open $report w]
+puts $channel "clock buffers stepped for port arrival: $stepped"
+puts $channel [join $port_arrival_lines \n]
 foreach scene {slow fast} {
     puts $channel [format "mean register arrival %s clk_core %.1f" $scene [mean_clock_arrival clk_core $scene]]
     foreach {iterm name} $macro_clocks {

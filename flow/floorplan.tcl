@@ -69,8 +69,13 @@ if {$aspect > $max_aspect || 1.0 / $aspect > $max_aspect} {
     error "core aspect ratio [format %.3f $aspect] is beyond $max_aspect"
 }
 
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# fixed outline
+# The sized core above is reported only; the die is the drop-in outline.
+set sized_core_um [list $core_width $core_height]
+lassign $die_outline die_width die_height
+set core_width [expr {round(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set aspect [expr {$core_height / $core_width}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y \
@@ -86,6 +91,7 @@ puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "sized_core_area_um2 %.1f" $core_area]
 puts $report [format "least_core_um %.3f %.3f" $least_width [expr {$least_rows * $row_height}]]
 puts $report [format "least_lane_gap_um %.3f" $lane_gap]
+puts $report [format "sized_core_um %.3f %.3f" {*}$sized_core_um]
 puts $report [format "core_width_um %.3f" $core_width]
 puts $report [format "core_height_um %.3f" $core_height]
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]

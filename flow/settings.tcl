@@ -30,6 +30,9 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set target_utilization 0.56
+# The speed grade drops into release 1.2's slot, so the die keeps that
+# outline and the netlist must fit it at the target utilization.
+set die_outline {150.768 146.340}
 set max_aspect 1.3
 # core to die ring, in whole rows and sites
 set core_margin_rows 1
@@ -86,6 +89,18 @@ set macro_m6_pitch 2.7
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set top_rc_resistance 0.01
+
+# port registers' clock arrival
+# The parent times the ports against release 1.2's clock arrival at the port
+# registers. These are 1.2's means at SS by the tree stage's own estimate, in
+# ps; the tree stage brings each interface back within the tolerance.
+set port_arrival_target {curve 245.5 records 248.7 frame 245.0}
+set port_arrival_tolerance 1.0
+set port_interfaces {
+    curve {{curve_valid curve_points* curve_id* curve_strand_start curve_mode} {curve_ready}}
+    records {{rec_ready} {rec_valid* rec_data*}}
+    frame {{frame_ready} {frame_valid frame_data*}}
+}
 
 # routing
 set min_routing_layer M1

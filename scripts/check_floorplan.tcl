@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # targets of the specification
 set start_utilization 0.56
-set utilization_tolerance 0.01
 set aspect_limit 1.3
 set chain_limit 700
 set top_signal_layer M7
@@ -83,8 +82,16 @@ close $file
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$placed_area / $core_area}]
 puts [format "start utilization %.2f%% over %d components" [expr {100 * $utilization}] $components]
-if {$components == 0 || abs($utilization - $start_utilization) > $utilization_tolerance} {
-    fail [format "start utilization %.2f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+if {$components == 0 || $utilization > $start_utilization} {
+    fail [format "start utilization %.2f%%, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+}
+set die_um [list [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]]
+puts [format "die %.3f x %.3f um" {*}$die_um]
+foreach got $die_um want $die_outline {
+    if {abs($got - $want) > 0.0005} {
+        fail [format "die %.3f x %.3f um, outline %.3f x %.3f um" {*}$die_um {*}$die_outline]
+        break
+    }
 }
 set aspect [expr {double([$core dy]) / [$core dx]}]
 puts [format "core %.3f x %.3f um, aspect %.3f" [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}] $aspect]
