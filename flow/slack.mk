@@ -1,7 +1,7 @@
-.PHONY: slack-report
+.PHONY: slack-report slack-report-1g1
 
 # slack by register group, setup at SS and hold at FF
-SLACK_SPEF_DIR ?= build/signoff/csx/parasitics
+SLACK_SPEF_DIR ?= build/signoff/csx-1g2/parasitics
 SLACK_DIR ?= build/slack
 # The open timer reads the DEF. The layout tool's own timer resolves the port
 # budgets' reference arrival differently and read up to 20 ps below sign-off
@@ -84,3 +84,7 @@ slack-report:
 	$(call slack_session,SS,setup)
 	$(call slack_session,FF,hold)
 	cat $(SLACK_DIR)/setup_SS.rpt $(SLACK_DIR)/hold_FF.rpt
+
+# the same layout at the 1.1 GHz grade's period
+slack-report-1g1:
+	$(MAKE) slack-report CORE_PERIOD=909 SLACK_DIR=build/slack-1g1 SLACK_SPEF_DIR=build/signoff/csx/parasitics

@@ -5,7 +5,7 @@ VIEW_MODES := func shift
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,csx.gds csx.lef csx.v columns.tcl displacement.rpt \
 	$(foreach corner,$(VIEW_CORNERS),csx_$(corner).lib csx_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),csx_$(mode).sdc))
+	$(foreach mode,$(VIEW_MODES),csx_$(mode).sdc csx_1g1_$(mode).sdc))
 
 VIEWS_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(FINAL_ODB)
@@ -57,6 +57,11 @@ $(addprefix $(VIEWS_DIR)/,$(foreach corner,$(VIEW_CORNERS),csx_$(corner).spef)) 
 $(VIEWS_DIR)/csx_%.lib: flow/views_lib.tcl flow/views_common.tcl flow/settings.tcl constraints/func.sdc \
 		$(FINAL_ODB) $(VIEWS_DIR)/csx_%.spef
 	$(call views_stage,views_lib,lib_$*,VIEWS_CORNER=$*)
+
+# the 1.1 GHz grade's constraints on the same layout
+$(VIEWS_DIR)/csx_1g1_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl constraints/%.sdc \
+		$(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
+	$(call views_stage,views_sdc,sdc_1g1_$*,VIEWS_MODE=$* VIEWS_SDC_NAME=csx_1g1_$* CORE_PERIOD=909)
 
 $(VIEWS_DIR)/csx_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl constraints/%.sdc \
 		$(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)

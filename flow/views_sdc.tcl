@@ -3,6 +3,8 @@ source [file dirname [info script]]/views_common.tcl
 
 set mode $::env(VIEWS_MODE)
 set source_sdc constraints/$mode.sdc
+# the speed grade's constraints as csx_MODE.sdc, another grade's under its own name
+set view_name [expr {[info exists ::env(VIEWS_SDC_NAME)] ? $::env(VIEWS_SDC_NAME) : "csx_$mode"}]
 
 # both corners
 # The port budgets name the register whose clock arrival is nearest the
@@ -22,7 +24,7 @@ set sdc_log [captured [list read_sdc $source_sdc]]
 if {[regexp {not found} $sdc_log]} {
     error "$source_sdc names objects that the design does not have"
 }
-set written $views_work/csx_$mode.written.sdc
+set written $views_work/$view_name.written.sdc
 write_sdc $written
 
 # constraints as records
@@ -272,12 +274,12 @@ foreach line [split [string trimright [read_text $written] \n] \n] {
     }
     unset name
 }
-set final $views/csx_$mode.sdc
+set final $views/$view_name.sdc
 write_text $final [join $lines \n]\n
 
 # checks of the generated file
 if {[catch {sdc_records $final 1} result]} {
-    fail "csx_$mode.sdc does not stand alone: $result"
+    fail "$view_name.sdc does not stand alone: $result"
     finish_step "views sdc $mode"
 }
 lassign $result final_records final_references
@@ -340,7 +342,7 @@ set kinds {}
 foreach record $final_records {
     dict incr kinds [lindex $record 0]
 }
-puts "csx_$mode.sdc: [llength $final_records] records, equal to $source_sdc's but for\
+puts "$view_name.sdc: [llength $final_records] records, equal to $source_sdc's but for\
     [llength [lsearch -all $final_records set_propagated_clock*]] propagated clocks;\
     $referenced port delays on reference pins"
 dict for {kind count} $kinds {
