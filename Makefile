@@ -5,7 +5,10 @@ SHELL := /bin/bash
 
 LANES ?= 1
 SYNTH_DIR ?= build/synth
+# The layout is signed off for both grades: csx at 1.1 GHz and csx-1g2, the
+# 1.2 GHz speed grade that the flow targets.
 SIGNOFF = signoff run signoff/csx.toml -j $(THREADS)
+SIGNOFF_1G2 = signoff run signoff/csx_1g2.toml -j $(THREADS)
 # extra flags for the whole sign-off of 'make signoff', such as --record or --release
 SIGNOFF_FLAGS ?=
 
@@ -18,6 +21,7 @@ include flow/views.mk
 include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
+include flow/reference.mk
 
 all: synth
 
@@ -33,7 +37,7 @@ endef
 synth: $(SYNTH_DIR)/csx.v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) $(TOOL_VERSIONS))
+	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/csx.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -76,10 +80,10 @@ $(SYNTH_DIR)/placed/equiv.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/placed/equiv.sha
 
 # constraints and taps before routing
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF_1G2) --early $(PLACED_DEF) --out build/signoff-early
 
 early-synth: synth
-	$(SIGNOFF) --early $(SYNTH_DIR)/csx.v --out build/signoff-early-synth
+	$(SIGNOFF_1G2) --early $(SYNTH_DIR)/csx.v --out build/signoff-early-synth
 
 # testbench runs in the simulator, one for each entry of the design's bench
 DESIGN_FIELD = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
@@ -95,13 +99,16 @@ build/sim/cells/%.v:
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_$*_RVT_TT_*.v) > $@
 
+# the bench's core period in ns: the speed grade's unless given
+BENCH_PERIOD ?= 0.833
+
 sim: $(SIM_CELLS)
 	rm -f build/sim/failed
 	$(DESIGN_FIELD) '"\n".join(d["bench"]["plusargs"])' > build/sim/runs.txt
 	while read -r run; do \
 		log=build/sim/$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
 		$(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(addprefix -v ,$(SIM_CELLS)) \
-			$(BENCH_FILES) $$run +period_ns=0.909 > $$log 2>&1 || true; \
+			$(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
 		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "pass $$run"; \
 		else \
@@ -119,32 +126,29 @@ model-check:
 
 # sign-off checks on the sources alone
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF_1G2) --only lock,design,bench --out build/signoff-bench
 
 verify:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-verify
+	$(SIGNOFF_1G2) --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
 # the set that CI runs
-CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift eco-bench
+CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift
 
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
 
-# the whole sign-off from a clean build, then the project's own checks, for
-# release 1.1 and then for ECO 1 on its layout
-signoff: $(FINAL_GDS)
+# the whole sign-off from a clean build: the reference layout of release 1.1
+# for the drop-in comparison, the layout, both grades' sign-offs and then the
+# project's own checks
+signoff: reference-check $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_1G2) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
-	$(MAKE) -k views views-check slack-report || status=1; \
-	if $(MAKE) eco; then \
-		$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) -k eco-checks eco-mutants eco-proof eco-views eco-slack-report || status=1; \
-	else \
-		status=1; \
-	fi; \
+	$(MAKE) -k views views-check port-latency || status=1; \
+	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
 	exit $$status
 
 clean:
@@ -152,4 +156,3 @@ clean:
 
 FORCE:
 
-include eco/eco.mk
