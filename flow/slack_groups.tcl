@@ -120,6 +120,7 @@ proc group_of {pin} {
 set_cmd_units -time ps
 set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack]
 set seen {}
+set failing {}
 set worst_paths {}
 foreach end $ends {
     set pin [get_property $end endpoint]
@@ -129,6 +130,9 @@ foreach end $ends {
     }
     set slack [get_property $end slack]
     dict set seen $name $slack
+    if {$slack < 0} {
+        dict lappend failing "[group_of [get_property $end startpoint]] -> [group_of $pin]" $slack
+    }
     if {[llength $worst_paths] < 10} {
         lappend worst_paths [list $slack [group_of [get_property $end startpoint]] [group_of $pin]]
     }
@@ -184,3 +188,18 @@ for {set bin 0} {$bin < 12} {incr bin} {
 }
 close $channel
 file rename -force $report.new $report
+
+# failing endpoints by class (start group to end group), on request
+if {[info exists ::env(SLACK_CLASSES)]} {
+    set rows {}
+    dict for {class slacks} $failing {
+        lappend rows [list [llength $slacks] [tcl::mathfunc::min {*}$slacks] $class]
+    }
+    set channel [open $::env(SLACK_CLASSES) w]
+    puts $channel [format "%d failing endpoints in %d classes" [dict size [dict filter $seen value -*]] [llength $rows]]
+    foreach row [lsort -integer -decreasing -index 0 $rows] {
+        lassign $row count worst class
+        puts $channel [format "%6d %8.1f  %s" $count $worst $class]
+    }
+    close $channel
+}
