@@ -30,7 +30,7 @@ reason = "request, acknowledge and core-alive bits of the register crossings, ea
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ctrl_held"]
-to = ["u_regs.tol", "u_regs.max_depth"]
+to = ["u_regs.tol", "u_regs.max_depth", "u_regs.box_only"]
 reason = "control values held on the configuration side from the start of a transfer, copied by the core only while its synchronized request is high and its acknowledge low"
 
 [[crossing]]
