@@ -76,3 +76,13 @@ unit: $(CHECKS_DIR)/cells/SEQ_L.v
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	[ $$passed -ne 0 ] && [ $$failed -eq 0 ]
+
+# Listed miss (review ER8): one control state for every curve, which the RTL
+# does not keep when a copy lands between the two issue stages. This run fails.
+.PHONY: same-set
+same-set: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
+	mkdir -p build/sim
+	$(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(addprefix -v ,$(SIM_CELLS)) $(BENCH_FILES) \
+		+test=box_only_suite +part=4 +seed=16 +same_set +period_ns=$(BENCH_PERIOD) > build/sim/same_set.log 2>&1 || true
+	grep -E '^(ERROR|BENCH)' build/sim/same_set.log | head -5
+	grep -q '^BENCH PASS' build/sim/same_set.log
