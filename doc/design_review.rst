@@ -410,3 +410,80 @@ later by the ECO's testbench.
      - ``box_only_suite`` (resets part), checked by the stated rule; the
        same run under ``+same_set``, which demands one state per curve,
        fails and is kept as a listed miss (doc/checks.rst)
+
+Review of the speed grade (release 1.3)
+---------------------------------------
+
+The plan for release 1.3 builds the block of release 1.2 as a 1.2 GHz grade
+(``clk_core`` 0.833 ns) that drops into 1.2's place in the parent and still
+meets every target at 1.1 GHz. Its review found GR1 to GR5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR1
+     - Release 1.2 starts at 55.73% of a 21,919 um2 core, so 56% leaves
+       59 um2. A stage between converter and issue holds 16 values of 30
+       bits and the sideband, at least 514 flops (about 170 um2): 57.3% and
+       more before clock and hold buffers.
+     - serious
+     - The start utilization stays at most 56.0%, measured as for 1.1 on the
+       synthesized netlist with scan growth, taps and macros over the same
+       core. Each change's area is measured in trial synthesis before it is
+       taken; restructuring, SLVT and sizing come before a stage.
+     - The floorplan check on every trial and on the release layout (it
+       fails above 56.0% or on another die); trial records in run
+       speed-grade-1 (56.05% with the first synthesis, 55.95% once the
+       output budgets were read in synthesis as layout reads them). No
+       stage was added.
+   * - GR2
+     - The locked bench applies the minimum reset lengths of 1.2. If added
+       stages raised the core reset minimum from 40 to 43 cycles, the bench
+       would still apply 40, and no run would test the new minimum.
+     - serious
+     - The minimum reset lengths stay max(40 core cycles, 8 configuration
+       cycles) for the core reset and 8 configuration cycles for the
+       configuration reset; a new stage's valid bit would be reset from the
+       existing reset pipeline and its data would have no reset.
+     - No stage was added, so the reset pipeline and lengths are 1.2's. The
+       locked bench's reset runs at 0.909 ns (configuration ``csx``) and at
+       0.833 ns (configuration ``csx-1g2``); the four-state reset run at
+       0.833 ns
+   * - GR3
+     - Tied spare gates have constant outputs, spare flops with their scan
+       inputs tied sit on no chain, and a metal-only change with them would
+       add functional flops outside full scan; 59 um2 has no room for them.
+     - serious
+     - No spare cells. A later change goes the way of ECO 1, with new cells
+       in filler space.
+     - The netlist has none (sign-off ``structure``; scan shift through all
+       32 chains)
+   * - GR4
+     - Keeping pin shapes does not keep the timing that the parent relies
+       on. The budgets count from the mean clock arrival at the port
+       registers; a rebuilt tree that moves it by 10 ps at the curve port
+       costs a parent timed against 1.2 10 ps of hold at 547 inputs of each
+       of twelve blocks.
+     - serious
+     - The mean clock arrival at the port registers of each interface, at SS
+       and FF, stays within 5 ps of 1.2's, and the timing model's input hold
+       requirement at the curve port is no larger than 1.2's. The first
+       tree missed by up to 10.7 ps, since the builder sized two levels
+       smaller than in 1.2; the tree stage now steps the buffers above the
+       port registers until each interface is back at 1.2's arrival.
+     - ``make port-latency`` against release 1.2's layout and views rebuilt
+       in the same run (seen to fail on doubled parasitics and a raised
+       hold value); run speed-grade-1
+   * - GR5
+     - ``csx_1g2.limits.toml`` kept the 1.0 outline's goal of 25,308 um2, so
+       a die 14.7% larger than the drop-in outline would have passed.
+     - minor
+     - The speed grade's limits hold the die to 22,063.4 um2.
+     - Sign-off goal ``die_area_um2`` of ``csx-1g2`` and its ``frozen``
+       outline item against release 1.1's routed DEF (the outline of 1.2)
