@@ -1,4 +1,4 @@
-.PHONY: gate-check gate-proof
+.PHONY: gate-check gate-proof copy-reset-proof
 
 GATE_DIR := build/gate
 FORMAL_DIR := build/formal
@@ -30,3 +30,22 @@ gate-proof:
 		|| { tail -20 $(FORMAL_DIR)/lane_pending.log; exit 1; }
 	grep -E 'summary: (successful proof|engine_0)' $(FORMAL_DIR)/lane_pending.log
 	grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/lane_pending.log
+
+# Two mutants of the core copy's reset in csx_regs are equivalent at the ports
+# that the core reads (box_only only while ctrl_valid is high), by PDR. The task
+# on the inverted copy must end in a counterexample, which shows that the proof
+# can fail.
+COPY_RESET_DIR := $(FORMAL_DIR)/copy_reset
+COPY_RESET_MUTANTS ?= tests/formal/copy_reset_mutants.toml
+
+copy-reset-proof:
+	rm -rf $(COPY_RESET_DIR)
+	mkdir -p $(COPY_RESET_DIR)
+	python3 tests/formal/mutate.py $(COPY_RESET_MUTANTS) $(COPY_RESET_DIR)/mutants csx_regs_mutant
+	sby -f -j 3 --prefix $(COPY_RESET_DIR)/task tests/formal/copy_reset.sby > $(COPY_RESET_DIR)/sby.log 2>&1 \
+		|| { grep -E 'summary|DONE|ERROR' $(COPY_RESET_DIR)/sby.log; exit 1; }
+	grep -E 'summary: (engine_0 \(|  failed assertion)|DONE' $(COPY_RESET_DIR)/sby.log | awk '!seen[$$0]++'
+	grep -q 'task_reset_1\] DONE (PASS, rc=0)' $(COPY_RESET_DIR)/sby.log
+	grep -q 'task_reset_lost\] DONE (PASS, rc=0)' $(COPY_RESET_DIR)/sby.log
+	grep -q 'task_inverted\] summary: engine_0 (abc pdr) returned FAIL' $(COPY_RESET_DIR)/sby.log
+	grep -q 'task_inverted\] DONE (FAIL, rc=0)' $(COPY_RESET_DIR)/sby.log
