@@ -10,7 +10,7 @@ Ports
 =======================  =====  =========  ============  ======================================================
 port                     dir    width      clock         function
 =======================  =====  =========  ============  ======================================================
-``clk_core``             in     1                        core clock, 1.1 GHz
+``clk_core``             in     1                        core clock, 1.2 GHz (1.1 GHz grade also signed off)
 ``rst_core_n``           in     1                        core reset, active low, asynchronous
 ``curve_valid``          in     1          clk_core      a curve is offered
 ``curve_ready``          out    1          clk_core      the block takes the curve (registered)

@@ -435,11 +435,17 @@ Clocks and resets
 ===============  ===========  ==================================================================
 name             value        use
 ===============  ===========  ==================================================================
-``clk_core``     0.909 ns     datapath, segment stores, reorder buffer, core side of the crossings
+``clk_core``     0.833 ns     datapath, segment stores, reorder buffer, core side of the crossings
 ``clk_cfg``      4.0 ns       register port and register file; asynchronous to ``clk_core``
 ``rst_core_n``   active low   asynchronous input, synchronized into ``clk_core``
 ``rst_cfg_n``    active low   asynchronous input, synchronized into ``clk_cfg``
 ===============  ===========  ==================================================================
+
+The block is built as the 1.2 GHz grade (``clk_core`` at 0.833 ns, half a
+2.4 GHz L2 clock) and is signed off at that period and at 0.909 ns (1.1 GHz),
+the period of releases 1.0 to 1.2, on the same layout. Nothing else depends
+on the period: the pipeline, its latency and the minimum reset lengths in
+cycles are those of release 1.2.
 
 In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is high.
 In functional mode ``scan_en`` is low.
