@@ -213,43 +213,60 @@ removed failed on both sides' lists, and a missing SPEF stopped the step
 without a verdict, which fails it.
 
 
-ECO 1 (release 1.2)
--------------------
+Speed grade and drop-in (release 1.3)
+-------------------------------------
 
-ECO 1 adds ``CTRL.box_only`` to the routed database of release 1.1
-(``eco/``). Its checks are make targets of ``eco/eco.mk`` and write only below
-``build/eco``.
+Release 1.3 builds the block at 0.833 ns and must drop into release 1.2's
+place. ECO 1 is folded into ``rtl/``, ``model/`` and ``tb/``; its checks
+moved to the main line with it.
 
-=====================  ==========================================  =================================================
-target                 input                                       passes when
-=====================  ==========================================  =================================================
-``eco-start-check``    rebuilt routed DEF of 1.1                   its SHA-256 equals run signoff-7's
-                                                                   (``eco/start.sha256``)
-``eco-checks``         ECO layout and patched RTL                  floorplan check, four-state reset run, scan
-                                                                   shift through every chain and Vt mix pass
-``eco-mutants``        patched sources, ``eco/mutants.toml``       the unmutated bench passes and every mutant of
-                                                                   the changed lines is caught or proved equivalent
-``eco-proof``          patched ``csx_regs`` and three mutants      both reset mutants of the core's copy are proved
-                                                                   equivalent, and the inverted copy is refuted
-``eco-views``          ECO layout                                  the hand-off views are built and read back, and
-                                                                   the models agree with flat timing
-=====================  ==========================================  =================================================
+=======================  ==========================================  =================================================
+target                   input                                       passes when
+=======================  ==========================================  =================================================
+``reference-check``      release 1.1's routed DEF, rebuilt from      its SHA-256 equals that of release 1.2's
+                         commit ``8c45145`` in ``build/ref``         start (``flow/reference.sha256``)
+``port-latency``         layout and views, and release 1.2's         each interface's mean clock arrival at its port
+                         layout and views rebuilt in ``build/ref``   registers within 5 ps of 1.2's at SS and FF, and
+                                                                     the model's curve input hold no larger than 1.2's
+``floor-check``          placed layout                               start utilization at most 56.0%, die
+                                                                     150.768 x 146.340 um, and the rest as before
+``copy-reset-proof``     ``rtl/csx_regs.sv`` and three mutants       both reset mutants of the core's copy are proved
+                                                                     equivalent, and the inverted copy is refuted
+``box-only-mutants``     folded sources, 24 mutants                  the unmutated bench passes and every mutant of
+                                                                     ECO 1's lines is caught or proved equivalent
+``same-set``             folded sources                              listed miss, fails (below)
+=======================  ==========================================  =================================================
 
-Every layout stage of the ECO depends on ``eco-start-check``, so the ECO
-never starts from another layout than the signed-off one. A start DEF with
-one register moved by one site stopped make before the ECO (run box-only-1).
+The reference is what the speed grade's ``[frozen]`` table compares with.
+``make reference`` extracts commit ``8c45145`` into ``build/ref/src`` and runs
+its own make there, with this tree's variables kept out of its environment,
+so release 1.1's layout, release 1.2's ECO layout and 1.2's views are rebuilt
+as they were signed off. Every use depends on ``reference-check``, which
+failed on a copy of the DEF with one byte changed::
 
-The floorplan check now reads the routed wires of every signal net (there are
-none in the placed database that it reads in the main flow) and fails a net
-above M7. With M6 given as the top layer it failed 2,818 nets of the ECO's
-layout.
+   build/ref-check-test/eco.def: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+   build/ref-check-test/eco.def is not the routed layout of release 1.1 (flow/reference.sha256)
+
+``port-latency`` finds the port registers of each interface (those that the
+interface's inputs reach and those that launch its outputs), reads the
+rising clock arrival at their clock pins with each layout's views SPEF, one
+session per layout and corner, and compares the means. It reads the largest
+hold value over the curve inputs from each timing model, and the value at
+40 ps on both transition axes; 0.5 ps is allowed for the models' two-decimal
+values. With release 1.2 on both sides every row passed with 0.00 ps; a
+views folder with doubled parasitics and one raised hold value failed 9 rows,
+and a truncated model and a SPEF of another layout stopped it.
+
+The tree stage aims at the same figures by its own estimate (doc/floorplan.rst,
+"Clock tree"); ``port-latency`` is the check.
 
 Mutants of the changed lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command draws its mutants over the whole design, so few land in
-the lines that the ECO changes. ``eco/mutants.py`` runs the ECO's bench on
-each mutant listed in ``eco/mutants.toml``: each operator, constant, register
+the lines that ECO 1 changed. ``tests/mutants/run.py`` runs the bench on
+each mutant listed in ``tests/mutants/box_only.toml``: each operator, constant, register
 bit and reset of the changed statements of ``csx_regs``, ``csx_issue`` and
 ``csx``, inverted, stuck or lost, 24 in all. A mutant is caught when a run
 prints no ``BENCH PASS``, prints ``BENCH FAIL``, exits with an error or runs
@@ -259,7 +276,7 @@ passes only where the list names a proof that covers it.
 Two mutants change the reset value of the core's copy of ``box_only`` (to 1,
 or no reset at all). After a core reset ``curve_ready`` stays low until the
 configuration side's value has overwritten the copy, so no port can show
-them (review ER7). ``eco/copy_reset.sby`` proves each equivalent with an open
+them (review ER7). ``tests/formal/copy_reset.sby`` proves each equivalent with an open
 model checker (PDR): the patched ``csx_regs`` and the mutant run side by side
 from one state with both resets held until each clock has seen them, the
 resets free after that, and in every later cycle every output is equal and
@@ -272,15 +289,16 @@ inverts the copy and must find a counterexample.
 Listed miss: one control state per curve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's bench checks a curve in flight during a control transfer by the
-rule of the interface document, which allows the old ``TOL`` with the new
-``CTRL`` values (review ER8). The plusarg ``+same_set`` makes it demand the
-whole set from one state instead. That run fails on the patched RTL and on
-release 1.1, and is kept as a listed miss outside the sign-off's bench:
+The bench checks a curve in flight during a control transfer by the rule of
+the interface document, which allows the old ``TOL`` with the new ``CTRL``
+values (review ER8). The plusarg ``+same_set`` makes it demand the whole set
+from one state instead. That run fails on the RTL (and on release 1.1), at
+0.833 ns as at 0.909 ns, and is kept as a listed miss outside the sign-off's
+bench:
 
 .. code-block:: text
 
-   make eco-same-set    (+test=box_only_suite +part=4 +seed=16 +same_set)
-   ERROR curve 197: its first frame word matches none of the 2 control values
+   make same-set    (+test=box_only_suite +part=4 +seed=16 +same_set, 0.833 ns)
+   ERROR curve 557: its first frame word matches none of the 2 control values
    allowed for it from 2 states, but matches TOL 3b000000 of state 0 with
    CTRL max_depth 3, box_only 0 of state 1

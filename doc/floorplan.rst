@@ -17,7 +17,7 @@ database of the stage before it and writing its own database and DEF under
 ==============  ============================  ====================================================
 stage           script                        result
 ==============  ============================  ====================================================
-floorplan       ``flow/floorplan.tcl``        core sized from the netlist, rows and tracks
+floorplan       ``flow/floorplan.tcl``        fixed outline, sized core reported, rows, tracks
 pins            ``flow/pins.tcl``             every port on its edge, in bus order
 macros          ``flow/macros.tcl``           macros found by master and lane, placed and FIRM
 taps            ``flow/taps.tcl``             rows cut around the macros, taps and end caps
@@ -36,6 +36,12 @@ rules.
 
 Core size
 ---------
+
+Since release 1.3 the die is fixed at release 1.2's outline, 150.768 x
+146.340 um (``die_outline`` in the settings), so that the 1.2 GHz grade drops
+into 1.2's place. The floorplan stage still sizes a core as below and reports
+it, and the floorplan check fails a start utilization over 56.0% on the fixed
+core. The sizing follows.
 
 The core is sized from the synthesized netlist at 56% utilization. The count
 includes the standard cells, the growth of every flop into its scan twin, the
@@ -90,6 +96,13 @@ band. The core is therefore as wide as the band (150.298 um), its height
 follows from the area in an even number of rows (540), and its width from
 the area at that height. The starting utilization measured on the placed
 cells by the floorplan check is 55.73%.
+
+The speed grade's netlist (synthesis at 0.833 ns) has 7,091.1 um2 of
+standard cells and 835.1 um2 of scan growth; the stage's estimate with its
+counted taps is 56.06%, and the floorplan check, which counts the taps as
+placed, measures 55.95% on the fixed core (1.1: 55.84% and 55.73%). The
+first synthesis at 0.833 ns measured 56.05% and was not taken (run
+speed-grade-1).
 
 Core ring
 ~~~~~~~~~
@@ -418,6 +431,29 @@ register file. The lane and the emitter each have their own clock gate
 (``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``. The placement stages
 time with ideal clocks. The clock tree is not part of these stages.
 
+Clock tree
+~~~~~~~~~~
+
+The tree stage (``flow/cts.tcl``) builds both trees with BUFx4 to BUFx16f
+and a BUFx24 root at a skew limit of 30 ps, with the memories' clock pins
+off the tree until it stands. The parent times the ports against release
+1.2's clock arrival at the port registers, so the stage then brings each
+interface's mean arrival back to 1.2's. Its targets are 1.2's means at SS by
+the stage's own estimate (``port_arrival_target``: curve 245.5 ps, records
+248.7 ps, frame words 245.0 ps), and it steps the buffers between the root
+and the leaves above the port registers a size up or down, one at a time,
+each time taking the step that brings the interfaces nearest to the targets,
+until each is within 1 ps. Leaf buffers are not stepped: a larger leaf loads
+its parent, and the port registers' arrival did not fall (run
+speed-grade-1).
+
+At 0.833 ns the builder made 299 buffers for ``clk_core`` where release
+1.2's tree had 505, and sized two levels at BUFx8 where 1.2 had BUFx12f and
+BUFx16f; the port registers came 7 to 13 ps later than in 1.2. Seven steps
+brought curve, records and frame words to -0.3, +0.2 and -0.6 ps by the
+estimate. ``make port-latency`` checks the result on the routed layout's
+views (doc/checks.rst).
+
 Scan
 ----
 
@@ -445,36 +481,12 @@ The chain assignment matches the scan constraints of both modes (chain 0 on
 ECO 1 cells
 -----------
 
-Release 1.2 adds ``CTRL.box_only`` by a script on the routed database of 1.1
-(``eco/box_only.tcl``). Each new cell takes its logic from a gate that the
-1.1 netlist already has, found by its register and checked by its kind: the
-write term of ``reg_max_depth[0]``, the data term of ``reg_tol[2]``, the load
-terms of ``ctrl_held[33]`` and ``tol[0]``, and the read qualifier of
-``cfg_rdata[1]``. It is placed on the nearest run of filler-only sites to the
-cell that it serves, in the same row or up to twelve rows away, and only the
-fillers under it are removed. The flops of the configuration side and the
-core's copy stand in the register port's region and join its group.
-
-=========================================  =====================  ==================  =====================================
-cell                                       master                 at (um)             beside
-=========================================  =====================  ==================  =====================================
-``u_regs.reg_box_only``                    SDFHx1_ASAP7_75t_L     10.692, 7.290       ``u_regs.reg_max_depth[1]``
-``eco_box_only_write_inv``                 INVx1_ASAP7_75t_R      11.286, 7.830       ``u_regs.reg_max_depth[1]``
-``eco_box_only_mux``                       OAI22xp33_ASAP7_75t_R  11.502, 7.830       ``u_regs.reg_max_depth[1]``
-``u_regs.ctrl_held[34]``                   SDFHx1_ASAP7_75t_L     11.610, 5.940       ``u_regs.ctrl_held[33]``
-``eco_ctrl_held_34_mux``                   OAI22xp33_ASAP7_75t_R  12.150, 5.670       ``u_regs.ctrl_held[33]``
-``u_regs.box_only``                        SDFHx2_ASAP7_75t_L     14.580, 6.750       ``u_regs.max_depth[1]``
-``eco_box_only_copy_mux``                  OAI32xp33_ASAP7_75t_R  15.066, 7.290       ``u_regs.max_depth[1]``
-``eco_issued_mode_nor``                    AND2x2_ASAP7_75t_R     111.942, 73.170     ``u_issue.out_mode``
-``eco_cfg_rdata_2_or``                     OA31x2_ASAP7_75t_R     29.970, 4.860       ``u_regs.cfg_rdata[2]``
-=========================================  =====================  ==================  =====================================
-
-The script removed 64 fillers, placed 8 new ones in the gaps that the new
-cells left, moved no start cell and removed the wires of the 27 nets that
-touch a new cell. The two configuration flops follow ``reg_max_depth[1]`` in
-chain 0 (181 flops), and the core's copy follows ``max_depth[1]`` in chain 1
-(365 flops). Incremental global routing and one call of the detailed router
-then routed those nets with no violation (run box-only-1).
+Release 1.2 added ``CTRL.box_only`` by a script on the routed database of
+release 1.1: three flops and six gates in filler space, no start cell moved
+(run box-only-1). Since release 1.3 the change is part of the RTL, so its
+cells come from synthesis and are placed with the rest; the configuration
+flops ``u_regs.reg_box_only`` and ``u_regs.ctrl_held[34]`` are in chain 0 and
+the core's copy ``u_regs.box_only`` in a core chain.
 
 Checks
 ------
@@ -484,8 +496,8 @@ database, and fails on any of the following.
 
 * Settings other than 56% utilization, an aspect limit over 1.3, a routing
   layer outside M1 to M7, a grid without M8 and M9, or a chain limit over 700.
-* A starting utilization more than one point away from 56%, or a core aspect
-  ratio over 1.3.
+* A starting utilization over 56.0%, a die other than 150.768 x 146.340 um,
+  or a core aspect ratio over 1.3.
 * A store macro of the wrong orientation, with pins not facing the register
   columns, or not flush with its band's edge, and a reorder-buffer macro not
   R0 with pins to the west, or away from the east edge.
