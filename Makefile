@@ -22,6 +22,7 @@ include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
 include flow/reference.mk
+include tests/mutants/mutants.mk
 
 all: synth
 
@@ -149,7 +150,7 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k views views-check port-latency || status=1; \
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
-	$(MAKE) -k copy-reset-proof || status=1; \
+	$(MAKE) -k copy-reset-proof box-only-mutants || status=1; \
 	exit $$status
 
 clean:
