@@ -4,11 +4,13 @@ Gelnor-CSX integration notes
 ``csx`` is one flat hard macro on ASAP7 with two clocks, two asynchronous
 resets, one supply pair and 32 scan chains. Twelve copies are placed on the
 chip, one per builder slice. These notes give what a parent needs to place,
-supply, clock, constrain and test a copy. They describe release 1.2, which is
-release 1.1 with ECO 1 (``CTRL.box_only``) on the same outline, pins, clocks
-and grid. The figures are those of run signoff-8, the sign-off of the ECO's
-layout from a clean build of commit ``8c45145``. The views of release 1.2 are
-built from the ECO's layout (``make eco-views``, below ``build/eco/views``).
+supply, clock, constrain and test a copy. They describe release 1.3, the
+1.2 GHz grade of release 1.2: the same function, outline, pins, pin order,
+supply straps and clock arrival at the port registers as 1.2, so a copy
+drops into 1.2's place. The figures are those of run signoff-10, from a
+clean build of commit ``55adbf8``; the speed grade's sign-off there is open
+on one run of the locked bench (README, Status). The views are built from the
+routed layout (``make views``, below ``build/views``).
 The ports and their protocols are specified in the interface description
 (doc/interface.rst).
 
@@ -56,17 +58,18 @@ Supply
 
 The specification allows a static drop of 2% of the supply on each rail at
 SS (12.6 mV of 0.63 V). Fed ideally at its M9 pin shapes (14 for each net),
-the block's own drop is 1.10% on ``VDD`` (6.91 mV, beside the reorder-buffer
-column) and 1.14% on ``VSS`` (7.18 mV, between the store macros) at the hair
+the block's own drop is 1.24% on ``VDD`` (7.80 mV) and 1.25% on ``VSS``
+(7.85 mV), both worst beside a memory's clock buffer between the store
+macros, at 1.2 GHz (1.14% and 1.15% at 1.1 GHz), at the hair
 workload. The drop of the parent's grid and bumps adds to these, so the
-parent has 0.90 points of the 2% left on ``VDD`` and 0.86 on ``VSS`` for the
-same limit on the whole path. The memories' power, and so part of the drop, rests on their
+parent has 0.76 points of the 2% left on ``VDD`` and 0.75 on ``VSS`` for the
+same limit on the whole path at 1.2 GHz. The memories' power, and so part of the drop, rests on their
 typical-only views and is an estimate.
 
-Power at the hair workload (``+test=workload``) at SS is 72.1 mW, of which
-41.4 mW is in the six memory macros (an estimate from their typical views and
-the specification's 2.5 mW and 1.5 mW per macro), 4.8 mW in the clock network
-and 1.5 mW leakage.
+Power at the hair workload (``+test=workload``) at SS is 78.4 mW at 1.2 GHz,
+of which 44.1 mW is in the six memory macros (an estimate from their typical
+views and the specification's figures per macro), 5.5 mW in the clock network
+and 1.7 mW leakage; at 1.1 GHz it is 73.0 mW (41.4 mW in the memories).
 
 Clocks
 ------
@@ -74,7 +77,8 @@ Clocks
 =============  ==========  =========================  ======================================
 clock          period      pin                        relation
 =============  ==========  =========================  ======================================
-``clk_core``   0.909 ns    west edge, middle          1.1 GHz, half the L2 clock
+``clk_core``   0.833 ns    west edge, middle          1.2 GHz, half the L2 clock; 0.909 ns
+                                                      (1.1 GHz) also signed off
 ``clk_cfg``    4 ns        south edge, west end       asynchronous to ``clk_core``
 =============  ==========  =========================  ======================================
 
@@ -86,9 +90,25 @@ registers, and their spread, are:
 =============  ==========  ==========  ==========  ===================================
 clock          SS          TT          FF          port register skew at SS
 =============  ==========  ==========  ==========  ===================================
-``clk_core``   213.3 ps    160.3 ps    130.4 ps    10.0 ps over 1,869 port registers
-``clk_cfg``    82.5 ps     60.9 ps     48.9 ps     1.0 ps over 72 port registers
+``clk_core``   217.3 ps    163.3 ps    133.1 ps    16.9 ps over 1,869 port registers
+``clk_cfg``    82.8 ps     61.2 ps     49.0 ps     1.4 ps over 73 port registers
 =============  ==========  ==========  ==========  ===================================
+
+These are the sign-off's means over all port registers together. The
+parent's view of each interface, against release 1.2 on the same views and
+timer (``make port-latency``, run signoff-10), in ps:
+
+==============  ===============  ===============  ===============
+interface       SS, 1.2 / 1.3    FF, 1.2 / 1.3    registers
+==============  ===============  ===============  ===============
+curve           227.8 / 227.1    136.9 / 138.0    1,088
+records         227.4 / 229.8    138.3 / 139.2    518
+frame words     222.8 / 224.5    135.5 / 135.6    209
+register port   90.3 / 90.3      53.2 / 53.2      71
+==============  ===============  ===============  ===============
+
+A parent timed against release 1.2 therefore sees every interface's clock
+within 2.5 ps of where it was.
 
 Port budgets
 ------------
@@ -101,17 +121,20 @@ variation and 30 ps of setup uncertainty. Each input is driven by a
 ========================================  ============  ==================  ===================
 ports                                     clock         input, outside      output, outside
 ========================================  ============  ==================  ===================
-``curve_*``, ``rec_ready``,               ``clk_core``  45% (409.1 ps)      40% (363.6 ps)
+``curve_*``, ``rec_ready``,               ``clk_core``  45% (374.9 ps)      40% (333.2 ps)
 ``frame_ready`` and the outputs of
 these streams
 ``cfg_*``                                 ``clk_cfg``   50% (2 ns)          50% (2 ns)
-``scan_en``, ``scan_in[31:1]``,           ``clk_core``  50% (454.5 ps)      50% (454.5 ps)
+``scan_en``, ``scan_in[31:1]``,           ``clk_core``  50% (416.5 ps)      50% (416.5 ps)
 ``scan_out[31:1]``
 ``scan_in[0]``, ``scan_out[0]``           ``clk_cfg``   50% (2 ns)          50% (2 ns)
 ========================================  ============  ==================  ===================
 
-Hold is met with no delay outside the block, with 7.5 ps to spare at FF on
-the worst curve inputs. Every timed path from an input
+At 1.1 GHz the shares are of 0.909 ns (409.1 ps and 363.6 ps in and out).
+Hold is met with no delay outside the block, with 11.2 ps to spare at FF on
+the worst endpoint, and the timing model's hold requirement at the curve
+inputs is 175.7 ps at SS and 112.7 ps at FF at its largest, below release
+1.2's 199.3 ps and 123.0 ps. Every timed path from an input
 ends at a register inside the block, and every timed path to an output starts
 at one. The timing models below give each port's setup, hold and clock to
 output at SS and FF.
@@ -162,14 +185,14 @@ inverted output, so each chain inverts once per flop.
 chains     clock          flops    length
 =========  =============  =======  ================================
 0          ``clk_cfg``    181      181
-1          ``clk_core``   365      365
-2 to 30    ``clk_core``   10,556   364 each
-31         ``clk_core``   353      353
+1 to 30    ``clk_core``   10,920   364 each
+31         ``clk_core``   354      354
 =========  =============  =======  ================================
 
 ``scan_en`` high selects shift and opens every clock gate through its test
 enable. Shift mode runs both clocks at 100 MHz (10 ns), where setup has
-550 ps of slack at SS. Both resets must be released during shift. The
+470 ps of slack at SS with the crossings bounded to 0.833 ns (546 ps with
+0.909 ns). Both resets must be released during shift. The
 project's scan-shift check flushes a pattern through every chain of the
 routed netlist (``make scan-shift``). Capture through the functional paths is
 not checked, and no test patterns are supplied.
@@ -178,8 +201,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views below ``build/views`` from the
-signed-off layout (the ECO stage's output), and ``make views-check`` reads
-them back. ``make signoff`` runs both.
+routed layout (the ECO stage's output), and ``make views-check`` reads
+them back. ``make signoff`` runs both. The SDC views are written for both
+grades: ``csx_func.sdc`` and ``csx_shift.sdc`` at 0.833 ns, and
+``csx_1g1_func.sdc`` and ``csx_1g1_shift.sdc`` at 0.909 ns. The timing models
+hold no period.
 
 =====================  =================================================================
 view                   content
@@ -206,25 +232,24 @@ is registered, so no arc rests on the memories' typical-only views. The area
 in the models is the outline's.
 
 The models agree with the routed netlist and its SPEF in the same timer
-within 0.77 ps at SS and FF, for setup and hold at every input and the latest
+within 0.88 ps at SS and FF, for setup and hold at every input and the latest
 and earliest clock to output at every output, against a tolerance of 2 ps
-(at 40 ps of input transition and 5 fF, run signoff-8). ``make eco-views``
-repeats this comparison.
+(4,196 values at 40 ps of input transition and 5 fF, run signoff-10).
 
 The models give ``scan_en`` setup and hold checks against ``clk_cfg`` as well
 as against ``clk_core``, because it drives the scan enable of the 181
 ``clk_cfg`` flops of chain 0. The block's own constraints time ``scan_en`` on
-``clk_core`` and bound its paths to the ``clk_cfg`` flops by the 909 ps limit
+``clk_core`` and bound its paths to the ``clk_cfg`` flops by one core period
 between the asynchronous clocks, which a model cannot hold, so a parent that
 times ``scan_en`` on ``clk_core`` treats the ``clk_cfg`` check as a crossing
 under its own constraints. ``scan_en`` is held at 0 in ``func`` and changes
-only between shift and capture, since the block alone needs about 626 ps of
-the 909 ps period for it at SS.
+only between shift and capture.
 
 Open items
 ----------
 
-The pending list is empty. The following are estimates or not measured:
+The speed grade's sign-off is open on one run of the locked bench at
+0.833 ns (README, Status). The following are estimates or not measured:
 
 * The memories have typical-only timing and power views. Paths into and out of
   them carry a 10% derate, and their power (41.4 of 72.1 mW) and its share of
