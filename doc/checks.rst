@@ -277,7 +277,7 @@ Two mutants change the reset value of the core's copy of ``box_only`` (to 1,
 or no reset at all). After a core reset ``curve_ready`` stays low until the
 configuration side's value has overwritten the copy, so no port can show
 them (review ER7). ``tests/formal/copy_reset.sby`` proves each equivalent with an open
-model checker (PDR): the patched ``csx_regs`` and the mutant run side by side
+model checker (PDR): ``csx_regs`` and the mutant run side by side
 from one state with both resets held until each clock has seen them, the
 resets free after that, and in every later cycle every output is equal and
 ``box_only`` is equal whenever ``ctrl_valid`` is high. That the core reads
