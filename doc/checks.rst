@@ -136,7 +136,11 @@ bench runs. The lane bench holds each depth to the steady state of the
 specification (section Lane schedule) plus 0.02 cycles per curve. A copy of the
 emitter bench that expected a latency of five cycles failed the target, and so
 did the lane bench with its earlier window, which measured 12.61 cycles per
-depth-3 curve from an idle lane.
+depth-3 curve from an idle lane. The front-end bench holds ``box_only`` at 0
+and the register-port bench leaves the new output open; the box-only
+behaviour is the top-level bench's (``+test=box_only_suite``). Both benches
+failed CI once the change was folded into the RTL, before they were given
+the new port.
 
 Clock gates
 -----------

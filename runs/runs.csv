@@ -33,3 +33,5 @@ signoff-7,2026-12-23,signoff,41.1,0,7.5,0,0,9091.3,53541,release 1.1 on commit 5
 views-2,2026-12-23,views,,,,,,,,release 1.1 views of signoff-7; models within 0.76 ps of flat timing at SS and FF (tolerance 2 ps); 1.0 views failed on 20 inputs by up to 3.9 ps
 box-only-1,2026-12-23,eco,30.8,0,10.1,,0,,,ECO 1 on the routed 1.1 database (start DEF equal to signoff-7's); 9 cells added; 64 fillers removed; 0 start cells moved; 27 nets opened and rerouted; flow extraction; first partial sign-off failed parasitics on ctrl_held[34] (unescaped name); fixed
 signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); release runs PASS (29 and 30, lock and record compared); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis
+speed-grade-1,2026-12-23,trial,24.5,0,11.8,0,0,,,trials at 0.833 ns on the folded RTL: release 1.2's layout at 0.833 ns fails 499 of 24181 endpoints (worst -34.9 ps); first synthesis starts at 56.05% (over 56.0%); output budgets on virtual clocks in synthesis give 55.95%; tree's port arrival stepped back to 1.2's (port-latency PASS); routed figures by flow extraction
+signoff-9,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 4f762b8 from a clean clone: csx FAIL (crossings: box_only copy not listed) and csx-1g2 FAIL (crossings; locked bench's box-only run fails at 0.833 ns by a race of its bookkeeping; gatesim coverage mutants stop on it); frozen PASS; own checks PASS; setup +95.5 ps at 0.909 ns

@@ -106,6 +106,7 @@ module csx_front_tb;
         .advance          (advance),
         .tol              (tol),
         .max_depth        (max_depth),
+        .box_only         (1'b0),
         .in_valid         (fixed_valid),
         .in_points        (fixed_points),
         .in_frame         (fixed_frame),

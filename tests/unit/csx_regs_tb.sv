@@ -45,6 +45,7 @@ module csx_regs_tb;
     logic        ctrl_valid;
     logic [31:0] tol;
     logic [1:0]  max_depth;
+    logic        box_only;
     logic        count_curve = 1'b0;
     logic [1:0]  count_records = '0;
 
