@@ -35,3 +35,4 @@ box-only-1,2026-12-23,eco,30.8,0,10.1,,0,,,ECO 1 on the routed 1.1 database (sta
 signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); release runs PASS (29 and 30, lock and record compared); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis
 speed-grade-1,2026-12-23,trial,24.5,0,11.8,0,0,,,trials at 0.833 ns on the folded RTL: release 1.2's layout at 0.833 ns fails 499 of 24181 endpoints (worst -34.9 ps); first synthesis starts at 56.05% (over 56.0%); output budgets on virtual clocks in synthesis give 55.95%; tree's port arrival stepped back to 1.2's (port-latency PASS); routed figures by flow extraction
 signoff-9,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 4f762b8 from a clean clone: csx FAIL (crossings: box_only copy not listed) and csx-1g2 FAIL (crossings; locked bench's box-only run fails at 0.833 ns by a race of its bookkeeping; gatesim coverage mutants stop on it); frozen PASS; own checks PASS; setup +95.5 ps at 0.909 ns
+signoff-10,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 55adbf8 from a clean clone: SIGNOFF PASS csx (27) and SIGNOFF OPEN csx-1g2 (24 passed; open on the locked bench's box-only run at 0.833 ns and the checks that stop on it); frozen 0 changes; own checks PASS incl. port-latency; release runs not made

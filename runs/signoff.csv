@@ -2,20 +2,37 @@ name,figure,value
 csx,bench_hair_cycles_per_curve,5
 csx,bench_lanes,1
 csx,bench_unsplit_latency_cycles,17
-csx,cell_area_um2,9091.26
+csx,cell_area_um2,9426.93
 csx,core_area_um2,21919
 csx,die_area_um2,22063.4
-csx,excepted_endpoints,412
+csx,excepted_endpoints,416
 csx,exceptions,12
 csx,hair_lane_cycles_per_curve,5
-csx,hold_slack_ns,0.007452
+csx,hold_slack_ns,0.011159
 csx,max_delays_ns,0.909
 csx,period_ns,0.909
-csx,power_mw,72.0896
-csx,setup_slack_ns,0.041139
-csx,synth_cells,53541
-csx,timed_endpoints,48350
-csx,wire_length_um,582424
+csx,power_mw,72.9579
+csx,setup_slack_ns,0.09553
+csx,synth_cells,54476
+csx,timed_endpoints,48362
+csx,wire_length_um,576225
+csx-1g2,bench_hair_cycles_per_curve,5
+csx-1g2,bench_lanes,1
+csx-1g2,bench_unsplit_latency_cycles,17
+csx-1g2,cell_area_um2,9426.93
+csx-1g2,core_area_um2,21919
+csx-1g2,die_area_um2,22063.4
+csx-1g2,excepted_endpoints,416
+csx-1g2,exceptions,12
+csx-1g2,hair_lane_cycles_per_curve,5
+csx-1g2,hold_slack_ns,0.011159
+csx-1g2,max_delays_ns,0.833
+csx-1g2,period_ns,0.833
+csx-1g2,power_mw,78.3812
+csx-1g2,setup_slack_ns,0.034306
+csx-1g2,synth_cells,54476
+csx-1g2,timed_endpoints,48362
+csx-1g2,wire_length_um,576225
 csx-eco,bench_hair_cycles_per_curve,5
 csx-eco,bench_lanes,1
 csx-eco,bench_unsplit_latency_cycles,17
