@@ -58,7 +58,8 @@ in both simulators. The design may not change its function, and the bench is
 locked, so the run and the four checks that stop on it (bench, gate
 simulation on both netlists, coverage and mutants of `csx-1g2`) stand in
 `tb/pending`. Coverage and mutants of the same RTL are measured by `csx` at
-0.909 ns. The signed-off release stays release 1.2.
+0.909 ns. The signed-off release stays release 1.2, and no `v1.3` tag is set
+while the speed grade is open; the release runs (`--release`) were not made.
 
 **Signed-off release: 1.2** (tag `v1.2` on commit `09e041d`, which adds
 records and documents to `8c45145`, the commit it was built from; run
