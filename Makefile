@@ -23,6 +23,7 @@ include flow/slack.mk
 include tests/formal/formal.mk
 include flow/reference.mk
 include tests/mutants/mutants.mk
+include tests/race/race.mk
 
 all: synth
 
