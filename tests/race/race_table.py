@@ -8,8 +8,10 @@ failed with curve_ready rising before or after the register read's end.
 
 It exits 1 where a run is not explained by the race: a log without a verdict
 or without exactly one RACE line, a run that fails on the race's message with
-the read ending first, or a run with curve_ready first that passes. Runs that
-fail on another message are listed apart and do not fail the table.
+the read ending first, or a run with curve_ready first that passes. With
+--patched (the bench changed by read_beside_release.patch) it exits 1 where
+a run fails on the race's message at all. Runs that fail on another message
+are listed apart and do not fail the table.
 """
 import re
 import sys
@@ -22,7 +24,7 @@ PROBE = re.compile(r"^RACE core_release=(-?[0-9.]+) read_end=(-?[0-9.]+) "
                    r"ready_rise=(-?[0-9.]+) ready_minus_read_end=(-?[0-9.]+)$")
 
 
-def main(folder):
+def main(folder, patched):
     logs = sorted(p for p in Path(folder).iterdir() if NAME.match(p.name))
     if not logs:
         print(f"bench-race: no logs in {folder}")
@@ -52,9 +54,11 @@ def main(folder):
         if failed and not race_error:
             others.append(f"{period} part {part} seed {seed}: {errors[0] if errors else 'no ERROR line'}")
             verdict = "FAIL (other)"
+        elif race_error and patched:
+            faults.append(f"{log.name}: the patched bench fails on the race's message ({margin:+.3f} ns)")
         elif race_error and not ready_first:
             faults.append(f"{log.name}: fails on the race's message with the read ending first ({margin:+.3f} ns)")
-        elif passed and ready_first:
+        elif passed and ready_first and not patched:
             faults.append(f"{log.name}: passes with curve_ready first ({margin:+.3f} ns)")
         counts[period][(verdict, order)] += 1
         margins[period].append((margin, core_release, read_end, ready_rise))
@@ -77,7 +81,10 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: race_table.py LOG_FOLDER")
+    args = sys.argv[1:]
+    patched = "--patched" in args
+    args = [a for a in args if a != "--patched"]
+    if len(args) != 1:
+        print("usage: race_table.py [--patched] LOG_FOLDER")
         sys.exit(1)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(args[0], patched))
