@@ -202,19 +202,27 @@ failed the mode's step. The views and what was read are listed in
 timing (``flow/views_compare.tcl``, one session a corner). The timer reads the
 one-instance top around the model and the routed netlist with that corner's
 SPEF under the same constraints: ``constraints/func.sdc`` without the driving
-cell, port delays and path exceptions, which a model cannot hold, every data
-port at delay 0 on each clock, 40 ps at every input and the specified 5 fF at
-every output. For each port and clock it takes setup as the period less the
-worst setup slack, hold as the negated worst hold slack, and the latest and
-earliest arrival at each output, rise and fall, and fails where the model and
-the netlist differ by more than 2 ps, where a check exists on one side only,
-or where a port has no check and is not an unread input, a constant output or
-a clock. The tolerance is about four times the largest difference left on
-values that need no interpolation (0.51 ps), since 40 ps is a breakpoint of
-every transition axis and only the load axis is interpolated. A model with one
-hold value raised by 3 ps failed on that value, one with a port's setup arcs
-removed failed on both sides' lists, and a missing SPEF stopped the step
-without a verdict, which fails it.
+cell, port delays and path exceptions, which a model cannot hold, and every
+data port at delay 0 on each clock. Both sides are timed at several points:
+the constraints' own (40 ps at every input, the specified 5 fF at every
+output), and each pair of a transition at every input, clocks included, and a
+load at every output taken from the model's tables. The transitions are those
+that every table of the model holds (0, 40, 80 and 160 ps at SS, and 20 ps as
+well at FF); the loads are those that at least half of its tables hold (2.88
+to 92.16 fF), since the model gives each arc its own load axis and only the
+two largest loads are in every table. At each point, for each port and clock,
+it takes setup as the period less the worst setup slack, hold as the negated
+worst hold slack, and the latest and earliest arrival at each output, rise and
+fall, and fails where the model and the netlist differ by more than 2 ps,
+where a check exists on one side only, or where a port has no check and is
+not an unread input, a constant output or a clock. The tolerance is about four
+times the largest difference left on values that need no interpolation
+(0.51 ps). A model with one hold value raised by 3 ps failed on that value,
+one with a port's setup arcs removed failed on both sides' lists, and a
+missing SPEF stopped the step without a verdict, which fails it. A model with
+one clock-to-output value raised by 5 ps at 0 ps and 92.16 fF (``rec_valid[1]``,
+rise) failed at that point alone, which the constraints' own point does not
+reach. ``ports_CORNER.csv`` in the compare folder holds every value.
 
 
 Speed grade and drop-in (release 1.3)
@@ -239,6 +247,8 @@ target                   input                                       passes when
 ``box-only-mutants``     folded sources, 24 mutants                  the unmutated bench passes and every mutant of
                                                                      ECO 1's lines is caught or proved equivalent
 ``same-set``             folded sources                              listed miss, fails (below)
+``bench-race``           the locked bench's reset parts, 60 seeds,   every run is explained by the race, and the
+                         both periods, and a patched copy            patched copy has no race failure (below)
 =======================  ==========================================  =================================================
 
 The reference is what the speed grade's ``[frozen]`` table compares with.
@@ -306,3 +316,27 @@ bench:
    ERROR curve 557: its first frame word matches none of the 2 control values
    allowed for it from 2 states, but matches TOL 3b000000 of state 0 with
    CTRL max_depth 3, box_only 0 of state 1
+
+The bench's race at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-race`` measures the race that keeps the locked bench's box-only
+run from passing at 0.833 ns (``tb/pending``); it judges nothing of the
+design. It runs the box-only suite's two reset parts alone
+(``+part=4`` and ``+part=5``) for seeds 1 to 60 at 0.833 and 0.909 ns, with
+``tests/race/race_probe.sv`` bound into the bench. After the reset of both
+domains with the configuration side released first, the probe prints the core
+release, the end of the bench's ``CTRL`` read and the rise of ``curve_ready``,
+from the configuration release. ``tests/race/race_table.py`` counts the runs
+by verdict and by which of the two came first, and exits 1 on a run that the
+race does not explain: a failure on the race's message with the read first,
+a pass with ``curve_ready`` first, or a log without one verdict and one probe
+line. Failures on other messages are listed and do not fail it.
+
+The same runs are made with a copy of the bench changed by
+``tests/race/read_beside_release.patch``, in which the read and the note of
+the curve on offer run side by side; there the table exits 1 on any failure
+on the race's message. The patch is a proposed change to the locked bench;
+no sign-off uses it. ``make bench-patched`` runs the design's bench list with
+that copy at ``BENCH_PERIOD``. Run race-1 gives the figures; the table failed
+on altered logs in both forms.

@@ -256,7 +256,10 @@ The speed grade's sign-off is open on one run of the locked bench at
   the static drop are estimates.
 * The drop is the block's alone, from ideal supplies at its M9 pins.
 * The SPEF files are not compared with the sign-off's own extraction. The
-  timing models are compared with the block's flat timing at one operating
-  point (40 ps, 5 fF), not over their tables and not in a parent.
+  timing models are compared with the block's flat timing at the
+  constraints' point (40 ps, 5 fF) and at the table points of every input
+  transition from 0 to 160 ps and every output load from 2.88 to 92.16 fF
+  (``make views-check``), not between those points beyond the model's own
+  interpolation and not in a parent.
 * The LEF has no antenna data, because the kit has no antenna rules.
 * Scan capture, test patterns and fault coverage are not provided.

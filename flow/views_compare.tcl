@@ -19,6 +19,57 @@ set input_transition 40
 set tolerance 2.0
 set labels {setup setup hold hold output_max "clock to output, max" output_min "clock to output, min"}
 
+# table breakpoints
+# Besides the constraints' own point, both sides are compared at each pair of
+# a transition that is a breakpoint of every table of the model and a load
+# that is a breakpoint of at least half of its tables. The model generator
+# gives each arc its own load axis, so only the two largest loads are in
+# every table; elsewhere the model interpolates between its own points.
+proc template_axes {path} {
+    set axes {transition {} load {}}
+    set template ""
+    foreach line [split [read_text $path] \n] {
+        set line [string trim $line]
+        if {[regexp {^lu_table_template\s*\(\s*(\w+)\s*\)} $line -> template]} {
+            set variables {}
+        } elseif {$template eq ""} {
+            continue
+        } elseif {[regexp {^variable_([0-9])\s*:\s*(\w+)\s*;} $line -> index variable]} {
+            dict set variables $index $variable
+        } elseif {[regexp {^index_([0-9])\s*\(\s*"([^"]+)"\s*\)} $line -> index values]} {
+            if {![dict exists $variables $index]} {
+                error "template $template gives index_$index before its variable"
+            }
+            set variable [dict get $variables $index]
+            switch $variable {
+                input_net_transition - related_pin_transition - constrained_pin_transition { set kind transition }
+                total_output_net_capacitance { set kind load }
+                default { error "template $template has an axis of $variable" }
+            }
+            dict lappend axes $kind [lmap value [split $values ,] {format %.4f [string trim $value]}]
+        } elseif {[string match "\}*" $line]} {
+            set template ""
+        }
+    }
+    return $axes
+}
+
+proc shared_breakpoints {lists share} {
+    set held {}
+    foreach list $lists {
+        foreach value [lsort -unique $list] {
+            dict incr held $value
+        }
+    }
+    set shared {}
+    dict for {value count} $held {
+        if {$count >= $share * [llength $lists]} {
+            lappend shared $value
+        }
+    }
+    return [lsort -real $shared]
+}
+
 # libraries
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -33,6 +84,15 @@ foreach lib $slow_libs {
     read_liberty $path
 }
 read_liberty $views/csx_$corner.lib
+set axes [template_axes $views/csx_$corner.lib]
+set grid_transitions [shared_breakpoints [dict get $axes transition] 1.0]
+set grid_loads [shared_breakpoints [dict get $axes load] 0.5]
+if {[llength [dict get $axes transition]] == 0 || [llength [dict get $axes load]] == 0} {
+    error "csx_$corner.lib has no table template with a transition and a load axis"
+}
+if {[llength $grid_transitions] < 2 || [llength $grid_loads] < 2} {
+    fail "the tables of csx_$corner.lib share fewer than two transitions ($grid_transitions) or loads ($grid_loads)"
+}
 
 # constraints for both sides
 # The model was written from the functional constraints without the driving
@@ -69,11 +129,17 @@ if {[llength $output_loads] != 1} {
     error "constraints/func.sdc sets the output load [llength $output_loads] times, not once for all outputs"
 }
 set output_load [lindex $output_loads 0]
+set points [list [list $input_transition $output_load]]
+foreach transition $grid_transitions {
+    foreach load $grid_loads {
+        lappend points [list [expr {$transition + 0}] [expr {$load + 0}]]
+    }
+}
 set compare_sdc $compare/func_compare_$corner.sdc
 write_text $compare_sdc [join $kept \n]
 
-proc apply_conditions {side} {
-    global compare_sdc input_transition
+proc apply_constraints {side} {
+    global compare_sdc
     set log [captured [list read_sdc $compare_sdc]]
     foreach line [split $log \n] {
         if {[regexp {WARNING|ERROR|not found} $line]} {
@@ -88,7 +154,6 @@ proc apply_conditions {side} {
         lappend clock_ports [get_full_name [get_property $clock sources]]
     }
     set_clock_groups -asynchronous {*}$groups
-    set_input_transition $input_transition [all_inputs]
     set data_inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ni $clock_ports} {
@@ -99,6 +164,14 @@ proc apply_conditions {side} {
         set_input_delay 0 -clock $clock -add_delay $data_inputs
         set_output_delay 0 -clock $clock -add_delay [all_outputs]
     }
+}
+
+# one operating point: the transition at every input, clocks included, and
+# the load on every output
+proc set_point {point} {
+    lassign $point transition load
+    set_input_transition $transition [all_inputs]
+    set_load $load [all_outputs]
 }
 
 # Returns {port {check clock transition} value}. An input's setup is the
@@ -185,8 +258,12 @@ set wrapper $compare/csx_top.v
 write_text $wrapper "module csx_top (\n[join $declarations ,\n]\n);\n    csx u_csx (\n[join $connections ,\n]\n    );\nendmodule\n"
 read_verilog $wrapper
 link_design csx_top
-apply_conditions model
-set model [port_timing model]
+apply_constraints model
+set model {}
+foreach point $points {
+    set_point $point
+    dict set model $point [port_timing model]
+}
 set model_ports [lmap port [get_ports *] {get_full_name $port}]
 
 # flat side
@@ -199,8 +276,12 @@ set annotation [captured report_parasitic_annotation]
 if {![regexp {Found ([0-9]+) partially unannotated} $annotation -> partial] || $partial > 0} {
     fail "csx_$corner.spef leaves drivers partly annotated"
 }
-apply_conditions flat
-set flat [port_timing flat]
+apply_constraints flat
+set flat {}
+foreach point $points {
+    set_point $point
+    dict set flat $point [port_timing flat]
+}
 set flat_ports [lmap port [get_ports *] {get_full_name $port}]
 
 # ports on one side only
@@ -215,12 +296,19 @@ foreach name $flat_ports {
     }
 }
 
-# Ports without a check on either side must be explained by the netlist:
-# an input that nothing reads, or an output that no register or port drives.
+# Ports without a check on either side at any point must be explained by
+# the netlist: an input that nothing reads, or an output that no register or
+# port drives.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set untimed {}
 foreach name $flat_ports {
-    if {[dict exists $model $name] || [dict exists $flat $name]} {
+    set timed 0
+    foreach point $points {
+        if {[dict exists $model $point $name] || [dict exists $flat $point $name]} {
+            set timed 1
+        }
+    }
+    if {$timed} {
         continue
     }
     set port [get_ports $name]
@@ -256,20 +344,27 @@ foreach name $flat_ports {
     }
 }
 
-# checks on one side only, and a partner for every check
+# checks on one side only, and a partner for every check, at every point
+proc point_label {point} {
+    lassign $point transition load
+    return "[format %g $transition] ps, [format %g $load] fF"
+}
 set pairs {setup hold hold setup output_max output_min output_min output_max}
-foreach {side this other} [list model $model $flat flat $flat $model] {
-    dict for {name checks} $this {
-        dict for {key value} $checks {
-            lassign $key check clock transition
-            if {![dict exists $other $name $key]} {
-                fail "[dict get $labels $check] of $name on $clock ($transition) is on the $side side only"
-            }
-            foreach partner [list [list [dict get $pairs $check] $clock $transition] \
-                    [list $check $clock [expr {$transition eq "rise" ? "fall" : "rise"}]]] {
-                if {![dict exists $checks $partner]} {
-                    fail "$side side: $name has [dict get $labels $check] on $clock ($transition)\
-                        but no [dict get $labels [lindex $partner 0]] ([lindex $partner 2])"
+foreach point $points {
+    foreach {side this other} [list model [dict get $model $point] $flat flat [dict get $flat $point] $model] {
+        set other [dict get $other $point]
+        dict for {name checks} $this {
+            dict for {key value} $checks {
+                lassign $key check clock transition
+                if {![dict exists $other $name $key]} {
+                    fail "[dict get $labels $check] of $name on $clock ($transition) is on the $side side only at [point_label $point]"
+                }
+                foreach partner [list [list [dict get $pairs $check] $clock $transition] \
+                        [list $check $clock [expr {$transition eq "rise" ? "fall" : "rise"}]]] {
+                    if {![dict exists $checks $partner]} {
+                        fail "$side side: $name has [dict get $labels $check] on $clock ($transition)\
+                            but no [dict get $labels [lindex $partner 0]] ([lindex $partner 2]) at [point_label $point]"
+                    }
                 }
             }
         }
@@ -288,42 +383,61 @@ set group_ports {}
 foreach name $flat_ports {
     dict lappend group_ports [port_group $name] $name
 }
+# The table by group is of the constraints' own point, the lines below it of
+# every point.
+set point0 [lindex $points 0]
 set worst {}
+set point_worst {}
+set point_count {}
 set rows {}
 set compared 0
-dict for {name checks} $model {
-    dict for {key value} $checks {
-        if {![dict exists $flat $name $key]} {
-            continue
-        }
-        lassign $key check clock transition
-        set reference [dict get $flat $name $key]
-        set difference [expr {$value - $reference}]
-        incr compared
-        lappend rows [format "%s,%s,%s,%s,%s,%.3f,%.3f,%.3f" $name [port_group $name] $check $clock $transition \
-            $value $reference $difference]
-        if {abs($difference) > $tolerance} {
-            fail [format "%s %s on %s (%s): model %.2f ps, flat %.2f ps, difference %+.2f ps" \
-                $name [dict get $labels $check] $clock $transition $value $reference $difference]
-        }
-        set cell [list [port_group $name] $check]
-        if {![dict exists $worst $cell] || abs($difference) > abs([lindex [dict get $worst $cell] 0])} {
-            dict set worst $cell [list $difference "$name $clock $transition"]
+foreach point $points {
+    lassign $point point_transition point_load
+    set flat_point [dict get $flat $point]
+    dict for {name checks} [dict get $model $point] {
+        dict for {key value} $checks {
+            if {![dict exists $flat_point $name $key]} {
+                continue
+            }
+            lassign $key check clock transition
+            set reference [dict get $flat_point $name $key]
+            set difference [expr {$value - $reference}]
+            incr compared
+            lappend rows [format "%g,%g,%s,%s,%s,%s,%s,%.3f,%.3f,%.3f" $point_transition $point_load $name \
+                [port_group $name] $check $clock $transition $value $reference $difference]
+            if {abs($difference) > $tolerance} {
+                fail [format "%s %s on %s (%s) at %s: model %.2f ps, flat %.2f ps, difference %+.2f ps" \
+                    $name [dict get $labels $check] $clock $transition [point_label $point] $value $reference $difference]
+            }
+            if {$point eq $point0} {
+                set cell [list [port_group $name] $check]
+                if {![dict exists $worst $cell] || abs($difference) > abs([lindex [dict get $worst $cell] 0])} {
+                    dict set worst $cell [list $difference "$name $clock $transition"]
+                }
+            }
+            set cell [list $point $check]
+            if {![dict exists $point_worst $cell] || abs($difference) > abs([lindex [dict get $point_worst $cell] 0])} {
+                dict set point_worst $cell [list $difference $name]
+            }
+            dict incr point_count $point
         }
     }
 }
-write_text $compare/ports_$corner.csv "port,group,check,clock,transition,model_ps,flat_ps,difference_ps\n[join [lsort $rows] \n]\n"
+write_text $compare/ports_$corner.csv "input_transition_ps,output_load_ff,port,group,check,clock,transition,model_ps,flat_ps,difference_ps\n[join [lsort $rows] \n]\n"
 
+set timed_ports [lsort -unique [concat [dict keys [dict get $model $point0]] [dict keys [dict get $flat $point0]]]]
 set report {}
 lappend report "model csx_$corner.lib against csx.v with csx_$corner.spef, $kit_corner"
-lappend report "conditions on both sides: input transition $input_transition ps at every input, output load $output_load fF,"
-lappend report "  clocks, uncertainty and derates of constraints/func.sdc, delay 0 at every data port, tolerance $tolerance ps"
-lappend report "compared: $compared values of [llength [lsort -unique [concat [dict keys $model] [dict keys $flat]]]] timed ports"
+lappend report "conditions on both sides: clocks, uncertainty and derates of constraints/func.sdc, delay 0 at every data port,"
+lappend report "  tolerance $tolerance ps, at [llength $points] points: the constraints' own (input transition $input_transition ps at every input,"
+lappend report "  output load $output_load fF), and each pair of the transitions [join [lmap v $grid_transitions {format %g $v}] {, }] ps (breakpoints of"
+lappend report "  every table) and the loads [join [lmap v $grid_loads {format %g $v}] {, }] fF (breakpoints of at least half)"
+lappend report "compared: $compared values of [llength $timed_ports] timed ports"
 dict for {kind names} $untimed {
     lappend report "no check on either side, $kind: [llength $names] ([join [lsort -dictionary $names] {, }])"
 }
 lappend report ""
-lappend report "worst difference, model minus flat (ps):"
+lappend report "worst difference at the constraints' point, model minus flat (ps):"
 set header [format "%-8s %5s" group ports]
 foreach column $columns {
     append header [format "  %-40s" [dict get $labels $column]]
@@ -337,6 +451,25 @@ foreach group [lsort [dict keys $group_ports]] {
             append line [format "  %+7.2f %-32s" $difference $where]
         } else {
             append line [format "  %-40s" "-"]
+        }
+    }
+    lappend report $line
+}
+lappend report ""
+lappend report "worst difference at each point, model minus flat (ps):"
+set header [format "%-18s %6s" point values]
+foreach column $columns {
+    append header [format "  %-30s" [dict get $labels $column]]
+}
+lappend report $header
+foreach point $points {
+    set line [format "%-18s %6d" [point_label $point] [expr {[dict exists $point_count $point] ? [dict get $point_count $point] : 0}]]
+    foreach column $columns {
+        if {[dict exists $point_worst [list $point $column]]} {
+            lassign [dict get $point_worst [list $point $column]] difference where
+            append line [format "  %+7.2f %-22s" $difference $where]
+        } else {
+            append line [format "  %-30s" "-"]
         }
     }
     lappend report $line

@@ -174,7 +174,7 @@ outline, pins, supply, clocks, port budgets, resets and scan for the parent.
 - The tree stage's port-arrival step aims at release 1.2's arrivals by its own estimate; the check is `make port-latency` on the views, and 1.2's figures come from its rebuilt layout in the same run.
 - The memories' figures are estimates: typical-only views, a 10% derate on their paths, their power and its share of the drop.
 - The static drop is the block's alone, from ideal supplies at its M9 pins; the parent's drop adds to it.
-- The SPEF views are not compared with the sign-off's extraction. The timing models are compared with the block's flat timing at one operating point, not over their tables and not in a parent.
+- The SPEF views are not compared with the sign-off's extraction. The timing models are compared with the block's flat timing at the constraints' point and at the table points from 0 to 160 ps of input transition and 2.88 to 92.16 fF of output load, not in a parent.
 - The register port's region holds only its flops, so a corner of about 200 um2 stays empty.
 - Scan capture, test patterns and fault coverage are not provided.
 - A lane schedule that gives a wide split the write register first would take depth-3 curves in 11 cycles instead of 12, but its layout needed 2,600 more cells (runs route-5 and route-6). No target asks for it.
