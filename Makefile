@@ -153,7 +153,7 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
 	$(MAKE) -k views views-check port-latency || status=1; \
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
-	$(MAKE) -k copy-reset-proof box-only-mutants || status=1; \
+	$(MAKE) -k copy-reset-proof box-only-read-proof box-only-mutants || status=1; \
 	exit $$status
 
 clean:

@@ -244,6 +244,8 @@ target                   input                                       passes when
                                                                      150.768 x 146.340 um, and the rest as before
 ``copy-reset-proof``     ``rtl/csx_regs.sv`` and three mutants       both reset mutants of the core's copy are proved
                                                                      equivalent, and the inverted copy is refuted
+``box-only-read-proof``  register file and front end as ``csx``      a valid curve takes ``box_only`` only while
+                         wires them                                  ``ctrl_valid`` is high; fails with the gate open
 ``box-only-mutants``     folded sources, 24 mutants                  the unmutated bench passes and every mutant of
                                                                      ECO 1's lines is caught or proved equivalent
 ``same-set``             folded sources                              listed miss, fails (below)
@@ -294,11 +296,23 @@ them (review ER7). ``tests/formal/copy_reset.sby`` proves each equivalent with a
 model checker (PDR): ``csx_regs`` and the mutant run side by side
 from one state with both resets held until each clock has seen them, the
 resets free after that, and in every later cycle every output is equal and
-``box_only`` is equal whenever ``ctrl_valid`` is high. That the core reads
-``box_only`` only for curves accepted while ``ctrl_valid`` is high rests on
-the acceptance gate and on a core reset clearing every valid bit, which the
-proof does not cover. A third task runs the same proof on the mutant that
-inverts the copy and must find a counterexample.
+``box_only`` is equal whenever ``ctrl_valid`` is high. A third task runs the
+same proof on the mutant that inverts the copy and must find a
+counterexample.
+
+``make box-only-read-proof`` (``tests/formal/box_only_read.sby``) proves the
+other half: the front end reads ``box_only`` into a valid curve only while
+``ctrl_valid`` is high. The register file, input stage, converter and issue
+stage are wired as in ``csx``, with the stall, the curve port, the register
+port and both resets free once each clock has seen a reset, so resets in
+mid-traffic are included. PDR proves that whenever the issue stage advances
+a valid curve ``ctrl_valid`` is high, and that every valid curve at its
+output took its mode while ``ctrl_valid`` was high. The same proof with the
+input stage's ``accept_enable`` tied high fails (a counterexample in 13
+steps), and a cover task reaches a valid issued curve after reset (17 steps),
+so the assumptions leave the property reachable. Past the issue stage the
+mode travels as data under the curve's valid bit, which the proof does not
+follow.
 
 Listed miss: one control state per curve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

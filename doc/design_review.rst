@@ -415,8 +415,10 @@ Since release 1.3 the change is part of ``rtl/``, ``model/`` and ``tb/``, and
 the ECO's own targets have moved with it: the reference check of ER3 is now
 the check of the rebuilt release 1.1 layout that the speed grade's frozen
 table compares with (``make reference-check``); ER4 and ER5 are covered by the
-main configurations' ``equiv`` and ``rtl``; ER7 by ``make box-only-mutants``
-and ``make copy-reset-proof``; ER8's listed miss by ``make same-set``.
+main configurations' ``equiv`` and ``rtl``; ER7 by ``make box-only-mutants``,
+``make copy-reset-proof`` and ``make box-only-read-proof`` (the front end
+reads ``box_only`` into a valid curve only while ``ctrl_valid`` is high);
+ER8's listed miss by ``make same-set``.
 
 Review of the speed grade (release 1.3)
 ---------------------------------------

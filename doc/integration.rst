@@ -252,7 +252,7 @@ The speed grade's sign-off is open on one run of the locked bench at
 0.833 ns (README, Status). The following are estimates or not measured:
 
 * The memories have typical-only timing and power views. Paths into and out of
-  them carry a 10% derate, and their power (41.4 of 72.1 mW) and its share of
+  them carry a 10% derate, and their power (44.1 of 78.4 mW at 1.2 GHz) and its share of
   the static drop are estimates.
 * The drop is the block's alone, from ideal supplies at its M9 pins.
 * The SPEF files are not compared with the sign-off's own extraction. The

@@ -1,4 +1,4 @@
-.PHONY: gate-check gate-proof copy-reset-proof
+.PHONY: gate-check gate-proof copy-reset-proof box-only-read-proof
 
 GATE_DIR := build/gate
 FORMAL_DIR := build/formal
@@ -49,3 +49,22 @@ copy-reset-proof:
 	grep -q 'task_reset_lost\] DONE (PASS, rc=0)' $(COPY_RESET_DIR)/sby.log
 	grep -q 'task_inverted\] summary: engine_0 (abc pdr) returned FAIL' $(COPY_RESET_DIR)/sby.log
 	grep -q 'task_inverted\] DONE (FAIL, rc=0)' $(COPY_RESET_DIR)/sby.log
+
+# The front end takes box_only into a valid curve only while ctrl_valid is
+# high, by PDR on the register file, input stage, converter and issue stage as
+# csx wires them, with the stall free. With the input stage's gate tied open
+# the proof must fail, and a cover task must reach a valid issued curve.
+BOX_ONLY_READ_DIR := $(FORMAL_DIR)/box_only_read
+
+box-only-read-proof:
+	rm -rf $(BOX_ONLY_READ_DIR)
+	mkdir -p $(BOX_ONLY_READ_DIR)
+	sby -f -j 3 --prefix $(BOX_ONLY_READ_DIR)/task tests/formal/box_only_read.sby > $(BOX_ONLY_READ_DIR)/sby.log 2>&1 \
+		|| { grep -E 'summary|DONE|ERROR' $(BOX_ONLY_READ_DIR)/sby.log; exit 1; }
+	grep -E 'summary: (engine_0 \(|  failed assertion|  reached cover)|DONE' $(BOX_ONLY_READ_DIR)/sby.log | awk '!seen[$$0]++'
+	grep -q 'task_gated\] summary: engine_0 (abc pdr) returned PASS' $(BOX_ONLY_READ_DIR)/sby.log
+	grep -q 'task_gated\] DONE (PASS, rc=0)' $(BOX_ONLY_READ_DIR)/sby.log
+	grep -q 'task_ungated\] summary: engine_0 (abc pdr) returned FAIL' $(BOX_ONLY_READ_DIR)/sby.log
+	grep -q 'task_ungated\] DONE (FAIL, rc=0)' $(BOX_ONLY_READ_DIR)/sby.log
+	grep -q 'task_reach\] summary:   reached cover statement' $(BOX_ONLY_READ_DIR)/sby.log
+	grep -q 'task_reach\] DONE (PASS, rc=0)' $(BOX_ONLY_READ_DIR)/sby.log

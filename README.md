@@ -170,7 +170,7 @@ outline, pins, supply, clocks, port budgets, resets and scan for the parent.
 - The speed grade is not signed off: the locked bench's box-only run fails at 0.833 ns by a race of its own bookkeeping (above), and bench, gate simulation, coverage and mutants of `csx-1g2` stand in `tb/pending`. The design may not change its function to move the race, and the bench may not change during this release.
 - A curve that is between the two issue stages when a control copy lands uses the old `TOL` with the new `CTRL` values (review ER8). The specification states it, the bench checks it, and the stricter check of one control state per curve fails and is kept as a listed miss (`make same-set`).
 - The box-only suite starts its later parts from a reset, not from power-up. The mixed `TOL` and `CTRL` case rests on two curves of one part. The bench turns the periods into 0.910 and 0.834 ns (within the sign-off's 1%).
-- The ER7 proof covers `csx_regs` alone; that the core reads `box_only` only for curves accepted while `ctrl_valid` is high rests on the acceptance gate and the core reset, by reasoning.
+- ER7 rests on two proofs: the core's copy of `box_only` is equal to the mutants' whenever `ctrl_valid` is high (`make copy-reset-proof`), and the front end takes `box_only` into a valid curve only while `ctrl_valid` is high (`make box-only-read-proof`). Past the issue stage the mode travels as data under the curve's valid bit, which neither proof follows.
 - The tree stage's port-arrival step aims at release 1.2's arrivals by its own estimate; the check is `make port-latency` on the views, and 1.2's figures come from its rebuilt layout in the same run.
 - The memories' figures are estimates: typical-only views, a 10% derate on their paths, their power and its share of the drop.
 - The static drop is the block's alone, from ideal supplies at its M9 pins; the parent's drop adds to it.
