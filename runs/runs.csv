@@ -36,3 +36,4 @@ signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8
 speed-grade-1,2026-12-23,trial,24.5,0,11.8,0,0,,,trials at 0.833 ns on the folded RTL: release 1.2's layout at 0.833 ns fails 499 of 24181 endpoints (worst -34.9 ps); first synthesis starts at 56.05% (over 56.0%); output budgets on virtual clocks in synthesis give 55.95%; tree's port arrival stepped back to 1.2's (port-latency PASS); routed figures by flow extraction
 signoff-9,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 4f762b8 from a clean clone: csx FAIL (crossings: box_only copy not listed) and csx-1g2 FAIL (crossings; locked bench's box-only run fails at 0.833 ns by a race of its bookkeeping; gatesim coverage mutants stop on it); frozen PASS; own checks PASS; setup +95.5 ps at 0.909 ns
 signoff-10,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 55adbf8 from a clean clone: SIGNOFF PASS csx (27) and SIGNOFF OPEN csx-1g2 (24 passed; open on the locked bench's box-only run at 0.833 ns and the checks that stop on it); frozen 0 changes; own checks PASS incl. port-latency; release runs not made
+race-1,2026-12-24,simulation,,,,,,,,"locked bench reset parts 4 and 5 over seeds 1-60 at 0.833 and 0.909 ns with a bound probe: 61 of 120 fail at 0.833 ns, all with curve_ready rising before the CTRL read ends, none fail the race at 0.909 ns (3 fail the bench's mixed-case goal); with the read beside the release (proposed patch) no race failure and all 12 bench runs pass at both periods"
