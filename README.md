@@ -198,14 +198,14 @@ The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures, the slack report and
 the GDS merge, ImageMagick for the committed pictures, SymbiYosys for the
-clock-gate and copy-reset proofs, git with this repository's history (the
+clock-gate, copy-reset and box-only read proofs, git with this repository's history (the
 reference layout is rebuilt from commit `8c45145`), and the `signoff`
 command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
 | `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns, where coverage and mutants run), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift (about 20 minutes) |
-| `make signoff` | from a clean checkout: the reference layout of releases 1.1 and 1.2 from `8c45145`, the layout to GDS, both sign-offs (`csx`, `csx-1g2`), the project's own checks, the views and their read-back, the port-latency check, the slack reports at both periods, the copy-reset proof and the box-only mutants; not in CI, since the reference alone takes minutes and the sign-offs most of an hour |
+| `make signoff` | from a clean checkout: the reference layout of releases 1.1 and 1.2 from `8c45145`, the layout to GDS, both sign-offs (`csx`, `csx-1g2`), the project's own checks, the views and their read-back, the port-latency check, the slack reports at both periods, the copy-reset and box-only read proofs and the box-only mutants; not in CI, since the reference alone takes minutes and the sign-offs most of an hour |
 | `make route` | every layout stage to the routed database, DEF, netlist and GDS under `build/pnr/` |
 | `make reference`, `reference-check` | release 1.2's commit rebuilt in `build/ref`, and the hash check of release 1.1's routed DEF |
 | `make port-latency` | clock arrival at each interface's port registers and the curve input hold against release 1.2 |
@@ -213,6 +213,8 @@ command, which is the project's sign-off.
 | `make publish-pictures` | the committed layout pictures, from the routed DEF |
 | `make sim` | the testbench runs in the simulator at `BENCH_PERIOD` (0.833 ns unless given) |
 | `make same-set` | the listed miss of review ER8 (fails) |
+| `make -j4 bench-race` | the locked bench's reset parts over 60 seeds at both periods with a probe that times the race behind `tb/pending`, and the same with the proposed bench patch (run race-1; informative) |
+| `make bench-patched` | the bench list with the proposed bench patch at `BENCH_PERIOD` (informative) |
 
 `CORE_PERIOD` (ps, 833 by default) is the period that synthesis and layout
 target; the constraints read it, and each sign-off configuration gives its
