@@ -32,8 +32,9 @@ signoff-6,2026-12-23,signoff,34.8,0,6.7,0,0,9202.6,53541,clean clone of ec128d6 
 signoff-7,2026-12-23,signoff,41.1,0,7.5,0,0,9091.3,53541,release 1.1 on commit 562408d: make signoff from a clean clone and the release run both SIGNOFF PASS; die 22063.4 um2; own checks and views-check with the model comparison pass
 views-2,2026-12-23,views,,,,,,,,release 1.1 views of signoff-7; models within 0.76 ps of flat timing at SS and FF (tolerance 2 ps); 1.0 views failed on 20 inputs by up to 3.9 ps
 box-only-1,2026-12-23,eco,30.8,0,10.1,,0,,,ECO 1 on the routed 1.1 database (start DEF equal to signoff-7's); 9 cells added; 64 fillers removed; 0 start cells moved; 27 nets opened and rerouted; flow extraction; first partial sign-off failed parasitics on ctrl_held[34] (unescaped name); fixed
-signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); release runs PASS (29 and 30, lock and record compared); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis
+signoff-8,2026-12-23,signoff,41.1,0,7.5,0,0,9093.0,54221,"release 1.2 on commit 8c45145: make signoff from a clean clone SIGNOFF PASS for csx (27) and csx-eco (28); release runs PASS (29 and 30, lock and record compared); ECO 9 cells added; 0 moved; 39 nets with changed wires; own checks; views-check; ECO mutants 22 caught and 2 proved; cells are those of the patched RTL's synthesis"
 speed-grade-1,2026-12-23,trial,24.5,0,11.8,0,0,,,trials at 0.833 ns on the folded RTL: release 1.2's layout at 0.833 ns fails 499 of 24181 endpoints (worst -34.9 ps); first synthesis starts at 56.05% (over 56.0%); output budgets on virtual clocks in synthesis give 55.95%; tree's port arrival stepped back to 1.2's (port-latency PASS); routed figures by flow extraction
 signoff-9,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 4f762b8 from a clean clone: csx FAIL (crossings: box_only copy not listed) and csx-1g2 FAIL (crossings; locked bench's box-only run fails at 0.833 ns by a race of its bookkeeping; gatesim coverage mutants stop on it); frozen PASS; own checks PASS; setup +95.5 ps at 0.909 ns
 signoff-10,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate on commit 55adbf8 from a clean clone: SIGNOFF PASS csx (27) and SIGNOFF OPEN csx-1g2 (24 passed; open on the locked bench's box-only run at 0.833 ns and the checks that stop on it); frozen 0 changes; own checks PASS incl. port-latency; release runs not made
 race-1,2026-12-24,simulation,,,,,,,,"locked bench reset parts 4 and 5 over seeds 1-60 at 0.833 and 0.909 ns with a bound probe: 61 of 120 fail at 0.833 ns, all with curve_ready rising before the CTRL read ends, none fail the race at 0.909 ns (3 fail the bench's mixed-case goal); with the read beside the release (proposed patch) no race failure and all 12 bench runs pass at both periods"
+signoff-11,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"release 1.3 on commit 80013d1 from a clean clone beside the lock on a new machine: SIGNOFF PASS csx (28) and SIGNOFF OPEN csx-1g2 (25 passed; open on the tb/pending rows of the locked bench's race); runs/signoff.csv unchanged by --record; own checks PASS incl. views-compare over the model tables and the box-only read proof; release runs: csx PASS (29, record compared), csx-1g2 FAIL on the four pending checks only"
