@@ -213,7 +213,7 @@ command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns, where coverage and mutants run), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift (18.6 minutes at `2c490da` and 28.9 at `a5da129`, each in a fresh clone with an empty HOME on an otherwise idle machine) |
+| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns, where coverage and mutants run), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift (18.6 minutes at `2c490da` on an earlier machine and 28.9 at `a5da129` on the present one with nothing else running, each in a fresh clone with an empty HOME) |
 | `make signoff` | from a clean checkout: the reference layout of releases 1.1 and 1.2 from `8c45145`, the layout to GDS, both sign-offs (`csx`, `csx-1g2`), the project's own checks, the views and their read-back, the port-latency check, the slack reports at both periods, the copy-reset and box-only read proofs and the box-only mutants; not in CI, since the reference alone takes minutes and the sign-offs most of an hour |
 | `make route` | every layout stage to the routed database, DEF, netlist and GDS under `build/pnr/` |
 | `make reference`, `reference-check` | release 1.2's commit rebuilt in `build/ref`, and the hash check of release 1.1's routed DEF |
