@@ -26,9 +26,10 @@ that stop on it (run race-1 measures the race)::
    OPEN  mutants      0 of 1 items passed
    OPEN  gatesim      22 of 24 items passed
 
-The equivalence check notes, in both configurations, that 4 of 35,901
-compare points (``g_lane[0].u_emit.s2_chord`` bits) rest on 20,000 random
-cycles rather than a full proof; the check passes.
+The ``rtl`` check (RTL against the netlist) notes, in both configurations,
+that 4 of 35,901 compare points (``g_lane[0].u_emit.s2_chord`` bits) rest on
+20,000 random cycles rather than a full proof; the check passes, and
+``equiv`` passes in full.
 
 Own checks::
 
