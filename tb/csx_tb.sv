@@ -2533,9 +2533,13 @@ module csx_tb;
                 rst_core_n = 1'b1;
               end
             join_none
-            read_after_reset(ADDR_CTRL, CTRL_RESET, "both resets, configuration released first");
-            wait (rst_core_n === 1'b1);
-            after = sb.serial;
+            fork
+              read_after_reset(ADDR_CTRL, CTRL_RESET, "both resets, configuration released first");
+              begin
+                wait (rst_core_n === 1'b1);
+                after = sb.serial;
+              end
+            join
           end
           wait_core_ready(600, "both resets");
           check_ready_rise(after, "both resets");
