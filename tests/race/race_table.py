@@ -4,14 +4,14 @@
 Reads the logs that `make bench-race` writes (one per part, seed and period,
 named pPART_sSEED_PERIOD.log), each holding the bench's verdict line and the
 probe's RACE line, and prints, for each period, how many runs passed and
-failed with curve_ready rising before or after the register read's end.
+failed with curve_ready rising before or after the end of the register read
+that follows the configuration release.
 
-It exits 1 where a run is not explained by the race: a log without a verdict
-or without exactly one RACE line, a run that fails on the race's message with
-the read ending first, or a run with curve_ready first that passes. With
---patched (the bench changed by read_beside_release.patch) it exits 1 where
-a run fails on the race's message at all. Runs that fail on another message
-are listed apart and do not fail the table.
+The bench notes the curve on offer at the core release beside that read, so
+the order of the two may no longer decide a run. It exits 1 where a run
+fails on the race's message, whichever came first, and where a log has no
+single verdict or not exactly one RACE line that parses. Runs that fail on
+another message are counted and listed apart, and do not fail the table.
 """
 import re
 import sys
@@ -24,7 +24,7 @@ PROBE = re.compile(r"^RACE core_release=(-?[0-9.]+) read_end=(-?[0-9.]+) "
                    r"ready_rise=(-?[0-9.]+) ready_minus_read_end=(-?[0-9.]+)$")
 
 
-def main(folder, patched):
+def main(folder):
     logs = sorted(p for p in Path(folder).iterdir() if NAME.match(p.name))
     if not logs:
         print(f"bench-race: no logs in {folder}")
@@ -48,18 +48,15 @@ def main(folder, patched):
         core_release, read_end, ready_rise, margin = map(float, probes[0].groups())
         ready_first = margin < 0.0
         errors = [l for l in lines if l.startswith("ERROR ")]
-        race_error = bool(errors) and RACE_MESSAGE in errors[0]
+        race_error = any(RACE_MESSAGE in l for l in errors)
         order = "curve_ready first" if ready_first else "read first"
         verdict = "pass" if passed else "FAIL"
-        if failed and not race_error:
+        if race_error:
+            faults.append(f"{log.name}: fails on the race's message ({order}, {margin:+.3f} ns)")
+            verdict = "FAIL (race)"
+        elif failed:
             others.append(f"{period} part {part} seed {seed}: {errors[0] if errors else 'no ERROR line'}")
             verdict = "FAIL (other)"
-        elif race_error and patched:
-            faults.append(f"{log.name}: the patched bench fails on the race's message ({margin:+.3f} ns)")
-        elif race_error and not ready_first:
-            faults.append(f"{log.name}: fails on the race's message with the read ending first ({margin:+.3f} ns)")
-        elif passed and ready_first and not patched:
-            faults.append(f"{log.name}: passes with curve_ready first ({margin:+.3f} ns)")
         counts[period][(verdict, order)] += 1
         margins[period].append((margin, core_release, read_end, ready_rise))
 
@@ -76,15 +73,13 @@ def main(folder, patched):
         print(f"other failure: {line}")
     for line in faults:
         print(f"FAIL {line}")
-    print(f"bench-race: {len(logs)} runs, {len(faults)} unexplained")
+    print(f"bench-race: {len(logs)} runs, {len(faults)} failing on the race or unread, "
+          f"{len(others)} failing on other messages")
     return 1 if faults else 0
 
 
 if __name__ == "__main__":
-    args = sys.argv[1:]
-    patched = "--patched" in args
-    args = [a for a in args if a != "--patched"]
-    if len(args) != 1:
-        print("usage: race_table.py [--patched] LOG_FOLDER")
+    if len(sys.argv) != 2:
+        print("usage: race_table.py LOG_FOLDER")
         sys.exit(1)
-    sys.exit(main(args[0], patched))
+    sys.exit(main(sys.argv[1]))
