@@ -222,8 +222,7 @@ command, which is the project's sign-off.
 | `make publish-pictures` | the committed layout pictures, from the routed DEF |
 | `make sim` | the testbench runs in the simulator at `BENCH_PERIOD` (0.833 ns unless given) |
 | `make same-set` | the listed miss of review ER8 (fails) |
-| `make -j4 bench-race` | the locked bench's reset parts over 60 seeds at both periods with a probe that times the race behind `tb/pending`, and the same with the proposed bench patch (run race-1; informative) |
-| `make bench-patched` | the bench list with the proposed bench patch at `BENCH_PERIOD` (informative) |
+| `make -j12 bench-race` | the locked bench's reset parts over 60 seeds at both periods with a probe that times the register read after the configuration release against `curve_ready`; fails on any run that fails on the race's message (runs race-1 and race-2) |
 
 `CORE_PERIOD` (ps, 833 by default) is the period that synthesis and layout
 target; the constraints read it, and each sign-off configuration gives its
