@@ -249,8 +249,8 @@ target                   input                                       passes when
 ``box-only-mutants``     folded sources, 24 mutants                  the unmutated bench passes and every mutant of
                                                                      ECO 1's lines is caught or proved equivalent
 ``same-set``             folded sources                              listed miss, fails (below)
-``bench-race``           the locked bench's reset parts, 60 seeds,   every run is explained by the race, and the
-                         both periods, and a patched copy            patched copy has no race failure (below)
+``bench-race``           the locked bench's reset parts, 60 seeds,   no run fails on the race's message, and every
+                         both periods                                log has one verdict and one probe line (below)
 =======================  ==========================================  =================================================
 
 The reference is what the speed grade's ``[frozen]`` table compares with.
@@ -334,23 +334,19 @@ bench:
 The bench's race at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-race`` measures the race that keeps the locked bench's box-only
-run from passing at 0.833 ns (``tb/pending``); it judges nothing of the
-design. It runs the box-only suite's two reset parts alone
-(``+part=4`` and ``+part=5``) for seeds 1 to 60 at 0.833 and 0.909 ns, with
+``make bench-race`` measures a race that the box-only suite of an earlier
+bench had with itself at 0.833 ns (review GR6); it judges nothing of the
+design. It runs the box-only suite's two reset parts alone (``+part=4`` and
+``+part=5``) for seeds 1 to 60 at 0.833 and 0.909 ns, with
 ``tests/race/race_probe.sv`` bound into the bench. After the reset of both
 domains with the configuration side released first, the probe prints the core
-release, the end of the bench's ``CTRL`` read and the rise of ``curve_ready``,
-from the configuration release. ``tests/race/race_table.py`` counts the runs
-by verdict and by which of the two came first, and exits 1 on a run that the
-race does not explain: a failure on the race's message with the read first,
-a pass with ``curve_ready`` first, or a log without one verdict and one probe
-line. Failures on other messages are listed and do not fail it.
-
-The same runs are made with a copy of the bench changed by
-``tests/race/read_beside_release.patch``, in which the read and the note of
-the curve on offer run side by side; there the table exits 1 on any failure
-on the race's message. The patch is a proposed change to the locked bench;
-no sign-off uses it. ``make bench-patched`` runs the design's bench list with
-that copy at ``BENCH_PERIOD``. Run race-1 gives the figures; the table failed
-on altered logs in both forms.
+release, the end of the first register access after the configuration
+release and the rise of ``curve_ready``, from the configuration release.
+``tests/race/race_table.py`` counts the runs by verdict and by which of the
+two came first. The bench now notes the curve on offer beside its read, so
+the order may not decide a run: the table exits 1 on any run that fails on
+the race's message, whichever came first, and on a log without one verdict
+and one probe line. Failures on other messages are counted and listed, and
+do not fail it. Run race-1 gives the figures of the earlier bench and of the
+change as a proposed patch, run race-2 those of the locked bench; the table
+failed on altered logs in each form.

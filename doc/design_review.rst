@@ -425,7 +425,8 @@ Review of the speed grade (release 1.3)
 
 The plan for release 1.3 builds the block of release 1.2 as a 1.2 GHz grade
 (``clk_core`` 0.833 ns) that drops into 1.2's place in the parent and still
-meets every target at 1.1 GHz. Its review found GR1 to GR5.
+meets every target at 1.1 GHz. Its review found GR1 to GR5; the first
+sign-off at 0.833 ns found GR6, a fault of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +497,23 @@ meets every target at 1.1 GHz. Its review found GR1 to GR5.
      - The speed grade's limits hold the die to 22,063.4 um2.
      - Sign-off goal ``die_area_um2`` of ``csx-1g2`` and its ``frozen``
        outline item against release 1.1's routed DEF (the outline of 1.2)
+   * - GR6
+     - The locked bench raced its own register read against
+       ``curve_ready`` at 0.833 ns. In the box-only suite's part with both
+       resets and the configuration side released first, it read ``CTRL``
+       and only then noted the curve on offer. The core is released 1.33 ns
+       after the configuration side, the read returns 16.0 to 20.0 ns after
+       that release and ``curve_ready`` rises 16.3 to 20.5 ns after it, as
+       the specification allows once the first control copy has landed; in
+       61 of 120 seeded reset parts a curve was taken before the bench
+       noted it, and the bench expected the wrong curve (run race-1). At
+       0.909 ns the core is released 3 ns later and the read always
+       returned first.
+     - serious (the speed grade could not sign off)
+     - The locked bench notes the curve on offer at the core release beside
+       the read (``fork ... join``), as its other branch already did. No
+       check is removed, and the design is unchanged.
+     - Bench, gate simulation on both netlists, coverage and mutants of
+       ``csx-1g2`` at 0.833 ns (run signoff-12); ``make bench-race`` on the
+       locked bench, 60 seeds of both reset parts at both periods, failing
+       on any run that fails on the race's message (run race-2: none of 240)
