@@ -4,13 +4,14 @@ Gelnor-CSX integration notes
 ``csx`` is one flat hard macro on ASAP7 with two clocks, two asynchronous
 resets, one supply pair and 32 scan chains. Twelve copies are placed on the
 chip, one per builder slice. These notes give what a parent needs to place,
-supply, clock, constrain and test a copy. They describe release 1.3, the
+supply, clock, constrain and test a copy. They describe release 1.3.1, the
 1.2 GHz grade of release 1.2: the same function, outline, pins, pin order,
 supply straps and clock arrival at the port registers as 1.2, so a copy
-drops into 1.2's place. The figures are those of run signoff-11, from a
-clean build of commit ``80013d1`` (every recorded figure as in run signoff-10); the
-block is signed off at 1.1 GHz, and the speed grade's sign-off is open on one
-run of the locked bench (README, Status). The views are built from the
+drops into 1.2's place. Release 1.3.1 is release 1.3 (same design and
+layout) signed off with the corrected locked bench. The figures are those of
+run signoff-12, from a clean build of commit ``dd64951`` (every recorded
+figure as in runs signoff-10 and signoff-11); the block is signed off at
+1.2 GHz and at 1.1 GHz (README, Status). The views are built from the
 routed layout (``make views``, below ``build/views``).
 The ports and their protocols are specified in the interface description
 (doc/interface.rst).
@@ -97,10 +98,10 @@ clock          SS          TT          FF          port register skew at SS
 
 These are the sign-off's means over all port registers together. The
 parent's view of each interface, against release 1.2 on the same views and
-timer (``make port-latency``, run signoff-11), in ps:
+timer (``make port-latency``, run signoff-12), in ps:
 
 ==============  ===============  ===============  ===============
-interface       SS, 1.2 / 1.3    FF, 1.2 / 1.3    registers
+interface       SS, 1.2 / 1.3.1  FF, 1.2 / 1.3.1  registers
 ==============  ===============  ===============  ===============
 curve           227.8 / 227.1    136.9 / 138.0    1,088
 records         227.4 / 229.8    138.3 / 139.2    518
@@ -238,7 +239,7 @@ the latest and earliest clock to output at every output, against a tolerance
 of 2 ps: 4,196 values at each point, at 40 ps of input transition and 5 fF
 and at each pair of the transitions that every table holds (0 to 160 ps) and
 the loads that half of them hold (2.88 to 92.16 fF), 25 points at SS and 31
-at FF (run signoff-11).
+at FF (run signoff-12).
 
 The models give ``scan_en`` setup and hold checks against ``clk_cfg`` as well
 as against ``clk_core``, because it drives the scan enable of the 181

@@ -39,3 +39,4 @@ signoff-10,2026-12-23,signoff,34.3,0,11.2,0,0,9426.9,54476,release 1.3 candidate
 race-1,2026-12-24,simulation,,,,,,,,"locked bench reset parts 4 and 5 over seeds 1-60 at 0.833 and 0.909 ns with a bound probe: 61 of 120 fail at 0.833 ns, all with curve_ready rising before the CTRL read ends, none fail the race at 0.909 ns (3 fail the bench's mixed-case goal); with the read beside the release (proposed patch) no race failure and all 12 bench runs pass at both periods"
 signoff-11,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"release 1.3 on commit 80013d1 from a clean clone beside the lock on a new machine: SIGNOFF PASS csx (28) and SIGNOFF OPEN csx-1g2 (25 passed; open on the tb/pending rows of the locked bench's race); runs/signoff.csv unchanged by --record; own checks PASS incl. views-compare over the model tables and the box-only read proof; release runs: csx PASS (29, record compared), csx-1g2 FAIL on the four pending checks only"
 race-2,2026-12-24,simulation,,,,,,,,"corrected locked bench (read and note of the curve on offer side by side) reset parts 4 and 5 over seeds 1-60 at 0.833 and 0.909 ns with the bound probe, commit 474a089: 0 of 240 fail on the race's message (61 at 0.833 ns still see curve_ready first); 4 fail the bench's mixed-case goal (part 4: 1 of 60 at 0.833 ns, 3 of 60 at 0.909 ns)"
+signoff-12,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"release 1.3.1 on commit dd64951 from a clean clone beside the lock with the corrected locked bench and empty tb/pending: SIGNOFF PASS csx (28) and SIGNOFF PASS csx-1g2 (29; bench 16/16, gatesim 24/24, coverage 97.9/96.5, mutants 100/90 at 0.833 ns); routed DEF sha256 equal to signoff-11's; runs/signoff.csv unchanged by --record; own checks PASS; release runs: csx PASS (29) and csx-1g2 PASS (30), record 19/19 each"

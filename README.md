@@ -14,7 +14,7 @@ every target at 1.1 GHz.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of the 1.2 GHz grade (release 1.3) with the supply and
+The routed layout of the 1.2 GHz grade (releases 1.3 and 1.3.1, one layout) with the supply and
 signal wires hidden, drawn by the picture step (`flow/picture.tcl`) from the
 routed DEF and copied here by `make publish-pictures`. The standard cells are
 coloured by unit: front end green, lane yellow, emitter cyan, reorder buffer
@@ -41,43 +41,36 @@ the port registers of every interface within 5 ps of 1.2's (`make
 port-latency`). No stage was added, so the latency (17 cycles unsplit), the
 reset lengths and every cycle of the interface are 1.2's.
 
-**Release 1.3 is signed off at 1.1 GHz and open at 1.2 GHz.** The last run
-(signoff-11, a clean clone of commit `80013d1`, `make signoff`, then the
-release runs on the same build) ended `SIGNOFF PASS csx` (the 1.1 GHz limits)
-and `SIGNOFF OPEN csx-1g2`: every check of the speed grade passed except
-those that run the locked bench, whose box-only run (`+test=box_only_suite
-+seed=12`) fails at 0.833 ns by a race in the bench's own bookkeeping. In its
-part with both resets and the configuration released first, the bench reads
-`CTRL` straight after the configuration release and notes the curve on offer
-only when that read returns. At 0.833 ns the core is released 1.33 ns after
-the configuration side and may raise `curve_ready` before the read returns,
-as the specification allows (once the first control copy has landed), so
-the bench expects the wrong curve. Over 60 seeds the race fails 61 of 120
-reset parts at 0.833 ns, every one with `curve_ready` first, and none at
-0.909 ns, where the core is released 4.36 ns after the configuration side
-(run race-1, `make bench-race`). A copy of the bench with the read and the
-note of the curve side by side (`tests/race/read_beside_release.patch`, a
-proposed change to the locked bench that no sign-off uses) passes every run
-of the bench list at both periods. The design may not change its function,
-and the bench is locked, so the run and the four checks that stop on it
-(bench, gate simulation on both netlists, coverage and mutants of
-`csx-1g2`) stand in `tb/pending`. Coverage and mutants of the same RTL are
-measured by `csx` at 0.909 ns.
+**Release 1.3.1 is release 1.3 with the corrected bench, signed off at
+1.2 GHz and 1.1 GHz on the same layout.** Release 1.3's sign-off of the
+speed grade stayed open on the locked bench: in its box-only reset part it
+read `CTRL` after the configuration release and noted the curve on offer
+only when that read returned, and at 0.833 ns the core may raise
+`curve_ready` first, as the specification allows, so the bench expected the
+wrong curve for about half of all seeds (review GR6, run race-1). The locked
+bench now takes the read and the note of the curve side by side. With it,
+`tb/pending` is empty, no run of the reset parts fails on the race over 60
+seeds at either period (run race-2), and the last run (signoff-12, a clean
+clone of commit `dd64951`, `make signoff`, then the release runs on the same
+build) ended `SIGNOFF PASS csx` and `SIGNOFF PASS csx-1g2`, the latter with
+bench, gate simulation on both netlists, coverage and mutants at 0.833 ns.
+RTL, model, constraints, flow and layout are release 1.3's: the routed DEF
+has the sha256 of run signoff-11's.
 
-**Releases.** Release 1.3 (tag `v1.3` on commit `80013d1`, the commit that
-run signoff-11 built; later commits add its records and documents) is signed
-off at 1.1 GHz (`csx`: `SIGNOFF PASS`, and the release run passes with the
-sign-off record compared) and drops into release 1.2's place; at 1.2 GHz its
-sign-off is open as above, and the release run of `csx-1g2` fails on exactly
-those open items, so no release is signed off at 1.2 GHz. Release 1.2 (tag
+**Releases.** Release 1.3.1 (tag `v1.3.1` on commit `dd64951`, the commit
+that run signoff-12 built; later commits add its records and documents) is
+signed off at 1.2 GHz (`csx-1g2`) and at 1.1 GHz (`csx`): both end `SIGNOFF
+PASS`, and both release runs pass with the sign-off record compared. Release
+1.3 (tag `v1.3` on commit `80013d1`, run signoff-11) is the same design and
+layout with the earlier bench, signed off at 1.1 GHz only. Release 1.2 (tag
 `v1.2` on commit `09e041d`, which adds records and documents to `8c45145`,
 the commit it was built from; run signoff-8) builds from its commit: `git
-checkout 8c45145 && make signoff`. Main builds release 1.3. Earlier
+checkout 8c45145 && make signoff`. Main builds release 1.3.1. Earlier
 releases: 1.1 (tag `v1.1` on commit `78162be`, built from `562408d`, run
 signoff-7), 1.0 (tag `v1.0`, commit `4bf864c`, run signoff-5). A clone may
 not carry the tags; the commits are named beside them for that reason.
 
-| figure | release 1.2 (signoff-8, `8c45145`) | release 1.3 (signoff-11, `80013d1`) |
+| figure | release 1.2 (signoff-8, `8c45145`) | release 1.3.1 (signoff-12, `dd64951`) |
 |---|---|---|
 | core clock | 1.1 GHz (0.909 ns) | 1.2 GHz (0.833 ns), also signed off at 1.1 GHz |
 | setup slack at SS, 0.909 ns | +41.1 ps | +95.5 ps |
@@ -97,9 +90,11 @@ not carry the tags; the commits are named beside them for that reason.
 | static drop, VDD and VSS | 1.10% and 1.14% | 1.14% and 1.15% at 1.1 GHz, 1.24% and 1.25% at 1.2 GHz |
 | die | 150.768 x 146.340 um, 22,063.4 um2 | same outline (frozen) |
 | unsplit latency | 17 cycles | 17 cycles |
+| coverage, lines and branches | 97.9% and 96.5% at 0.909 ns | 97.9% and 96.5% at 0.833 ns and at 0.909 ns |
+| mutants, all and control | 100% and 90% at 0.909 ns | 100% and 90% at 0.833 ns and at 0.909 ns |
 
 Both columns' port arrivals and model hold come from `make port-latency` in
-run signoff-11, on each layout's views (1.2's rebuilt from `8c45145` in the
+run signoff-12, on each layout's views (1.2's rebuilt from `8c45145` in the
 same run). Power and drop rest on the memories' typical-only views
 (44.1 of the 78.4 mW at 1.2 GHz are in the memories).
 
@@ -123,29 +118,29 @@ changes were made, each for a measured cause:
   above the port registers until each interface's arrival is back at 1.2's.
 
 Every other target is as in release 1.2. Figures of the speed grade below
-are from run signoff-11 at 0.833 ns (configuration `csx-1g2`) unless the row
+are from run signoff-12 at 0.833 ns (configuration `csx-1g2`) unless the row
 says 0.909 ns (configuration `csx`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.2 GHz (0.833 ns) and 1.1 GHz (0.909 ns) | setup +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | signoff-11 |
-| hold, FF 0.77 V 0 C | met; at the curve inputs at least 1.2's +7.5 ps | +11.2 ps worst of all endpoints | signoff-11 |
-| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-11 |
-| scan shift mode | 100 MHz | setup +470 ps; 32 chains flushed | signoff-11 |
-| uncertainty, derates, port budgets, driver and load | as specified, budgets as shares of 0.833 ns | met; port register skew 16.9 ps at SS | signoff-11 |
-| outline | release 1.2's, die at most 22,063.4 um2; 56% at start | 150.768 x 146.340 um, frozen against 1.2 (ports, pins, pin order, outline, M8, V8, M9: 0 changes); 55.95% at start, 62.8% routed | signoff-11 |
-| clock arrival at port registers | within 5 ps of 1.2's, SS and FF | largest difference +2.5 ps (records, SS); curve input hold of the model 175.7 ps against 199.3 ps at SS | signoff-11 (`make port-latency`) |
-| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-11 |
-| static drop per rail | 2% | 1.24% VDD, 1.25% VSS at 1.2 GHz (estimate) | signoff-11 |
-| SLVT share | at most 35% of cells | 17.3% | signoff-11 (`make vt-mix`) |
-| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-11 (views) |
-| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-11 (bench) |
-| unsplit latency | at most 20 cycles | 17 cycles | signoff-11 (bench) |
-| full scan, clock gating per lane and emitter | as specified | 11,455 scan flops in 32 chains; gates as in 1.2 | signoff-11 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-11 |
-| coverage | 90% of lines and branches | 97.9% and 96.5% (at 0.909 ns; at 0.833 ns pending) | signoff-11 |
-| mutants | 85% of all, 70% of control | 100% and 90% (at 0.909 ns; at 0.833 ns pending) | signoff-11 |
-| power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz (estimates) | signoff-11 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.2 GHz (0.833 ns) and 1.1 GHz (0.909 ns) | setup +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | signoff-12 |
+| hold, FF 0.77 V 0 C | met; at the curve inputs at least 1.2's +7.5 ps | +11.2 ps worst of all endpoints | signoff-12 |
+| configuration clock, asynchronous | 250 MHz | met in both modes | signoff-12 |
+| scan shift mode | 100 MHz | setup +470 ps; 32 chains flushed | signoff-12 |
+| uncertainty, derates, port budgets, driver and load | as specified, budgets as shares of 0.833 ns | met; port register skew 16.9 ps at SS | signoff-12 |
+| outline | release 1.2's, die at most 22,063.4 um2; 56% at start | 150.768 x 146.340 um, frozen against 1.2 (ports, pins, pin order, outline, M8, V8, M9: 0 changes); 55.95% at start, 62.8% routed | signoff-12 |
+| clock arrival at port registers | within 5 ps of 1.2's, SS and FF | largest difference +2.5 ps (records, SS); curve input hold of the model 175.7 ps against 199.3 ps at SS | signoff-12 (`make port-latency`) |
+| layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 only | signoff-12 |
+| static drop per rail | 2% | 1.24% VDD, 1.25% VSS at 1.2 GHz (estimate) | signoff-12 |
+| SLVT share | at most 35% of cells | 17.3% | signoff-12 (`make vt-mix`) |
+| lane and emitter registers | within 1 um of their sites | 3,870 registers, worst 0.000 um | signoff-12 (views) |
+| hair cycles per curve times lanes | at most 8 | 5.0 x 1 = 5.0 | signoff-12 (bench) |
+| unsplit latency | at most 20 cycles | 17 cycles | signoff-12 (bench) |
+| full scan, clock gating per lane and emitter | as specified | 11,455 scan flops in 32 chains; gates as in 1.2 | signoff-12 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | signoff-12 |
+| coverage | 90% of lines and branches | 97.9% and 96.5% at 0.833 ns, the same at 0.909 ns | signoff-12 |
+| mutants | 85% of all, 70% of control | 100% and 90% at 0.833 ns; all 54 mutants with the same verdict at 0.909 ns | signoff-12 |
+| power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz (estimates) | signoff-12 |
 
 The two surviving control mutants change only the lane's clock-gate enable,
 which no port shows. `make gate-check` checks the gate rule of the
@@ -175,8 +170,7 @@ outline, pins, supply, clocks, port budgets, resets and scan for the parent.
 
 ## Open and estimated
 
-- The speed grade is not signed off: the locked bench's box-only run fails at 0.833 ns by a race of its own bookkeeping (above; about half of all seeds fail it, run race-1), and bench, gate simulation, coverage and mutants of `csx-1g2` stand in `tb/pending`. The design may not change its function to move the race, and the bench may not change during this release. The proposed bench patch in `tests/race` removes the race in every run measured.
-- The locked bench's reset part with `TOL` and `CTRL` changed (part 4 of the box-only suite) fails its own mixed-case goal for some seeds (3 of 60 at 0.909 ns and 1 of 60 at 0.833 ns with the patch, run race-1): the draw gives no curve between the two issue stages as a control copy lands. The sign-off's seed reaches it.
+- The locked bench's reset part with `TOL` and `CTRL` changed (part 4 of the box-only suite) fails its own mixed-case goal for some seeds (1 of 60 at 0.833 ns and 3 of 60 at 0.909 ns, run race-2): the draw gives no curve between the two issue stages as a control copy lands. The sign-off's seed reaches it at both periods.
 - A curve that is between the two issue stages when a control copy lands uses the old `TOL` with the new `CTRL` values (review ER8). The specification states it, the bench checks it, and the stricter check of one control state per curve fails and is kept as a listed miss (`make same-set`).
 - The box-only suite starts its later parts from a reset, not from power-up. The mixed `TOL` and `CTRL` case rests on two curves of one part. The bench turns the periods into 0.910 and 0.834 ns (within the sign-off's 1%).
 - ER7 rests on two proofs: the core's copy of `box_only` is equal to the mutants' whenever `ctrl_valid` is high (`make copy-reset-proof`), and the front end takes `box_only` into a valid curve only while `ctrl_valid` is high (`make box-only-read-proof`). Past the issue stage the mode travels as data under the curve's valid bit, which neither proof follows.
