@@ -131,9 +131,12 @@ bench:
 	$(SIGNOFF_1G2) --only lock,design,bench --out build/signoff-bench
 
 # Coverage and mutants at 1.1 GHz, in CI; make signoff runs them at both
-# periods.
+# periods. Its simulations are independent and seeded, so their number side
+# by side changes only the time: at four, this step alone took 26 of CI's 35
+# minutes.
+VERIFY_JOBS ?= 8
 verify:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-verify
+	signoff run signoff/csx.toml -j $(VERIFY_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
 # the set that CI runs
 CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift
