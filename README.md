@@ -171,6 +171,7 @@ outline, pins, supply, clocks, port budgets, resets and scan for the parent.
 ## Open and estimated
 
 - The locked bench's reset part with `TOL` and `CTRL` changed (part 4 of the box-only suite) fails its own mixed-case goal for some seeds (1 of 60 at 0.833 ns and 3 of 60 at 0.909 ns, run race-2): the draw gives no curve between the two issue stages as a control copy lands. The sign-off's seed reaches it at both periods.
+- CI takes longer than its 30-minute target: 35.4 minutes at `4964017` and 30.9 minutes at `3f88052` on an idle machine, 12 passed and 0 failed in both. Most of it is the bench, coverage and mutants of `csx` (`make verify`, 26 and 22 minutes); the earlier machine took 18.6 minutes at `2c490da`. Not yet cut further.
 - A curve that is between the two issue stages when a control copy lands uses the old `TOL` with the new `CTRL` values (review ER8). The specification states it, the bench checks it, and the stricter check of one control state per curve fails and is kept as a listed miss (`make same-set`).
 - The box-only suite starts its later parts from a reset, not from power-up. The mixed `TOL` and `CTRL` case rests on two curves of one part. The bench turns the periods into 0.910 and 0.834 ns (within the sign-off's 1%).
 - ER7 rests on two proofs: the core's copy of `box_only` is equal to the mutants' whenever `ctrl_valid` is high (`make copy-reset-proof`), and the front end takes `box_only` into a valid curve only while `ctrl_valid` is high (`make box-only-read-proof`). Past the issue stage the mode travels as data under the curve's valid bit, which neither proof follows.
@@ -207,7 +208,7 @@ command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns, where coverage and mutants run), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift (18.6 minutes at `2c490da` on an earlier machine and 28.9 at `a5da129` on the present one with nothing else running, each in a fresh clone with an empty HOME) |
+| `make check` | the test command, and what CI runs through `.ci/run`: the model's directed check, the unit benches, the clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns, where coverage and mutants run), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, the floorplan check and the scan shift (in a fresh clone with an empty HOME on this machine with nothing else running: 35.4 minutes at `4964017`, and 30.9 minutes at `3f88052`, which runs the bench's simulations eight side by side; both over its 30-minute target, see Open and estimated) |
 | `make signoff` | from a clean checkout: the reference layout of releases 1.1 and 1.2 from `8c45145`, the layout to GDS, both sign-offs (`csx`, `csx-1g2`), the project's own checks, the views and their read-back, the port-latency check, the slack reports at both periods, the copy-reset and box-only read proofs and the box-only mutants; not in CI, since the reference alone takes minutes and the sign-offs most of an hour |
 | `make route` | every layout stage to the routed database, DEF, netlist and GDS under `build/pnr/` |
 | `make reference`, `reference-check` | release 1.2's commit rebuilt in `build/ref`, and the hash check of release 1.1's routed DEF |
