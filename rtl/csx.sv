@@ -1,5 +1,9 @@
+`ifndef CSX_LANES
+`define CSX_LANES 1
+`endif
+
 module csx #(
-    parameter int LANES = 1
+    parameter int LANES = `CSX_LANES
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,

@@ -1,3 +1,7 @@
+`ifndef CSX_LANES
+`define CSX_LANES 1
+`endif
+
 package csx_tb_pkg;
   import csx_model_pkg::*;
 
@@ -10,7 +14,7 @@ package csx_tb_pkg;
   localparam logic [7:0] ADDR_RECORDS = 8'h05;
 
   localparam logic [23:0] ID_NAME    = 24'h435358;
-  localparam logic [31:0] ID_VALUE   = 32'h4353_5801;
+  localparam logic [31:0] ID_VALUE   = {ID_NAME, 8'(`CSX_LANES)};
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
   localparam logic [31:0] TOL_RESET  = 32'h0000_0000;
 
