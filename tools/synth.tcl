@@ -44,7 +44,12 @@ set_dont_touch [get_cells -hierarchical *u_clock_gate*]
 
 # The longer search keeps the clock with the xp cells in use, where the
 # default one misses it by about 100 ps by its own estimate.
-synthesize -effort high -stages $out/stages
+# A derivative may name the seed of its build (SYNTH_SEED).
+set seed_option {}
+if {[info exists ::env(SYNTH_SEED)] && $::env(SYNTH_SEED) ne ""} {
+    set seed_option [list -seed $::env(SYNTH_SEED)]
+}
+synthesize -effort high {*}$seed_option -stages $out/stages
 write_netlist $out/csx.v
 
 # reports
