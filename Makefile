@@ -1,10 +1,12 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench verify check check-steps signoff clean FORCE
+.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench verify check check-steps signoff 2l-signoff clean FORCE
 
 LANES ?= 1
 SYNTH_DIR ?= build/synth
+# seed of the synthesis build, where a configuration names one
+SYNTH_SEED ?=
 # The layout is signed off for both grades: csx at 1.1 GHz and csx-1g2, the
 # 1.2 GHz speed grade that the flow targets.
 SIGNOFF = signoff run signoff/csx.toml -j $(THREADS)
@@ -39,7 +41,7 @@ endef
 synth: $(SYNTH_DIR)/csx.v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) $(TOOL_VERSIONS))
+	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) SYNTH_SEED=$(SYNTH_SEED) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/csx.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -81,11 +83,14 @@ $(SYNTH_DIR)/placed/equiv.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/placed/equiv.sha
 	tail -3 $(SYNTH_DIR)/placed/equiv.log > $@
 
 # constraints and taps before routing
+SIGNOFF_EARLY ?= $(SIGNOFF_1G2)
+EARLY_OUT ?= build/signoff-early
+
 early: $(PLACED_DEF)
-	$(SIGNOFF_1G2) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF_EARLY) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 early-synth: synth
-	$(SIGNOFF_1G2) --early $(SYNTH_DIR)/csx.v --out build/signoff-early-synth
+	$(SIGNOFF_EARLY) --early $(SYNTH_DIR)/csx.v --out $(EARLY_OUT)-synth
 
 # testbench runs in the simulator, one for each entry of the design's bench
 DESIGN_FIELD = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
@@ -158,6 +163,26 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
 	$(MAKE) -k copy-reset-proof box-only-read-proof box-only-mutants || status=1; \
 	exit $$status
+
+# two-lane derivative
+# Its synthesis and layout run at 1.1 GHz in a build folder of their own, and
+# 2l-TARGET makes any target of the flow there (2l-synth, 2l-place,
+# 2l-route, 2l-equiv, 2l-floor-check). Synthesis takes the build of seed 1,
+# whose estimate missed the clock by least of the five builds measured in run
+# synth-2l.
+DERIVATIVE_DIR := build/2l
+SIGNOFF_2L = signoff run signoff/csx_2l.toml -j $(THREADS)
+DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 SYNTH_DIR=$(DERIVATIVE_DIR)/synth \
+	PNR_DIR=$(DERIVATIVE_DIR)/pnr PNR_SETTINGS=flow/settings_2l.tcl \
+	CHECKS_DIR=$(DERIVATIVE_DIR)/checks SIGNOFF_EARLY='$(SIGNOFF_2L)' EARLY_OUT=$(DERIVATIVE_DIR)/signoff-early
+
+2l-%: FORCE
+	$(MAKE) $(DERIVATIVE_VARS) $*
+
+# the derivative's whole sign-off on its routed layout
+2l-signoff:
+	$(MAKE) $(DERIVATIVE_VARS) route
+	$(SIGNOFF_2L) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*

@@ -202,71 +202,75 @@ proc port_deviation {} {
     return $sum
 }
 
-set size_up {
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}
-set size_down [lreverse $size_up]
-set port_pins {}
-set trunk {}
-dict for {name ports} $port_interfaces {
-    set pins [port_clock_pins {*}$ports]
-    if {[llength $pins] == 0} {
-        error "no port registers of $name"
-    }
-    dict set port_pins $name $pins
-    foreach pin $pins {
-        foreach cell [lrange [clock_buffers_above $pin] 1 end] {
-            dict set trunk $cell 1
-        }
-    }
-}
-if {[dict size $trunk] == 0} {
-    error "no clock buffers above the port registers"
-}
-
-estimate_parasitics -placement
 set stepped 0
-for {set round 0} {$round < 16} {incr round} {
-    set excess [port_excess]
-    puts "port arrival round $round: $excess"
-    if {[tcl::mathfunc::max {*}[lmap value [dict values $excess] {expr {abs($value)}}]] <= $port_arrival_tolerance} {
-        break
+set port_arrival_lines {}
+if {[dict size $port_arrival_target] > 0} {
+    set size_up {
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+        BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
     }
-    set base [port_deviation]
-    set best {}
-    set best_deviation $base
-    foreach cell [dict keys $trunk] {
-        set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
-        foreach steps [list $size_up $size_down] {
-            if {![dict exists $steps $master]} {
-                continue
-            }
-            replace_cell [get_cells $cell] [dict get $steps $master]
-            estimate_parasitics -placement
-            set deviation [port_deviation]
-            replace_cell [get_cells $cell] $master
-            if {$deviation < $best_deviation - 0.25} {
-                set best [list $cell [dict get $steps $master]]
-                set best_deviation $deviation
+    set size_down [lreverse $size_up]
+    set port_pins {}
+    set trunk {}
+    dict for {name ports} $port_interfaces {
+        set pins [port_clock_pins {*}$ports]
+        if {[llength $pins] == 0} {
+            error "no port registers of $name"
+        }
+        dict set port_pins $name $pins
+        foreach pin $pins {
+            foreach cell [lrange [clock_buffers_above $pin] 1 end] {
+                dict set trunk $cell 1
             }
         }
     }
-    if {$best eq ""} {
-        break
+    if {[dict size $trunk] == 0} {
+        error "no clock buffers above the port registers"
     }
-    replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
-    incr stepped
+
     estimate_parasitics -placement
+    set stepped 0
+    for {set round 0} {$round < 16} {incr round} {
+        set excess [port_excess]
+        puts "port arrival round $round: $excess"
+        if {[tcl::mathfunc::max {*}[lmap value [dict values $excess] {expr {abs($value)}}]] <= $port_arrival_tolerance} {
+            break
+        }
+        set base [port_deviation]
+        set best {}
+        set best_deviation $base
+        foreach cell [dict keys $trunk] {
+            set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+            foreach steps [list $size_up $size_down] {
+                if {![dict exists $steps $master]} {
+                    continue
+                }
+                replace_cell [get_cells $cell] [dict get $steps $master]
+                estimate_parasitics -placement
+                set deviation [port_deviation]
+                replace_cell [get_cells $cell] $master
+                if {$deviation < $best_deviation - 0.25} {
+                    set best [list $cell [dict get $steps $master]]
+                    set best_deviation $deviation
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
+        incr stepped
+        estimate_parasitics -placement
+    }
+    set port_arrival_lines {}
+    dict for {name value} [port_excess] {
+        lappend port_arrival_lines [format "port arrival slow %s %+.1f ps against release 1.2" $name $value]
+    }
+    puts "clock buffers stepped: $stepped"
+    puts [join $port_arrival_lines \n]
 }
-set port_arrival_lines {}
-dict for {name value} [port_excess] {
-    lappend port_arrival_lines [format "port arrival slow %s %+.1f ps against release 1.2" $name $value]
-}
-puts "clock buffers stepped: $stepped"
-puts [join $port_arrival_lines \n]
 detailed_placement
 
 # port budgets behind the tree

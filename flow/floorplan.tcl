@@ -70,8 +70,12 @@ if {$aspect > $max_aspect || 1.0 / $aspect > $max_aspect} {
 }
 
 # fixed outline
-# The sized core above is reported only; the die is the drop-in outline.
+# The sized core above is reported only where the die has a fixed outline;
+# without one, the die is the sized core with its ring.
 set sized_core_um [list $core_width $core_height]
+if {[llength $die_outline] == 0} {
+    set die_outline [list [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]]
+}
 lassign $die_outline die_width die_height
 set core_width [expr {round(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]

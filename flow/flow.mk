@@ -2,7 +2,9 @@ PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_DIR)/csx.v
 PNR_SDC ?= constraints/func.sdc
 PICTURE_TOOL ?= openroad
-PNR_ENV = PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+# a derivative's settings file, read after flow/settings.tcl
+PNR_SETTINGS ?=
+PNR_ENV = PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS)
 
 PLACED_DEF := $(PNR_DIR)/10_detail_place.def
 DISPLACEMENT := $(PNR_DIR)/displacement.rpt
@@ -19,7 +21,7 @@ $(PNR_ENV) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(PNR_SETTINGS) $(PNR_NETLIST) $(PNR_SDC)
 	$(call run_stage,floorplan)
 
 $(PNR_DIR)/2_pins.odb: flow/pins.tcl $(PNR_DIR)/1_floorplan.odb
@@ -64,7 +66,7 @@ $(PLACE_PICTURE): flow/picture.tcl $(PLACED_DEF)
 # placed cell area and density of the lane band, the channel and the east strip
 BANDS := $(PNR_DIR)/bands.rpt
 
-$(BANDS): flow/report_bands.tcl flow/settings.tcl $(PLACED_DEF)
+$(BANDS): flow/report_bands.tcl flow/settings.tcl $(PNR_SETTINGS) $(PLACED_DEF)
 	$(PNR_ENV) BANDS_DEF=$(PLACED_DEF) BANDS_REPORT=$@ $(PNR) -no_init -exit flow/report_bands.tcl \
 		> $(PNR_DIR)/report_bands.log 2>&1 || { tail -20 $(PNR_DIR)/report_bands.log; exit 1; }
 

@@ -43,9 +43,7 @@ set rob_height [expr {[$rob getHeight] / 1000.0}]
 # The column's pin edge keeps the offset from the M3 and M5 track grids that
 # it had in release 1.0. At another offset the router could not reach the
 # pins (1,457 violations on M4 along the column's west edge).
-set rob_x [expr {ceil(($core_ux - $east_strip - $rob_width - $rob_track_phase) / $macro_track_period) \
-    * $macro_track_period + $rob_track_phase}]
-set rob_x [snap $rob_x $site_width]
+lassign [macro_columns $core_lx $core_ux $core_width $store_width $store_height $rob_width] west_x east_x rob_x
 set column_height [expr {4 * $rob_height + 3 * $rob_gap}]
 set rob_y [snap [expr {$core_ly + ($core_height + $column_height) / 2.0 - $rob_height}] $row_height]
 foreach name [lsort -dictionary $robs] {
@@ -56,8 +54,6 @@ foreach name [lsort -dictionary $robs] {
 # segment stores, flush with the north edge (lane 0) and the south edge (lane 1)
 # The first macro of a lane holds P0 and P1 and goes west of the lane's
 # register columns. The orientations turn both pin edges towards the columns.
-set west_x [snap [expr {$core_lx + $west_strip_share * $core_width}] $site_width]
-set east_x [snap [expr {$rob_x - $rob_channel - $store_width}] $site_width]
 set lane_gap [expr {$east_x - $west_x - $store_width}]
 if {$lane_gap < [least_lane_gap $store_height] - 1e-6} {
     error "no room between the store macros: lane gap [format %.3f $lane_gap] um"

@@ -43,20 +43,33 @@ set high_x [expr {$die_width - $pin_edge_margin}]
 # the west edge and blocks M4 there.
 set store [[ord::get_db] findMaster $store_master]
 set band_bottom [expr {$die_height - $core_margin_y - [$store getHeight] / 1000.0 - $macro_halo - $pin_edge_margin}]
+# With a south band, they also stop above its west store macro.
+set curve_low $low
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $store_master && [regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane]
+        && $lane == 1} {
+        set curve_low [expr {$core_margin_y + [$store getHeight] / 1000.0 + $macro_halo + $pin_edge_margin}]
+    }
+}
 set curve_head [concat curve_valid curve_ready curve_mode curve_strand_start [bus curve_id 32]]
 set curve_points [bus curve_points 512]
 set west [concat $curve_head [lrange $curve_points 0 255] clk_core rst_core_n [lrange $curve_points 256 end]]
-spread_pins $west west $band_bottom $low
+spread_pins $west west $band_bottom $curve_low
 
 # frame words and records, north to south
 set east [concat frame_valid frame_ready [bus frame_data 128] \
     [bus rec_valid 2] rec_ready [bus rec_data 256]]
 spread_pins $east east $high_y $low
 
-# register port at the west end of the south edge
+# register port at the west end of the south edge, or in the channel east of
+# the south band
 set south [concat clk_cfg rst_cfg_n cfg_req cfg_write [bus cfg_addr 8] [bus cfg_wdata 32] \
     cfg_ack [bus cfg_rdata 32]]
-spread_pins $south south $low [expr {$register_port_share * $die_width}]
+if {$register_port_place eq "west"} {
+    spread_pins $south south $low [expr {$register_port_share * $die_width}]
+} else {
+    spread_pins $south south {*}[register_port_channel [ord::get_db_block]]
+}
 
 # scan
 set north [list scan_en]

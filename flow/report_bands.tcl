@@ -24,16 +24,30 @@ foreach inst [$block getInsts] {
         $store_master { lappend stores $outline } \
         $rob_master { lappend robs $outline }
 }
-if {[llength $stores] != 2 || [llength $robs] != 4} {
-    error "expected two store macros and four reorder-buffer macros"
+if {[llength $stores] ni {2 4} || [llength $robs] != 4} {
+    error "expected two or four store macros and four reorder-buffer macros"
 }
-lassign [lsort -real -index 0 $stores] west east
 set rob_x0 [tcl::mathfunc::min {*}[lmap box $robs {lindex $box 0}]]
 set rob_x1 [tcl::mathfunc::max {*}[lmap box $robs {lindex $box 2}]]
-set bands [list \
-    lane [list [lindex $west 2] [lindex $west 1] [lindex $east 0] $core_uy] \
-    channel [list [lindex $east 2] $core_ly $rob_x0 $core_uy] \
-    east [list $rob_x1 $core_ly $core_ux $core_uy]]
+if {[llength $stores] == 2} {
+    lassign [lsort -real -index 0 $stores] west east
+    set bands [list \
+        lane [list [lindex $west 2] [lindex $west 1] [lindex $east 0] $core_uy] \
+        channel [list [lindex $east 2] $core_ly $rob_x0 $core_uy] \
+        east [list $rob_x1 $core_ly $core_ux $core_uy]]
+} else {
+    # two lanes: the north and south bands, the middle band between them and
+    # west of the channel, then the channel and the east strip
+    set sorted [lsort -real -index 1 $stores]
+    lassign [lsort -real -index 0 [lrange $sorted 0 1]] south_west south_east
+    lassign [lsort -real -index 0 [lrange $sorted 2 3]] north_west north_east
+    set bands [list \
+        lane0 [list [lindex $north_west 2] [lindex $north_west 1] [lindex $north_east 0] $core_uy] \
+        lane1 [list [lindex $south_west 2] $core_ly [lindex $south_east 0] [lindex $south_west 3]] \
+        middle [list $core_lx [lindex $south_west 3] [lindex $north_east 2] [lindex $north_west 1]] \
+        channel [list [lindex $north_east 2] $core_ly $rob_x0 $core_uy] \
+        east [list $rob_x1 $core_ly $core_ux $core_uy]]
+}
 
 # placed standard cells whose origin lies in each band, taps included and
 # filler and decap cells left out
@@ -57,7 +71,7 @@ foreach {name box} $bands {
         }
     }
     # rows exclude the halos beside the macros
-    set rows_width [expr {$x1 - $x0 - ($name eq "east" ? 1 : 2) * $macro_halo}]
+    set rows_width [expr {$x1 - $x0 - ($name eq "east" ? 1 : ($name eq "middle" ? 0 : 2)) * $macro_halo}]
     puts $report [format "%-8s %8.3f %8.3f %8.3f %8.3f width %7.3f cells %6d area %8.1f density %5.1f%%" \
         $name $x0 $y0 $x1 $y1 [expr {$x1 - $x0}] $count $area \
         [expr {100.0 * $area / ($rows_width * ($y1 - $y0))}]]

@@ -1,6 +1,6 @@
 ROUTE_DIR ?= $(PNR_DIR)
 ECO_SPEF ?=
-ROUTE_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) ECO_SPEF=$(ECO_SPEF)
+ROUTE_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) ECO_SPEF=$(ECO_SPEF)
 GDS_TOOL ?= klayout
 
 # The routing stages end in final.*, and the layout that leaves the flow is
@@ -42,7 +42,7 @@ $(ROUTE_ENV) $(PNR) -no_init -exit flow/$(1).tcl > $(ROUTE_DIR)/$(1).log 2>&1 \
 	|| { tail -20 $(ROUTE_DIR)/$(1).log; exit 1; }
 endef
 
-ROUTE_COMMON := flow/settings.tcl $(PNR_SDC)
+ROUTE_COMMON := flow/settings.tcl $(PNR_SETTINGS) $(PNR_SDC)
 
 $(ROUTE_DIR)/cts.sha: $(ROUTE_DIR)/10_detail_place.odb FORCE
 	@$(call stamp,flow/cts.tcl $(ROUTE_COMMON) $< $(ROUTE_DIR)/columns.sites,$(TOOL_VERSIONS))

@@ -33,6 +33,8 @@ set target_utilization 0.56
 # The speed grade drops into release 1.2's slot, so the die keeps that
 # outline and the netlist must fit it at the target utilization.
 set die_outline {150.768 146.340}
+# set where the outline was sized from the netlist and then fixed
+set outline_from_netlist 0
 set max_aspect 1.3
 # core to die ring, in whole rows and sites
 set core_margin_rows 1
@@ -62,11 +64,29 @@ set macro_track_period 0.432
 set rob_track_phase 0.162
 set rob_gap 2.16
 set macro_halo 2.16
+# The lane gap takes the core's width that the east channels leave (rest),
+# or stays at its least width and leaves the rest to the channel (least).
+set lane_gap_rule rest
 
 proc least_lane_gap {store_height} {
     global lane_band_area lane_band_density macro_halo site_width
     set gap [expr {$lane_band_area / $lane_band_density / $store_height + 2 * $macro_halo}]
     return [expr {ceil($gap / $site_width - 1e-6) * $site_width}]
+}
+
+# x of the west and east store macros and of the reorder-buffer column, in um
+proc macro_columns {core_lx core_ux core_width store_width store_height rob_width} {
+    global east_strip rob_track_phase macro_track_period site_width west_strip_share rob_channel lane_gap_rule
+    set rob_x [expr {ceil(($core_ux - $east_strip - $rob_width - $rob_track_phase) / $macro_track_period) \
+        * $macro_track_period + $rob_track_phase}]
+    set rob_x [expr {round($rob_x / $site_width) * $site_width}]
+    set west_x [expr {round(($core_lx + $west_strip_share * $core_width) / $site_width) * $site_width}]
+    if {$lane_gap_rule eq "least"} {
+        set east_x [expr {ceil(($west_x + $store_width + [least_lane_gap $store_height]) / $site_width - 1e-6) * $site_width}]
+    } else {
+        set east_x [expr {round(($rob_x - $rob_channel - $store_width) / $site_width) * $site_width}]
+    }
+    return [list $west_x $east_x $rob_x]
 }
 
 # grid
@@ -167,6 +187,27 @@ proc unit_flops {block} {
 # the pins' span.
 set register_port_pattern {^u_regs\.}
 set register_port_rows 30
+# west: pins and rows at the south edge's west end, over a share of the die
+# and a fixed row count. channel: pins and rows between the south band's east
+# store macro and the reorder-buffer column, with rows for the port's cells at
+# the density below.
+set register_port_place west
+set register_port_density 0.5
+
+# span of the channel between the south band's east store macro and the
+# reorder-buffer column, inside their halos, in um
+proc register_port_channel {block} {
+    global store_master rob_master macro_halo
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set store [[ord::get_db] findMaster $store_master]
+    set rob [[ord::get_db] findMaster $rob_master]
+    set store_width [expr {[$store getWidth] / double($dbu)}]
+    lassign [macro_columns [expr {[$core xMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
+        [expr {[$core dx] / double($dbu)}] $store_width [expr {[$store getHeight] / double($dbu)}] \
+        [expr {[$rob getWidth] / double($dbu)}]] west_x east_x rob_x
+    return [list [expr {$east_x + $store_width + $macro_halo}] [expr {$rob_x - $macro_halo}]]
+}
 
 # placement
 # Repair keeps to the cells that synthesis may use, and the flops stay LVT.
@@ -205,4 +246,9 @@ proc save_stage {name} {
     global results
     write_db $results/$name.odb
     write_def $results/$name.def
+}
+
+# a derivative's settings over these
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
 }

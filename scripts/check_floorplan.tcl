@@ -85,8 +85,22 @@ puts [format "start utilization %.2f%% over %d components" [expr {100 * $utiliza
 if {$components == 0 || $utilization > $start_utilization} {
     fail [format "start utilization %.2f%%, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 }
+# An outline sized from the netlist must be the smallest in whole row pairs:
+# one row pair less would take the start utilization over its target.
+if {$outline_from_netlist} {
+    set smaller [expr {$placed_area / (double([$core dx]) * ([$core dy] - round(2 * $row_height * 1000)))}]
+    puts [format "start utilization one row pair lower %.2f%%" [expr {100 * $smaller}]]
+    if {$smaller <= $start_utilization} {
+        fail [format "start utilization %.2f%% is more than one row pair below %.1f%%" \
+            [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    }
+}
 set die_um [list [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]]
 puts [format "die %.3f x %.3f um" {*}$die_um]
+if {[llength $die_outline] != 2} {
+    fail "settings: no fixed outline"
+    set die_outline {0 0}
+}
 foreach got $die_um want $die_outline {
     if {abs($got - $want) > 0.0005} {
         fail [format "die %.3f x %.3f um, outline %.3f x %.3f um" {*}$die_um {*}$die_outline]
@@ -212,8 +226,38 @@ foreach lane [lsort [dict keys $stores]] {
 }
 
 # register port flops beside their pins
-set port_x [expr {[$die xMin] + round($register_port_share * [$die dx])}]
-set port_y [expr {[$core yMin] + round($register_port_rows * $row_height * $dbu)}]
+if {$register_port_place eq "west"} {
+    set port_x0 [$die xMin]
+    set port_x [expr {[$die xMin] + round($register_port_share * [$die dx])}]
+    set port_y [expr {[$core yMin] + round($register_port_rows * $row_height * $dbu)}]
+} else {
+    # the channel east of the south band, with at most the rows that the
+    # port's cells need at their density
+    lassign [register_port_channel $block] channel_x0 channel_x1
+    set port_x0 [expr {round($channel_x0 * $dbu)}]
+    set port_x [expr {round($channel_x1 * $dbu)}]
+    set port_area 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp $register_port_pattern [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+            set port_area [expr {$port_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    set port_rows [expr {int(ceil($port_area / $register_port_density / ($channel_x1 - $channel_x0) / $row_height)) + 2}]
+    set port_y [expr {[$core yMin] + round($port_rows * $row_height * $dbu)}]
+    puts [format "register port channel %.3f to %.3f um, up to %d rows" $channel_x0 $channel_x1 $port_rows]
+    set south_band_stores 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $store_master && [[$inst getBBox] yMin] - [$core yMin] < $m4_track_step} {
+            incr south_band_stores
+            if {[[$inst getBBox] xMax] + round($macro_halo * $dbu) > $port_x0} {
+                fail "[$inst getName] reaches into the register port's channel"
+            }
+        }
+    }
+    if {$south_band_stores != 2} {
+        fail "the register port's channel needs the south band's two store macros, found $south_band_stores"
+    }
+}
 set held 0
 foreach inst [$block getInsts] {
     if {![regexp $register_port_pattern [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
@@ -221,7 +265,7 @@ foreach inst [$block getInsts] {
     }
     incr held
     set box [$inst getBBox]
-    if {[$box xMax] > $port_x || [$box yMax] > $port_y} {
+    if {[$box xMin] < $port_x0 || [$box xMax] > $port_x || [$box yMax] > $port_y} {
         fail "[$inst getName] lies outside the register port's rows beside its pins"
     }
 }
@@ -281,8 +325,10 @@ foreach bterm [$block getBTerms] {
     if {[$box yMax] == [$die yMax]} { set found north }
     if {$wanted eq "" || $found ne $wanted} {
         fail "port $name on edge '$found', expected '$wanted'"
-    } elseif {$wanted eq "south" && [$box xMax] > ([$die xMin] + [$die xMax]) / 2} {
+    } elseif {$wanted eq "south" && $register_port_place eq "west" && [$box xMax] > ([$die xMin] + [$die xMax]) / 2} {
         fail "port $name is not at the west end of the south edge"
+    } elseif {$wanted eq "south" && $register_port_place ne "west" && ([$box xMin] < $port_x0 || [$box xMax] > $port_x)} {
+        fail "port $name is not in the register port's channel on the south edge"
     }
 }
 
