@@ -26,6 +26,7 @@ include tests/formal/formal.mk
 include flow/reference.mk
 include tests/mutants/mutants.mk
 include tests/race/race.mk
+include tests/lanes/lanes.mk
 
 all: synth
 
@@ -135,16 +136,21 @@ model-check:
 bench:
 	$(SIGNOFF_1G2) --only lock,design,bench --out build/signoff-bench
 
-# Coverage and mutants at 1.1 GHz, in CI; make signoff runs them at both
-# periods. Its simulations are independent and seeded, so their number side
-# by side changes only the time: at four, this step alone took 26 of CI's 35
-# minutes.
+# Coverage and mutants, in CI at two lanes (2l-verify), where every line of
+# the one-lane build is present too; make signoff runs them in every
+# configuration. Its simulations are independent and seeded, so their number
+# side by side changes only the time.
 VERIFY_JOBS ?= 8
-verify:
-	signoff run signoff/csx.toml -j $(VERIFY_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-verify
+VERIFY_CONFIG ?= signoff/csx.toml
+VERIFY_OUT ?= build/signoff-verify
+verify: bench-lanes-tb
+	signoff run $(VERIFY_CONFIG) -j $(VERIFY_JOBS) --only lock,design,bench,coverage,mutants --out $(VERIFY_OUT)
 
-# the set that CI runs
-CHECK_STEPS := model-check unit gate-check gate-proof verify synth equiv place equiv-place early floor-check scan-shift
+# the set that CI runs: the one-lane block's bench and flow through
+# placement, then the derivative's coverage, mutants and flow through
+# placement
+CHECK_STEPS := model-check unit gate-check gate-proof bench bench-lanes synth equiv place equiv-place early \
+	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
 
 check: $(CHECK_STEPS)
 
@@ -153,7 +159,7 @@ check-steps:
 
 # the whole sign-off from a clean build: the reference layout of release 1.1
 # for the drop-in comparison, the layout, both grades' sign-offs and then the
-# project's own checks
+# project's own checks, then the two-lane derivative's sign-off and checks
 signoff: reference-check $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -162,6 +168,9 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) -k views views-check port-latency || status=1; \
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
 	$(MAKE) -k copy-reset-proof box-only-read-proof box-only-mutants || status=1; \
+	$(MAKE) 2l-signoff || status=1; \
+	$(MAKE) -k 2l-floor-check 2l-xprop 2l-scan-shift SCAN_DB=$(DERIVATIVE_DIR)/pnr/eco.odb \
+		2l-vt-mix VT_INPUT=$(DERIVATIVE_DIR)/pnr/eco.def || status=1; \
 	exit $$status
 
 # two-lane derivative
@@ -174,13 +183,15 @@ DERIVATIVE_DIR := build/2l
 SIGNOFF_2L = signoff run signoff/csx_2l.toml -j $(THREADS)
 DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 SYNTH_DIR=$(DERIVATIVE_DIR)/synth \
 	PNR_DIR=$(DERIVATIVE_DIR)/pnr PNR_SETTINGS=flow/settings_2l.tcl \
-	CHECKS_DIR=$(DERIVATIVE_DIR)/checks SIGNOFF_EARLY='$(SIGNOFF_2L)' EARLY_OUT=$(DERIVATIVE_DIR)/signoff-early
+	CHECKS_DIR=$(DERIVATIVE_DIR)/checks SIGNOFF_EARLY='$(SIGNOFF_2L)' EARLY_OUT=$(DERIVATIVE_DIR)/signoff-early \
+	PUBLISHED_LAYOUT=runs/layout-2l.png PUBLISHED_LANE=doc/lane-band-2l.png \
+	VERIFY_CONFIG=signoff/csx_2l.toml VERIFY_OUT=$(DERIVATIVE_DIR)/signoff-verify
 
 2l-%: FORCE
 	$(MAKE) $(DERIVATIVE_VARS) $*
 
 # the derivative's whole sign-off on its routed layout
-2l-signoff:
+2l-signoff: bench-lanes-tb
 	$(MAKE) $(DERIVATIVE_VARS) route
 	$(SIGNOFF_2L) $(SIGNOFF_FLAGS)
 

@@ -100,6 +100,9 @@ $(FINAL_PICTURE) $(LANE_PICTURE) &: flow/picture.tcl $(FINAL_DEF)
 # The committed copies are cut to a 64-colour palette, which keeps them small.
 PICTURE_PALETTE ?= convert
 
+PUBLISHED_LAYOUT ?= runs/layout.png
+PUBLISHED_LANE ?= doc/lane-band.png
+
 publish-pictures: $(FINAL_PICTURE) $(LANE_PICTURE)
-	$(PICTURE_PALETTE) $(FINAL_PICTURE) -colors 64 PNG8:runs/layout.png
-	$(PICTURE_PALETTE) $(LANE_PICTURE) -colors 64 PNG8:doc/lane-band.png
+	$(PICTURE_PALETTE) $(FINAL_PICTURE) -colors 64 PNG8:$(PUBLISHED_LAYOUT)
+	$(PICTURE_PALETTE) $(LANE_PICTURE) -colors 64 PNG8:$(PUBLISHED_LANE)
