@@ -37,16 +37,17 @@ scan-shift: $(SCAN_TABLE) $(CHECK_CELLS)
 	grep -E '^scan.shift' $(CHECKS_DIR)/scan/shift.log
 	grep -qE '^scan-shift: [1-9][0-9]* passed, 0 failed' $(CHECKS_DIR)/scan/shift.log
 
-# four-state start and resets of the RTL
+# four-state start and resets of the RTL, one log for each lane count
 XPROP_RTL ?= $(RTL)
+XPROP_LOG = $(CHECKS_DIR)/xprop/xprop_lanes$(LANES).log
 
 xprop: $(CHECKS_DIR)/cells/SEQ_L.v
 	mkdir -p $(CHECKS_DIR)/xprop
 	$(SIM_RUN) --top xprop_tb -G LANES=$(LANES) -v $< rtl/macros/*.sv $(XPROP_RTL) tests/xprop/xprop_tb.sv \
-		> $(CHECKS_DIR)/xprop/xprop.log 2>&1 \
-		|| { grep -E '^ERROR|^xprop|rror:' $(CHECKS_DIR)/xprop/xprop.log | head -30; exit 1; }
-	grep -E '^xprop' $(CHECKS_DIR)/xprop/xprop.log
-	grep -qE '^xprop: [1-9][0-9]* passed, 0 failed' $(CHECKS_DIR)/xprop/xprop.log
+		> $(XPROP_LOG) 2>&1 \
+		|| { grep -E '^ERROR|^xprop|rror:' $(XPROP_LOG) | head -30; exit 1; }
+	grep -E '^xprop' $(XPROP_LOG)
+	grep -qE '^xprop: [1-9][0-9]* passed, 0 failed' $(XPROP_LOG)
 
 # threshold mix of the placed layout
 VT_INPUT ?= $(PLACED_DEF)

@@ -1,4 +1,4 @@
-.PHONY: gate-check gate-proof copy-reset-proof box-only-read-proof
+.PHONY: gate-check gate-proof gate-proof-2l copy-reset-proof box-only-read-proof
 
 GATE_DIR := build/gate
 FORMAL_DIR := build/formal
@@ -23,13 +23,58 @@ gate-check: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
 	done < $(GATE_DIR)/runs.txt; \
 	[ $$failed = 0 ]
 
-# no store write pending in a lane without other work, by k-induction from reset
+# No store write is pending in a lane without other work, by k-induction from
+# reset. The emitter with its gate equals the emitter with the gate always
+# open, and every stage load opens the gate. Without the spare record's term
+# the proof still holds, because that term is redundant. Without the stage 2 or
+# the in_ready term it must end in a counterexample.
+EMIT_GATE_DIR := $(FORMAL_DIR)/emit_gate
+
 gate-proof:
 	mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/lane_pending tests/formal/lane_pending.sby > $(FORMAL_DIR)/lane_pending.log 2>&1 \
 		|| { tail -20 $(FORMAL_DIR)/lane_pending.log; exit 1; }
 	grep -E 'summary: (successful proof|engine_0)' $(FORMAL_DIR)/lane_pending.log
 	grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/lane_pending.log
+	rm -rf $(EMIT_GATE_DIR)
+	mkdir -p $(EMIT_GATE_DIR)/mutants
+	python3 tests/formal/mutate.py tests/formal/emit_gate_mutants.toml $(EMIT_GATE_DIR)/mutants csx_emit_tested
+	python3 tests/formal/mutate.py tests/formal/emit_open.toml $(EMIT_GATE_DIR)/mutants csx_emit_open
+	sed '1s/^module csx_emit (/module csx_emit_tested (/' rtl/csx_emit.sv > $(EMIT_GATE_DIR)/mutants/gated.sv
+	grep -q '^module csx_emit_tested (' $(EMIT_GATE_DIR)/mutants/gated.sv
+	sby -f -j 3 --prefix $(EMIT_GATE_DIR)/task tests/formal/emit_gate.sby > $(EMIT_GATE_DIR)/sby.log 2>&1 \
+		|| { grep -E 'summary|DONE|ERROR' $(EMIT_GATE_DIR)/sby.log; exit 1; }
+	grep -E 'summary: (successful proof|engine_0 \(|  failed assertion .* step)|DONE' $(EMIT_GATE_DIR)/sby.log | awk '!seen[$$0]++'
+	grep -q 'task_gated\] DONE (PASS, rc=0)' $(EMIT_GATE_DIR)/sby.log
+	grep -q 'task_no_spare\] DONE (PASS, rc=0)' $(EMIT_GATE_DIR)/sby.log
+	grep -q 'task_no_stage2\] summary: engine_0 (smtbmc yices) returned FAIL for basecase' $(EMIT_GATE_DIR)/sby.log
+	grep -q 'task_no_stage2\] DONE (FAIL, rc=0)' $(EMIT_GATE_DIR)/sby.log
+	grep -q 'task_no_ready\] summary: engine_0 (smtbmc yices) returned FAIL for basecase' $(EMIT_GATE_DIR)/sby.log
+	grep -q 'task_no_ready\] DONE (FAIL, rc=0)' $(EMIT_GATE_DIR)/sby.log
+
+# The lane proof above assumes that a lane gets a curve only after a cycle in
+# which it reported room. With two and three lanes, the allocator, the dispatch
+# and the lanes together keep every lane's invariant, and the allocator and
+# dispatch alone keep that promise for free room flags. A dispatch that gives
+# the curve to the lane at the turn whether it has room or not, and lanes whose
+# store write stays pending, must each end in a counterexample.
+LANES_PENDING_DIR := $(FORMAL_DIR)/lanes_pending
+
+gate-proof-2l:
+	rm -rf $(LANES_PENDING_DIR)
+	mkdir -p $(LANES_PENDING_DIR)
+	python3 tests/formal/mutate.py tests/formal/lanes_pending_mutants.toml $(LANES_PENDING_DIR)/mutants csx_dispatch
+	python3 tests/formal/mutate.py tests/formal/lanes_pending_lane_mutants.toml $(LANES_PENDING_DIR)/mutants csx_lane
+	sby -f -j 3 --prefix $(LANES_PENDING_DIR)/task tests/formal/lanes_pending.sby > $(LANES_PENDING_DIR)/sby.log 2>&1 \
+		|| { grep -E 'summary|DONE|ERROR' $(LANES_PENDING_DIR)/sby.log; exit 1; }
+	grep -E 'summary: (successful proof|engine_0 \(|  failed assertion .* step)|DONE' $(LANES_PENDING_DIR)/sby.log | awk '!seen[$$0]++'
+	grep -q 'task_two\] DONE (PASS, rc=0)' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_three\] DONE (PASS, rc=0)' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_dispatch_two\] DONE (PASS, rc=0)' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_room_ignored\] summary: engine_0 (smtbmc yices) returned FAIL for basecase' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_room_ignored\] DONE (FAIL, rc=0)' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_pending_stuck\] summary: engine_0 (smtbmc yices) returned FAIL for basecase' $(LANES_PENDING_DIR)/sby.log
+	grep -q 'task_pending_stuck\] DONE (FAIL, rc=0)' $(LANES_PENDING_DIR)/sby.log
 
 # Two mutants of the core copy's reset in csx_regs are equivalent at the ports
 # that the core reads (box_only only while ctrl_valid is high), by PDR. The task

@@ -101,10 +101,15 @@ module xprop_tb;
     always @(posedge clk_cfg) cfg_edges++;
 
     // checks at mid-cycle, on what the last rising edge left
-    string names [8] = '{"curve_ready", "rec_valid", "frame_valid", "cfg_ack",
-                         "rec_data[127:0]", "rec_data[255:128]", "frame_data", "cfg_rdata"};
-    int unknown [8];
-    int checked [8];
+    // The ports come first, then the control signals of every lane and
+    // emitter, which the ports of a two-lane block may not show.
+    localparam int PORT_CHECKS = 8;
+    localparam int LANE_CHECKS = 10;
+    localparam int CHECKS = PORT_CHECKS + LANE_CHECKS * LANES;
+
+    string names [CHECKS];
+    int unknown [CHECKS];
+    int checked [CHECKS];
     int quiet_errors [4];
     int quiet_checked [4];
 
@@ -128,6 +133,20 @@ module xprop_tb;
         end
     endfunction
 
+    initial begin
+        names[0:PORT_CHECKS-1] = '{"curve_ready", "rec_valid", "frame_valid", "cfg_ack",
+                                   "rec_data[127:0]", "rec_data[255:128]", "frame_data", "cfg_rdata"};
+        for (int lane = 0; lane < LANES; lane++) begin
+            string unit_names [LANE_CHECKS];
+            unit_names = '{"in_valid", "room", "leaf_valid", "gate enable", "leaf_points and leaf_tag",
+                           "emitter in_ready", "emitter out_valid", "emitter gate enable",
+                           "emitter out_slot and out_data", "reorder buffer wr_ready"};
+            foreach (unit_names[item]) begin
+                names[PORT_CHECKS + LANE_CHECKS * lane + item] = $sformatf("lane %0d %s", lane, unit_names[item]);
+            end
+        end
+    end
+
     always @(negedge clk_core) begin
         if (core_fell && core_edges >= CORE_QUIET_EDGE) begin
             core_watched = 1'b1;
@@ -150,6 +169,42 @@ module xprop_tb;
             quiet(0, {1'b0, curve_ready});
             quiet(1, rec_valid);
             quiet(2, {1'b0, frame_valid});
+        end
+    end
+
+    // lanes and emitters
+    int lane_curves [LANES];
+    int lane_records [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+        localparam int BASE = PORT_CHECKS + LANE_CHECKS * lane;
+
+        always @(negedge clk_core) begin
+            if (core_watched) begin
+                note(BASE + 0, $isunknown(dut.lane_valid[lane]), "unknown");
+                note(BASE + 1, $isunknown(dut.lane_room[lane]), "unknown");
+                note(BASE + 2, $isunknown(dut.leaf_valid[lane]), "unknown");
+                note(BASE + 3, $isunknown(dut.g_lane[lane].u_lane.u_gate.enable), "unknown");
+                if (dut.leaf_valid[lane] === 1'b1) begin
+                    note(BASE + 4, $isunknown({dut.leaf_points[lane], dut.leaf_tag[lane]}), "unknown");
+                end
+                note(BASE + 5, $isunknown(dut.leaf_ready[lane]), "unknown");
+                note(BASE + 6, $isunknown(dut.record_valid[lane]), "unknown");
+                note(BASE + 7, $isunknown(dut.g_lane[lane].u_emit.clock_enable), "unknown");
+                if (dut.record_valid[lane] === 1'b1) begin
+                    note(BASE + 8, $isunknown({dut.record_slot[lane], dut.record_data[lane]}), "unknown");
+                end
+                note(BASE + 9, $isunknown(dut.record_ready[lane]), "unknown");
+            end
+        end
+
+        always @(posedge clk_core) begin
+            if (dut.lane_valid[lane] === 1'b1) begin
+                lane_curves[lane]++;
+            end
+            if (dut.record_valid[lane] === 1'b1 && dut.record_ready[lane] === 1'b1) begin
+                lane_records[lane]++;
+            end
         end
     end
 
@@ -316,18 +371,31 @@ module xprop_tb;
                 $error("%s was never checked", names[index]);
             end
         end
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_curves[lane] == 0 || lane_records[lane] == 0) begin
+                failed++;
+                $error("lane %0d took %0d curves and its emitter passed %0d records", lane, lane_curves[lane],
+                       lane_records[lane]);
+            end
+        end
         $display("xprop: %0d curves sent, %0d records and %0d frame words taken, %0d register accesses",
                  sent, records, frames, accesses);
+        for (int lane = 0; lane < LANES; lane++) begin
+            $display("xprop: lane %0d took %0d curves, its emitter passed %0d records", lane, lane_curves[lane],
+                     lane_records[lane]);
+        end
         foreach (names[index]) begin
             if (index < 4) begin
                 $display("xprop: %s: %0d samples, %0d unknown, %0d in reset, %0d not low", names[index],
                          checked[index], unknown[index], quiet_checked[index], quiet_errors[index]);
-            end else begin
+            end else if (index < PORT_CHECKS) begin
                 $display("xprop: %s: %0d samples while valid, %0d unknown", names[index], checked[index],
                          unknown[index]);
+            end else begin
+                $display("xprop: %s: %0d samples, %0d unknown", names[index], checked[index], unknown[index]);
             end
         end
-        $display("xprop: %0d passed, %0d failed", 9 - failed, failed);
+        $display("xprop: %0d passed, %0d failed", 1 + CHECKS + LANES - failed, failed);
         $finish;
     end
 
