@@ -517,3 +517,115 @@ sign-off at 0.833 ns found GR6, a fault of the bench.
        ``csx-1g2`` at 0.833 ns (run signoff-12); ``make bench-race`` on the
        locked bench, 60 seeds of both reset parts at both periods, failing
        on any run that fails on the race's message (run race-2: none of 240)
+
+Review of the two-lane derivative (release 2.0)
+-----------------------------------------------
+
+The plan for release 2.0 builds ``csx`` with two lanes as ``csx-2l``, with the
+function, clocks, ports and targets of ``csx`` at 0.909 ns, eight macros and
+an outline of its own. Its review read the plan, the derivative's limits and
+the proposed change to the locked bench that takes the ``ID`` value from
+``CSX_LANES``, worked cases by hand and ran no flow. It found LR1 to LR6, and
+the plan was corrected for all of them except LR3.
+
+The review also found these parts of the plan sound. A core of about
+33,600 um2 holds both bands, the reorder-buffer column and the least band
+width. The static drop should stay near 1.2%, since most of the
+reorder-buffer macros' power is in their clock pins. The throughput goal allows at most four
+cycles per hair curve at two lanes. The reorder buffer's conflict rule, which
+alternates between the lanes, starves neither of them, and the bench change
+expects exactly the one-lane ``ID`` at one lane. The register port fits on
+the south edge between lane 1's east store macro and the column, with 39.5 um
+between the halos for its 77 pins and about 18 rows for its 348 flops. The
+plan moves the port there, which is the move that FR5 asks for at a
+second lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 7 23 20
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LR1
+     - The locked bench's clock-gate check sees lane 0 and emitter 0 only.
+     - Every probe of the check names ``g_lane[0]``: the edge counters, the
+       enable terms, ``in_reset``, the ``wr_pending`` assertion and the test
+       that each gate closes and opens at least once. A derivative whose
+       lane 1 gate stays open through idle cycles passes all 16 bench items
+       and the gate check, and no port shows it.
+     - serious
+     - A change to the locked bench gives the gate check monitors and
+       assertions for every lane and leaves its one-lane output as it is.
+       The change goes into the lock before the derivative is closed.
+     - ``make bench-lanes``: the changed gate check at one and two lanes;
+       ``make bench-lanes-faults``: lane 1's gate held open must fail it
+   * - LR2
+     - At two lanes no part of the locked bench fills a lane's queue to its
+       room limit.
+     - A lane drops room at 60 queued curves, but the two lanes share the
+       256 reorder-buffer slots. The fill part's depth-1 section keeps each
+       queue near empty with a curve every two cycles per lane. Its mixed
+       section reaches at most 53 queued curves, its rounds with the drain
+       held at most 51, and the workload at most 32. A dispatch that ignores room passes all 16 items, and
+       the case of DR2 (a full queue, then depth-3 curves that use both
+       stack words) is never reached.
+     - serious
+     - A fill section that runs only when ``ID`` reports two lanes. One
+       lane's queue is held at its room limit by depth-1 curves with a
+       depth-2 curve in every ten, while the other lane takes depth-0
+       curves and must keep receiving them. Depth-3 curves then follow
+       behind the full queue. The bench keeps its twelve runs and 40 s, and
+       the changed bench runs as an extra bench of ``csx-2l`` until the lock
+       takes it.
+     - The fill section in ``make bench-lanes`` at one and two lanes;
+       ``make bench-lanes-faults``: a dispatch that ignores room must fail
+       it; coverage and mutants of ``csx-2l`` with the changed bench as an
+       extra bench
+   * - LR3
+     - The derivative's ``cells`` setting admits three times its planned
+       size.
+     - ``cells`` is the planned size and the size check allows 1.5 times
+       it, so 156,000 lets 234,000 cells pass where about 78,000 are
+       planned.
+     - minor
+     - None. ``cells`` is twice the planned size, as the one-lane block's
+       100,000 is twice its 50,000, because synthesis settings alone can
+       move the count by half.
+     - None; run synth-2l records the synthesized count against the
+       planned 78,000
+   * - LR4
+     - The west edge's pin span is 77 um, not 85 um.
+     - The pin step keeps 4.32 um beyond each store macro's halo, so 550
+       pins share 183.9 - 2 x (0.27 + 46.8 + 2.16 + 4.32) = 76.8 um, a
+       pitch of 0.140 um or 2.9 M4 tracks. About half of them face the
+       emitters' register rows.
+     - minor
+     - The plan gives 77 um, and the router's access to the west pins is
+       checked at the first placement and routing.
+     - Global-route overflow and router violations at the west edge at the
+       derivative's first placement and routing (runs place-2l-1 and
+       signoff-2l-1)
+   * - LR5
+     - The second lane adds more flops than the plan counted.
+     - Beside the 3,870 lane and emitter registers, the dispatch's lane
+       register (508 flops) and the reorder buffer's input register for the
+       lane (274) add flops, about 16,100 in all. That gives 1,174 um2 of
+       scan growth and about 193 um2 of taps, so the core estimate was about
+       2% low.
+     - minor
+     - The figures are corrected, and the outline is set from the measured
+       netlist.
+     - The floorplan report of the derivative's netlist (run synth-2l) and
+       its derivation in the floorplan document
+   * - LR6
+     - CI would grow to about 50 minutes.
+     - The one-lane verify step already takes 22 of CI's 30.9 minutes, and
+       the same step at two lanes doubles it.
+     - minor
+     - CI keeps the one-lane bench and runs coverage and mutants at two
+       lanes, where every line of the one-lane build is present as well.
+     - CI's measured time in the README

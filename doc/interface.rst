@@ -4,13 +4,17 @@ Gelnor-CSX interface
 This is what a user of ``csx`` sees at its ports and registers. The
 arithmetic behind every field is in the specification (doc/spec.rst).
 
+The two-lane derivative ``csx-2l`` has the same ports, streams and registers.
+It differs in the ``ID`` value, in its core clock and in the bank conflicts
+that its two emitters can meet in the reorder buffer, as noted below.
+
 Ports
 -----
 
 =======================  =====  =========  ============  ======================================================
 port                     dir    width      clock         function
 =======================  =====  =========  ============  ======================================================
-``clk_core``             in     1                        core clock, 1.2 GHz (1.1 GHz grade also signed off)
+``clk_core``             in     1                        core clock, 1.2 GHz (1.1 GHz grade also signed off), 1.1 GHz in ``csx-2l``
 ``rst_core_n``           in     1                        core reset, active low, asynchronous
 ``curve_valid``          in     1          clk_core      a curve is offered
 ``curve_ready``          out    1          clk_core      the block takes the curve (registered)
@@ -81,7 +85,7 @@ Registers
 =========  ===========  ======  ==============  ==============================================================
 address    name         access  reset           content
 =========  ===========  ======  ==============  ==============================================================
-0x00       ``ID``       RO      0x43535801      ``"CSX"`` and the lane count in bits 7:0
+0x00       ``ID``       RO      see below       ``"CSX"`` in bits 31:8 and the lane count in bits 7:0
 0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``, bit 2 ``box_only``; other bits read as zero
 0x02       ``TOL``      RW      0x00000000      tolerance, FP32 (0.0 splits every curved segment three times)
 0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``
@@ -96,6 +100,8 @@ boxes whatever its ``curve_mode``. The frame word's mode bit then reads 1,
 while its other fields, the depth, the slots and the strand-local indices are
 those of the same curve with ``box_only`` clear. Bits 31:3 of a ``CTRL`` write
 are ignored. ``box_only`` exists from release 1.2. In 1.1, bit 2 reads as zero.
+
+``ID`` reads 0x43535801 in the one-lane block and 0x43535802 in ``csx-2l``.
 
 Writes to read-only registers are ignored. ``STATUS.core_alive`` is the core's
 running state, synchronized into ``clk_cfg``: it is 0 while the core is in reset
@@ -184,8 +190,10 @@ after both resets have ended and the reset values have landed.
 Shared resources
 ----------------
 
-* Two records for one reorder-buffer bank in the same cycle: one is written, the
-  other waits a cycle. The output order never changes.
+* Two records for one reorder-buffer bank in the same cycle, which only the
+  two emitters of ``csx-2l`` can offer: one is written and the other waits a
+  cycle, by the rule in the specification (section Reorder buffer). The
+  output order never changes.
 * A register write while control values are crossing to the core: the transfer
   in flight completes with the held copy taken at its start, and a second
   transfer with the new value follows. ``pending`` stays 1 until that second

@@ -234,10 +234,16 @@ A curve waits in the allocator until the free count is at least ``n``, the
 frame buffer has a credit, and the dispatch register can take it. The offset
 addition and the room check happen in the same cycle.
 
-Dispatch sends curves to the lanes in turn. A lane without room is skipped, and
-the turn then passes to the lane after the one that received the curve. A lane
-reports room while it can accept two more curves, so its registered flag is
-never late by a curve.
+Dispatch sends curves to the lanes in turn, starting at lane 0 after a core
+reset. A lane without room is skipped, and the turn then passes to the lane
+after the one that received the curve. A lane reports room while it can accept
+two more curves, so its registered flag is never late by a curve. While no
+lane reports room, the curve waits in the slot allocator.
+
+At two lanes the curves alternate while both lanes report room. A curve whose
+turn falls on a lane without room goes to the other lane, and the turn stays
+with the skipped lane, which therefore takes the next curve once its room
+returns.
 
 Lane count
 ~~~~~~~~~~
@@ -250,6 +256,14 @@ planned 50,000. That synthesis counted 77,711 cells at two lanes and 53,876 at
 one (runs/synth-trial.rst), so ``LANES`` is 1 and the block holds six macros.
 One lane takes a depth-2 curve in 5 cycles, inside the goal of eight
 cycles per curve for each lane. The ``ID`` register reports the lane count.
+
+The two-lane derivative ``csx-2l`` sets ``LANES`` to 2 through the define
+``CSX_LANES``, which is 1 unless given and which its design description passes
+to the RTL and to the testbench. It holds eight macros, four
+``fakeram7_64x256`` and four ``fakeregfile_128x64``, and ``ID`` reads
+0x43535802. Lane 1 is built as lane 0 with two store macros of its own, and
+lane 1 and emitter 1 each have their own clock gate. The throughput goal then
+allows four cycles per hair curve.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -373,7 +387,9 @@ pipeline. Both gates are open in every cycle in which it is asserted, so the
 unit's flip-flops take their reset values. ``scan_en`` drives the cell's test
 enable and opens both gates for the whole of scan shift. A cycle in which none
 of the terms is high is idle, and the gate is closed in every such cycle, so
-none of the unit's registers or macros sees the edge that ends it.
+none of the unit's registers or macros sees the edge that ends it. In
+``csx-2l`` this holds for all four gates, those of lanes 0 and 1 and of
+emitters 0 and 1.
 
 ``in_ready`` is reset low and rises at the first edge after the reset, and its
 term keeps the emitter's gate open for that edge. A lane never holds a pending
@@ -389,11 +405,21 @@ Reorder buffer
 The buffer has 256 slots. Even slots live in the even bank and odd slots in the
 odd bank, each 128 words of 128 bits built from two ``fakeregfile_128x64``
 macros with one write and one read port, both on ``clk_core``. The valid bits
-are flip-flops. When records from both emitters target one bank in the same
-cycle, the lane that lost the previous conflict on that bank wins, and the
-other record waits in its input register. The drain reads the slot at the head
-and the next one, and presents one or both in order. The second record leaves
-only together with the first.
+are flip-flops.
+
+Each emitter writes into an input register of two entries, which reports
+space while an entry is free. The older entry requests the bank of its slot.
+A granted record moves into the bank's write register and is written into the
+macro one cycle later. At two lanes the older entries of both emitters can
+request one bank in the same cycle. The bank then grants its favoured lane,
+and the other record waits in its input register. Each bank has its own
+favoured lane, which is lane 0 after a core reset, passes to the losing lane
+at every conflict on that bank and is kept in a cycle without one. A record
+that loses a conflict is therefore granted in the next cycle, and an emitter
+stalls only once both of its entries are full.
+
+The drain reads the slot at the head and the next one, and presents one or
+both in order. The second record leaves only together with the first.
 
 Registers and crossings
 -----------------------
@@ -445,7 +471,8 @@ The block is built as the 1.2 GHz grade (``clk_core`` at 0.833 ns, half a
 2.4 GHz L2 clock) and is signed off at that period and at 0.909 ns (1.1 GHz),
 the period of releases 1.0 to 1.2, on the same layout. Nothing else depends
 on the period: the pipeline, its latency and the minimum reset lengths in
-cycles are those of release 1.2.
+cycles are those of release 1.2. The two-lane derivative is built and signed
+off at 0.909 ns only.
 
 In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is high.
 In functional mode ``scan_en`` is low.
@@ -494,7 +521,7 @@ Memories
 ==================  ==========================  =======  ==========================================================
 use                 macro                       count    organization
 ==================  ==========================  =======  ==========================================================
-segment store       ``fakeram7_64x256``         2        two per lane, 64 x 512 bits, single port
+segment store       ``fakeram7_64x256``         2        two per lane (4 in ``csx-2l``), 64 x 512 bits, single port
 reorder buffer      ``fakeregfile_128x64``      4        two per bank, 128 x 128 bits, one write and one read port
 ==================  ==========================  =======  ==========================================================
 
