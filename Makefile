@@ -169,7 +169,7 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
 	$(MAKE) -k copy-reset-proof box-only-read-proof box-only-mutants || status=1; \
 	$(MAKE) 2l-signoff || status=1; \
-	$(MAKE) -k 2l-floor-check 2l-xprop 2l-scan-shift SCAN_DB=$(DERIVATIVE_DIR)/pnr/eco.odb \
+	$(MAKE) -k gate-proof-2l 2l-floor-check 2l-xprop 2l-scan-shift SCAN_DB=$(DERIVATIVE_DIR)/pnr/eco.odb \
 		2l-vt-mix VT_INPUT=$(DERIVATIVE_DIR)/pnr/eco.def || status=1; \
 	exit $$status
 

@@ -488,6 +488,103 @@ cells come from synthesis and are placed with the rest; the configuration
 flops ``u_regs.reg_box_only`` and ``u_regs.ctrl_held[34]`` are in chain 0 and
 the core's copy ``u_regs.box_only`` in a core chain.
 
+Two-lane derivative
+-------------------
+
+The derivative ``csx-2l`` runs the same stage scripts with
+``flow/settings_2l.tcl`` read over ``flow/settings.tcl`` (``PNR_SETTINGS``),
+in ``build/2l/``, at 0.909 ns and eight threads. Its macros, register columns
+and scan chains are found by query as in the one-lane block, so the scripts
+place both lanes unchanged. Every size below comes from its own netlist (run
+synth-2l) and its first placement (run place-2l-1).
+
+Outline
+~~~~~~~
+
+The core is sized as in `Core size`_, without a fixed outline. The
+floorplan report gives 10,315.6 um2 of cells, 1,174.4 um2 of scan growth,
+159.6 um2 of taps and end caps and 7,348.0 um2 of macros, 18,997.6 um2 in
+all, so the core at 56% is 33,922.6 um2. That area holds both bands and the
+reorder-buffer column (the least core is 150.298 x 145.260 um), so the core
+is square within whole row pairs and sites.
+
+=============  ==================================  =====================
+item           value                               in whole units
+=============  ==================================  =====================
+core           183.708 x 184.680 um, 33,927.2 um2  3,402 sites, 684 rows
+die            184.140 x 185.220 um, 34,106.4 um2  3,410 sites, 686 rows
+aspect ratio   1.005
+start          55.92% (84,821 placed components)   56.08% one row pair lower
+=============  ==================================  =====================
+
+The outline is fixed at that die in ``die_outline``. The floorplan check
+fails a derivative whose start utilization is over 56.0% or more than one
+row pair below it. The die is 54% larger than the one-lane block's 22,063.4
+um2.
+
+Bands
+~~~~~
+
+Lane 0 keeps the north band of the one-lane block. Lane 1 takes the south
+band, mirrored about the centre line: its west store macro is R180 and its
+east macro MX, both flush with the south edge, and its register columns grow
+south from the macros' top edge. Each emitter's rows grow from its lane's
+macros towards the centre line. The lane gap keeps its least width
+(``lane_gap_rule least``), 51.678 um rounded up to 51.692 um, so the width
+that the larger core adds goes to the channel between the east store macros
+and the reorder-buffer column, which is 44.6 um wide. The reorder-buffer
+column stands near the east edge, centred on the core's height, as before.
+
+=====================  ==================  ===========  =================
+macro                  lower-left (um)     orientation  band
+=====================  ==================  ===========  =================
+lane 0 store, west     0.216, 138.144      MY           north
+lane 0 store, east     85.158, 138.144     R0           north
+lane 1 store, west     0.216, 0.312        R180         south
+lane 1 store, east     85.158, 0.312       MX           south
+reorder buffer         163.026, 22.032 to  R0           east column
+                       129.312
+=====================  ==================  ===========  =================
+
+The front end (input stage, converters, issue, slot allocator and dispatch)
+is placed by the placer in the middle band between the lanes and in the
+channel. Placed densities (``make 2l-place-report``, run place-2l-1):
+
+=======  ===============================  =========  =======
+band     span (um)                        cell area  density
+                                          (um2)
+=======  ===============================  =========  =======
+lane0    33.466 to 85.158, north band     1,521.2    68.6%
+lane1    33.466 to 85.158, south band     1,520.6    68.5%
+middle   0.216 to 118.408, between lanes  5,395.4    50.1%
+channel  118.408 to 163.026               3,685.1    49.5%
+east     171.386 to 183.924               693.3      36.2%
+=======  ===============================  =========  =======
+
+Pins
+~~~~
+
+The curve pins stop above the south band's west store macro as well as below
+the north band's, with the pin margin beyond each halo. They take 78.1 um of
+the west edge for 550 pins, a pitch of 0.142 um (about 2.9 M4 tracks),
+against 88.5 um at one lane. Half of them face the emitters' register rows.
+The register port's pins and rows move (``register_port_place channel``) to
+the south edge between lane 1's east store macro and the reorder-buffer
+column, inside their halos, which is 40.3 um at x 120.568 to 160.866 um. Its
+rows are sized to the port's cells rather than to a share of the die: 127.9
+um2 of cells at a density of 0.5 over the channel's width gives 24 rows (6.5
+um). The floorplan check holds every register-port flop inside the channel
+and under the rows that the same rule gives, with two rows to spare.
+
+Scan and registers
+~~~~~~~~~~~~~~~~~~
+
+The 16,110 flops form 32 chains as at one lane, chain 0 on ``clk_cfg`` with
+181 flops and 31 chains on ``clk_core`` with 509 to 514 flops each. The
+column script places 7,740 lane and emitter registers of both lanes, each on
+its site after detailed placement (worst displacement 0.000 um, run
+place-2l-1).
+
 Checks
 ------
 
@@ -496,8 +593,10 @@ database, and fails on any of the following.
 
 * Settings other than 56% utilization, an aspect limit over 1.3, a routing
   layer outside M1 to M7, a grid without M8 and M9, or a chain limit over 700.
-* A starting utilization over 56.0%, a die other than 150.768 x 146.340 um,
-  or a core aspect ratio over 1.3.
+* A starting utilization over 56.0%, a die other than the settings' fixed
+  outline (150.768 x 146.340 um, or 184.140 x 185.220 um for the
+  derivative), or a core aspect ratio over 1.3. For an outline sized from the
+  netlist, a start utilization more than one row pair below 56.0%.
 * A store macro of the wrong orientation, with pins not facing the register
   columns, or not flush with its band's edge, and a reorder-buffer macro not
   R0 with pins to the west, or away from the east edge.
@@ -505,9 +604,11 @@ database, and fails on any of the following.
 * A core ring other than the settings' rows and sites, a core lower than the
   reorder-buffer column with its gaps and halos, or a lane gap under the
   least one derived above.
-* A register-port flop outside the rows under its pins' span.
-* A port on the wrong edge, or a register-port pin outside the west half of the
-  south edge.
+* A register-port flop outside the rows under its pins' span. For the
+  derivative, a flop outside the channel east of the south band, a south-band
+  store macro reaching into that channel, or a register-port pin outside it.
+* A port on the wrong edge, or, at one lane, a register-port pin outside the
+  west half of the south edge.
 * A supply net without pins and straps on M8 and M9, or a signal wire above
   M7.
 * A chain that does not run from its ``scan_in`` to its ``scan_out`` port
