@@ -97,7 +97,9 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
+set m7_spacing 0.576
 set m7_pitch 21.6
+set m7_offset 2.0
 set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6
@@ -106,6 +108,9 @@ set macro_m5_width 0.12
 set macro_m5_pitch 2.7
 set macro_m6_width 0.288
 set macro_m6_pitch 2.7
+# M7 straps of a macro that no pair of core M7 straps crosses
+set macro_m7_pitch 4.32
+set macro_m7_offset 1.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set top_rc_resistance 0.01
