@@ -24,6 +24,12 @@ Each target exits non-zero on a failure, on a missing input, and on a run that
 does not print its closing line (``N passed, 0 failed``). A check that could not
 observe what it checks (no record offered, no register read) also fails.
 
+The two-lane derivative ``csx-2l`` runs the same targets through ``make
+2l-TARGET`` (``make 2l-xprop``, for example), which sets ``LANES`` to 2, the
+core period to 0.909 ns and the derivative's layout settings, and writes
+below ``build/2l/checks``. The checks that only two lanes need are
+described with the unit benches and clock gates and at the end.
+
 Scan shift
 ----------
 
@@ -64,9 +70,11 @@ variable             default                                     use
 Unknown states after reset
 --------------------------
 
-``tests/xprop/xprop_tb.sv`` runs the RTL in four states. Every flop, memory
-and register starts unknown. The reset lengths and quiet windows are those of
-the specification (section Reset lengths and windows).
+``tests/xprop/xprop_tb.sv`` runs the RTL in four states at the lane count
+``LANES`` and writes one log for each lane count (``xprop_lanes1.log`` and
+``xprop_lanes2.log``). Every flop, memory and register starts unknown. The
+reset lengths and quiet windows are those of the specification (section
+Reset lengths and windows).
 
 =================  =============================================  ===========================================
 reset              asserted for                                   judged from
@@ -78,7 +86,7 @@ reset              asserted for                                   judged from
 
 The run first checks that the control outputs are unknown before any reset,
 because a run that starts known proves nothing. Both resets are then applied
-together at their minimum lengths, with the clocks at 0.909 ns and 4.0 ns out of
+together at their minimum lengths, with the clocks at 0.833 ns and 4.0 ns out of
 phase. Three rounds of 24 random curves and seven register accesses follow,
 with ``rec_ready`` and ``frame_ready`` random. A core reset alone and then a
 configuration reset alone fall during the first round, and both resets together
@@ -102,10 +110,34 @@ output                              must be known
 ``cfg_rdata``                       while ``cfg_ack`` is high
 ==================================  ========================================================
 
+At two lanes one lane's unknown state can wait behind the reorder buffer and
+never reach a port, so the control signals of every lane and emitter are read
+through the hierarchy as well, from the same edge and in the middle of every
+``clk_core`` cycle. The names are those of the log, each prefixed with the
+lane.
+
+==================================  ========================================================
+signal of each lane                 must be known
+==================================  ========================================================
+``in_valid``, ``room``              always (the dispatch's curve and the lane's room flag)
+``leaf_valid``, ``gate enable``     always
+``leaf_points and leaf_tag``        while ``leaf_valid`` is high
+``emitter in_ready``,               always
+``emitter out_valid``,
+``emitter gate enable``
+``emitter out_slot and out_data``   while ``out_valid`` is high
+``reorder buffer wr_ready``         always
+==================================  ========================================================
+
+Every lane must also take a curve and every emitter pass a record. The run
+counts one check for the unknown start, one for each output, ten for each
+lane and one for each lane's traffic, so it passes with ``xprop: 20 passed,
+0 failed`` at one lane and ``xprop: 31 passed, 0 failed`` at two.
+
 The run fails on any unknown bit, on a quiet port that is high in reset, and
-on an output that was never sampled in the state that judges it. ``XPROP_RTL``
-replaces the RTL files, for example with a modified copy below
-``build/checks``.
+on an output or lane signal that was never sampled in the state that judges
+it. ``XPROP_RTL`` replaces the RTL files, for example with a modified copy
+below ``build/checks``.
 
 Note that an unknown condition of an ``if`` in RTL simulation takes the
 ``else`` branch. A lost reset on a flop that only steers other logic can
@@ -128,8 +160,8 @@ Unit benches
 ------------
 
 ``make unit`` runs every bench under ``tests/unit`` (lane, emitter, front end,
-reorder buffer, register port) alone in the simulator with the RTL and the
-renamed cell models. A bench passes when the simulator exits cleanly and its
+dispatch, reorder buffer, register port) alone in the simulator with the RTL
+and the renamed cell models. A bench passes when the simulator exits cleanly and its
 only verdict line is ``PASS`` with its own name. The target prints one line a
 bench and ``unit: N passed, M failed``, and fails on any failure or when no
 bench runs. The lane bench holds each depth to the steady state of the
@@ -141,6 +173,43 @@ and the register-port bench leaves the new output open; the box-only
 behaviour is the top-level bench's (``+test=box_only_suite``). Both benches
 failed CI once the change was folded into the RTL, before they were given
 the new port.
+
+The dispatch bench (``csx_dispatch_tb``) runs a dispatch at two lanes and one
+at three side by side against a model of the specification's rule (section
+Pipeline). A curve goes to the lane at the turn if that lane has room and
+otherwise to the next lane with room after it, the turn then passes to the
+lane after the one that took the curve, and a reset puts the turn at lane 0.
+An allocator model offers a curve only while ``space`` is high. In every
+cycle the bench compares each lane's valid bit, points and tag with the
+model, and ``space`` with the OR of the room flags. The room flags are drawn
+in six patterns (every lane free, random, lane 0 or the last lane never free,
+mostly full, and the lane at the turn mostly full) over ten phases of 4,000
+curves, some with fewer offers, with two resets between them. The bench also
+fails unless every lane was loaded and skipped, a curve waited for room, a
+skip was followed by a curve with every lane free, and a first curve after a
+reset found lane 0 with room. Copies of the dispatch that ignored room,
+reported ``space`` only while every lane had room or in every cycle, advanced
+the turn from the old turn, or reset the turn to lane 1 each failed it.
+
+The reorder-buffer bench (``csx_rob_tb``) drives the buffer at two lanes from
+two emitter models, an allocator model and a consumer, in five modes of
+20,000 records: in order, out of order inside a lane, same-parity slots on
+both lanes, a slow consumer, and both emitters sending two even and then two
+odd slots as fast as they can, so that they meet on one bank. Besides the
+order and content of the records at the output and the drain count, it
+models the two-entry input registers and the bank arbitration of the
+specification (section Reorder buffer). In every cycle it compares each
+bank's write enable, address and data and each emitter's ``wr_ready`` with
+the model, in which the bank's favoured lane wins a conflict, the favour
+passes to the losing lane, and lane 0 is favoured after a reset. At the macros' write
+ports a record must be written at most four cycles after its acceptance,
+because the entry ahead of it and the record itself can each lose one
+conflict. A bank that reads the word it writes or overwrites a valid slot
+fails the bench, and so does a run in which some lane never won a conflict on
+some bank, no losing emitter had to drop its ready, or no record took the
+full four cycles. Copies of the buffer that took every write address from
+lane 0, kept the favour fixed, dropped the losing record, or updated
+``wr_ready`` a cycle late each failed it.
 
 Clock gates
 -----------
@@ -154,7 +223,8 @@ and at the next falling edge it requires exactly one gated rising edge when a
 term was high and none when all were low. A run fails on a mismatch, and when
 either gate was never closed or never open outside reset. The same top asserts
 in every cycle that ``wr_pending`` is never high without a current segment, a
-queued curve or a pending right half.
+queued curve or a pending right half. The top reads lane 0 and emitter 0
+only, at two lanes as well (see Two-lane derivative).
 
 A copy of the RTL with ``hold_valid`` stuck at 1 in the lane's enable (a
 survivor of the sign-off's mutants) failed all 11 runs of the target. A copy
@@ -166,6 +236,57 @@ reported the difference from states that no dispatch reaches). Its environment
 holds the reset until the gate has passed a reset edge and offers curves only
 after a cycle with room, as the dispatch does. A deliberately false invariant
 failed the proof's base case at step 7.
+
+``make gate-proof`` also proves the emitter's gate by k-induction to depth 20
+(``tests/formal/emit_gate.sby``). The emitter under test runs beside a copy
+whose enable is tied high, on the same inputs, which are registered on the
+clock because in ``csx`` they come from flops. Once a reset has passed the
+gate, both copies must show the same ``in_ready``, ``out_valid`` and valid
+bit of every stage and of the spare record, and every load of a stage
+register must find the gate open. The stage registers themselves are not
+compared, because their width made the proof too slow. Two more assertions
+keep the induction closed: the spare record is valid only with stage 3, and
+a low ``in_ready`` is the only open term only in the first cycle after a
+reset. The target requires exactly these outcomes:
+
+==============  ===========================================  ===============================
+task            emitter enable                               required outcome
+==============  ===========================================  ===============================
+``gated``       as in the RTL                                proof
+``no_spare``    without ``s3_spare_valid``                   proof, because the term is
+                                                             redundant
+``no_stage2``   without ``s2_valid``                         counterexample in the base case
+``no_ready``    without ``~in_ready``                        counterexample in the base case
+==============  ===========================================  ===============================
+
+The lane proof assumes that a lane gets a curve only after a cycle in which
+it reported room. ``make gate-proof-2l`` discharges that assumption by
+k-induction to depth 8 (``tests/formal/lanes_pending.sby``). It wires the
+slot allocator, the dispatch and real lanes as ``csx`` does, with the curve
+stream, the drain count, the frame credit and every lane's ``leaf_ready``
+free, and holds the reset until every lane's gate has passed a reset edge.
+For each lane it asserts that a curve arrives only after a cycle with room,
+and the lane proof's invariant on ``wr_pending``. Bounds on the queue make
+the invariant inductive: at most 61 curves, at most 60 when a curve arrives,
+room exactly while 59 or fewer are queued, and a curve in the skid register
+only with a queue that is not empty.
+
+==================  ===============================================  ===============================
+task                model                                            required outcome
+==================  ===============================================  ===============================
+``two``             allocator, dispatch and two lanes                proof
+``three``           allocator, dispatch and three lanes              proof
+``dispatch_two``    allocator and dispatch at two lanes, with the    proof of the room promise
+                    room flags free
+``room_ignored``    as ``dispatch_two``, with a dispatch that gives  counterexample in the base case
+                    the lane at the turn every curve
+``pending_stuck``   as ``two``, with a lane whose store write stays  counterexample in the base case
+                    pending once set, to depth 30
+==================  ===============================================  ===============================
+
+Both targets read the solver's summary of every task and fail on any other
+outcome, so a proof that stops proving and a fault that stops failing both
+fail the target. CI runs both.
 
 Slack by register group
 -----------------------
@@ -195,8 +316,8 @@ SS, the kit's units), the netlist with each mode's SDC (no unmatched object, no
 unconstrained port but the four unread radius sign bits), and the netlist's
 ports against the LEF's pins by name, direction and width. A LEF with one pin
 removed failed all three steps, and an SDC with one reference pin renamed
-failed the mode's step. The views and what was read are listed in
-``doc/integration.rst``.
+failed the mode's step. The views and what was read are listed in the
+integration notes (Gelnor-CSX integration notes, section Views).
 
 ``make views-check`` also compares the Liberty models with the block's own
 timing (``flow/views_compare.tcl``, one session a corner). The timer reads the
@@ -223,6 +344,37 @@ missing SPEF stopped the step without a verdict, which fails it. A model with
 one clock-to-output value raised by 5 ps at 0 ps and 92.16 fF (``rec_valid[1]``,
 rise) failed at that point alone, which the constraints' own point does not
 reach. ``ports_CORNER.csv`` in the compare folder holds every value.
+
+CI and the whole sign-off
+-------------------------
+
+CI runs the steps that ``make check-steps`` prints, each as a make target of
+its own (``.ci/run``), and fails if any step fails. The steps are, in order:
+
+#. ``model-check``, ``unit``, ``gate-check``, ``gate-proof`` and
+   ``gate-proof-2l``
+#. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
+   configuration) and ``bench-lanes``
+#. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
+   ``floor-check`` and ``scan-shift`` for ``csx``
+#. ``2l-verify`` (lock, design, bench, coverage and mutants of ``csx-2l``,
+   whose configuration names the patched fill test as an extra bench)
+#. ``2l-synth``, ``2l-equiv``, ``2l-place``, ``2l-equiv-place``,
+   ``2l-early``, ``2l-floor-check`` and ``2l-scan-shift``
+
+Coverage and mutants run in CI at two lanes only. Those of the one-lane
+configurations run in ``make signoff``, and neither block is routed in CI.
+
+``make signoff`` builds from a clean tree the reference of release 1.1 and
+the layout of ``csx`` to GDS, signs off both grades, and then runs the
+project's own checks: ``floor-check``, ``xprop``, ``scan-shift`` on the
+final database and ``vt-mix`` on the final DEF, the views and their
+read-back, ``port-latency``, both slack reports, the two box-only proofs and
+the box-only mutants. It then routes ``csx-2l`` and signs it off with its own
+configuration (``make 2l-signoff``), and runs the derivative's
+``2l-floor-check``, ``2l-xprop``, ``2l-scan-shift`` on its ECO database and
+``2l-vt-mix`` on its ECO DEF. Each group runs even after an earlier one has
+failed, and any failure fails the target.
 
 
 Speed grade and drop-in (release 1.3)
@@ -274,8 +426,9 @@ values. With release 1.2 on both sides every row passed with 0.00 ps; a
 views folder with doubled parasitics and one raised hold value failed 9 rows,
 and a truncated model and a SPEF of another layout stopped it.
 
-The tree stage aims at the same figures by its own estimate (doc/floorplan.rst,
-"Clock tree"); ``port-latency`` is the check.
+The tree stage aims at the same figures by its own estimate (Gelnor-CSX
+floorplan, power grid and clocking, section Clock tree), and
+``port-latency`` is the check.
 
 Mutants of the changed lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,3 +503,127 @@ and one probe line. Failures on other messages are counted and listed, and
 do not fail it. Run race-1 gives the figures of the earlier bench and of the
 change as a proposed patch, run race-2 those of the locked bench; the table
 failed on altered logs in each form.
+
+
+Two-lane derivative
+-------------------
+
+``csx-2l`` runs the locked bench unchanged, and at two lanes it misses two
+things (run lanes-1). The gate-check top reads lane 0 and emitter 0 only, so
+a lane 1 gate that stays open in idle cycles passes. No part brings a lane's
+queue to its room limit, because the two lanes share the 256 reorder-buffer
+slots, so a dispatch that sends a curve to a lane without room passes every
+run. The unit benches of the dispatch and the reorder buffer and ``make
+gate-proof-2l`` above cover the new logic alone, and a proposed change to
+the bench covers it in the whole block.
+
+Proposed change to the locked bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a patch (``tests/lanes/lanes.patch``) that ``make
+bench-lanes-tb`` applies to copies of the bench and of its gate-check top in
+``build/lanes/tb``, so ``tb/`` stays as it is. The sign-off configuration of
+``csx-2l`` names the patched fill test (``+test=fill +seed=5``) as an extra
+bench, and ``make verify`` and ``make 2l-signoff`` build the copies first.
+
+* The gate-check top checks the gate of every lane and emitter and the
+  ``wr_pending`` rule of every lane, and prints one ``GATES`` line and one
+  note of the highest queue count for each lane. At one lane its ``GATES``
+  lines are those of ``make gate-check`` byte for byte (run lanes-1).
+* The fill test reads ``ID`` during its first round and fails on a value
+  other than the bench's. When ``ID`` reports two lanes, a part follows the
+  fill test's own. After a core reset it offers 300 pairs of a depth-1 curve
+  (depth 2 for every tenth pair), which dispatch gives to lane 0, and a
+  depth-0 curve for lane 1, then 200 depth-0 curves and then 200 curves with
+  a depth-3 curve in eight. Lane 0 falls behind until its queue reaches the
+  room limit, and the depth-0 curves must then go to lane 1.
+* Over the first 800 curves of the part the bench counts every offer made
+  while the slots in use, by its own count, are 240 or fewer, and every such
+  offer that is refused. The drain count reaches the allocator a cycle late,
+  so 240 leaves it room for any curve with a margin. The frame port is held
+  ready and lane 1 stays below its limit, so only a dispatch that waits for
+  the full lane refuses such an offer. The part fails on any refusal, on
+  fewer than 400 counted offers, when the 800 curves are not taken within
+  4,000 cycles, and when the bench's watchdog sees no transfer for 2,000
+  cycles. The depth-3 curves are then drained and checked. At one lane the
+  part prints a note that it is skipped.
+
+==========================  ==================================================  ===============================================
+target                      runs                                                passes when
+==========================  ==================================================  ===============================================
+``bench-lanes``             the design's twelve bench runs in five sets: the    every run exits cleanly with ``BENCH PASS`` and
+                            patched bench at one lane at 0.833 and 0.909 ns     no ``BENCH FAIL``, and each gate-check run
+                            and at two lanes at 0.909 ns, and the patched gate  prints one ``GATES`` line per lane
+                            check at one and two lanes at 0.909 ns
+``bench-lanes-faults``      the fill test at two lanes and 0.909 ns on each     every fault run fails, and the locked bench's
+                            fault, under the patched bench, then the locked     runs are findings that are not judged
+                            bench and gate check over all twelve runs with the
+                            same faults
+==========================  ==================================================  ===============================================
+
+Both targets run three simulations side by side (``LANES_PARALLEL``), print a
+line for each run and a total for each set, and write them to
+``build/lanes/bench.txt`` and ``build/lanes/faults.txt``. A fault run that
+passes is printed as ``MISSED`` and fails the target. Each fault is a patch
+in ``tests/lanes/faults``, applied to a copy of ``rtl/``. The target requires
+only that the run fail. The table gives what caught each fault in run
+lanes-1, where the locked bench passed all twelve runs with each of them.
+
+===========================  ==============================================  ===================================================
+fault                        change                                          caught in run lanes-1 by
+===========================  ==============================================  ===================================================
+``dispatch_ignores_room``    the lane at the turn takes every curve,         the watchdog, after the full queue overflows and
+                             with room or without                            no transfer follows for 2,000 cycles
+``dispatch_waits_for_turn``  a curve waits until the lane at the turn has    the refusal count (208 offers refused)
+                             room, instead of going to the other lane
+``lane1_gate_open``          the test enable of lane 1's gate is held high   the patched gate check on lane 1's gate
+===========================  ==============================================  ===================================================
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make 2l-floor-check`` runs the floorplan check of ``csx`` (Gelnor-CSX
+floorplan, power grid and clocking, section Checks) with the derivative's
+settings. Three items were added for it.
+
+* The settings must give a fixed outline, and the die must equal it
+  (184.140 x 185.220 um for the derivative). A build without one fails with
+  ``settings: no fixed outline``.
+* For an outline sized from the netlist (``outline_from_netlist``), the start
+  utilization must be at most 56.0% and must exceed it with the core one row
+  pair lower, so that the outline is the smallest in whole row pairs. The
+  derivative starts at 55.92%, which would be 56.08% one row pair lower
+  (run place-2l-1).
+* With the register port in the channel (``register_port_place channel``),
+  every register-port flop must lie in the channel east of the south band and
+  under the rows that its cells fill at a density of 0.5 over the channel's
+  width, plus two. Every register-port pin must lie in the channel on the
+  south edge, and the south band must hold two store macros, neither of which
+  reaches into the channel with its halo.
+
+The check failed on the first outline, which was not fixed, on a derivative
+four rows taller (start utilization 55.60%), and with the channel rule read
+over the one-lane layout (run place-2l-1).
+
+Open points
+~~~~~~~~~~~
+
+* ``gate-proof-2l`` was not shown to fail from reset with the lanes in place
+  on a dispatch that ignores room. The bounded search of the whole model was
+  too slow, so ``room_ignored`` runs on the allocator and dispatch alone, where
+  ``dispatch_two`` proves the room promise and the fault breaks it.
+* The emitter proof compares the valid bits of the stages and requires the
+  gate open at every stage load. It does not compare the data in the stages.
+* The fill part holds a lane at its room limit only briefly. In the checked
+  window lane 0 is at the limit for 34 cycles (run lanes-1).
+* The refusal check is tuned to the present lane timing. On a trial copy of
+  the part with 240 or 270 pairs in place of 300, correct RTL refused 3 to 72
+  offers (run lanes-1), so a change of lane timing can make the check fail
+  on correct RTL and need a new count of pairs.
+* ``dispatch_ignores_room`` is caught by the watchdog after the records stop,
+  not by a check of the records.
+* The benches assume two choices of the specification: dispatch starts at
+  lane 0 after a core reset, and each bank of the reorder buffer favours lane
+  0 after a core reset. A block that started with another lane would fail
+  them.
+* The reorder-buffer bench models two lanes only.

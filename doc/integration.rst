@@ -11,10 +11,11 @@ drops into 1.2's place. Release 1.3.1 is release 1.3 (same design and
 layout) signed off with the corrected locked bench. The figures are those of
 run signoff-12, from a clean build of commit ``dd64951`` (every recorded
 figure as in runs signoff-10 and signoff-11); the block is signed off at
-1.2 GHz and at 1.1 GHz (README, Status). The views are built from the
-routed layout (``make views``, below ``build/views``).
-The ports and their protocols are specified in the interface description
-(doc/interface.rst).
+1.2 GHz and at 1.1 GHz (Gelnor-CSX releases, section Release 1.3.1). The
+views are built from the routed layout (``make views``, below
+``build/views``). The ports and their protocols are specified in the
+interface description (Gelnor-CSX interface). The two-lane derivative
+``csx-2l`` is described at the end.
 
 Outline and pins
 ----------------
@@ -44,10 +45,10 @@ north      M5     65     ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``, in 
 
 Curves enter on the west edge, and records and frame words leave on the east
 edge. The pin order along each edge is given in the floorplan description
-(doc/floorplan.rst, section Pins). Every data input drives one
-``BUFx2_ASAP7_75t_L`` beside its pin, so each input pin sees the same small
-load, and the register file sits beside its pins at the west end of the south
-edge. The die is a whole number of sites (2,792) and rows (542), so copies
+(Gelnor-CSX floorplan, power grid and clocking, section Pins). Every data
+input drives one ``BUFx2_ASAP7_75t_L`` beside its pin, so each input pin sees
+the same small load, and the register file sits beside its pins at the west
+end of the south edge. The die is a whole number of sites (2,792) and rows (542), so copies
 abut on the placement grid.
 
 The LEF blocks M1 to M7 over the whole outline. The parent routes no signal
@@ -253,8 +254,8 @@ only between shift and capture.
 Open items
 ----------
 
-The speed grade's sign-off is open on one run of the locked bench at
-0.833 ns (README, Status). The following are estimates or not measured:
+Both grades are signed off (run signoff-12, Gelnor-CSX releases, section
+Release 1.3.1). The following are estimates or not measured:
 
 * The memories have typical-only timing and power views. Paths into and out of
   them carry a 10% derate, and their power (44.1 of 78.4 mW at 1.2 GHz) and its share of
@@ -268,3 +269,65 @@ The speed grade's sign-off is open on one run of the locked bench at
   interpolation and not in a parent.
 * The LEF has no antenna data, because the kit has no antenna rules.
 * Scan capture, test patterns and fault coverage are not provided.
+
+Two-lane derivative
+-------------------
+
+``csx-2l`` is the block with two lanes (``LANES`` = 2). It has the ports,
+streams, registers and reset behaviour of ``csx``, and ``ID`` reads
+0x43535802 (Gelnor-CSX interface). It is not a release (Gelnor-CSX
+releases), and it does not fit release 1.2's place: the parent places and
+times it as a new block. The figures below are those of its first full pass
+in ``build/2l``, the sizes from run place-2l-1 and the pin positions read
+from the routed DEF (``build/2l/pnr/eco.def``).
+
+==========================  ============================================
+item                        value
+==========================  ============================================
+die                         184.140 x 185.220 um (34,106.4 um2), 3,410
+                            sites by 686 rows
+core                        183.708 x 184.680 um, with the ring of
+                            ``csx``: one row on the north and south, four
+                            sites on the west and east
+placement site, routing     as ``csx``
+supply                      ``VDD`` and ``VSS`` straps on M8 and M9, 1.6 um
+                            wide at a pitch of 10.8 um, 17 of each net on
+                            each layer
+signal pins                 1,081, on M4 (east and west) and M5 (north
+                            and south)
+==========================  ============================================
+
+=========  =====  =====  ==========================================  =====================================
+edge       layer  pins   ports                                       pin centres (um)
+=========  =====  =====  ==========================================  =====================================
+west       M4     550    ``curve_*``, ``clk_core``, ``rst_core_n``   y 53.628 (``curve_points[511]``) to
+                                                                     131.580 (``curve_valid``)
+east       M4     389    ``frame_*``, ``rec_*``                      y 4.524 (``rec_data[255]``) to
+                                                                     180.684 (``frame_valid``)
+south      M5     77     ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``       x 120.828 (``clk_cfg``) to
+                                                                     160.620 (``cfg_rdata[31]``)
+north      M5     65     ``scan_en``, ``scan_in[31:0]``,             x 46.764 (``scan_en``) to
+                         ``scan_out[31:0]``                          137.388 (``scan_out[31]``)
+=========  =====  =====  ==========================================  =====================================
+
+Lane 0 keeps the north band of ``csx`` and lane 1 takes the south band. The
+curve pins sit on the west edge between the west store macros of the two
+lanes, 550 pins at a pitch of 0.142 um (78.1 um) against 88.5 um in
+``csx``, with ``clk_core`` at y 90.108 um. Records and frame words leave on
+the east edge as before. The register port is placed on the south edge in
+the channel between lane 1's east store macro and the reorder-buffer column,
+which spans x 120.568 to 160.866 um, and its flops stand in the 24 rows
+above its pins. The scan pins stay in the middle of the north edge. The
+bands and the pin placement are described in the floorplan description
+(Gelnor-CSX floorplan, power grid and clocking, section Two-lane
+derivative).
+
+``clk_core`` runs at 0.909 ns (1.1 GHz) only, and ``clk_cfg`` at 4 ns as in
+``csx``. The constraints are those of ``csx`` at that period, so the port
+budgets are the same shares (409.1 ps in and 363.6 ps out on ``clk_core``).
+The tree stage has no arrival target at the port registers, because no
+arrival of release 1.2 applies to a new block.
+
+The hand-off views of ``csx-2l`` (LEF, timing models, SDC, netlist and
+parasitics) are not built yet, and ``make views-check`` has not been run on
+it.
