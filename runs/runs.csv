@@ -40,3 +40,7 @@ race-1,2026-12-24,simulation,,,,,,,,"locked bench reset parts 4 and 5 over seeds
 signoff-11,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"release 1.3 on commit 80013d1 from a clean clone beside the lock on a new machine: SIGNOFF PASS csx (28) and SIGNOFF OPEN csx-1g2 (25 passed; open on the tb/pending rows of the locked bench's race); runs/signoff.csv unchanged by --record; own checks PASS incl. views-compare over the model tables and the box-only read proof; release runs: csx PASS (29, record compared), csx-1g2 FAIL on the four pending checks only"
 race-2,2026-12-24,simulation,,,,,,,,"corrected locked bench (read and note of the curve on offer side by side) reset parts 4 and 5 over seeds 1-60 at 0.833 and 0.909 ns with the bound probe, commit 474a089: 0 of 240 fail on the race's message (61 at 0.833 ns still see curve_ready first); 4 fail the bench's mixed-case goal (part 4: 1 of 60 at 0.833 ns, 3 of 60 at 0.909 ns)"
 signoff-12,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"release 1.3.1 on commit dd64951 from a clean clone beside the lock with the corrected locked bench and empty tb/pending: SIGNOFF PASS csx (28) and SIGNOFF PASS csx-1g2 (29; bench 16/16, gatesim 24/24, coverage 97.9/96.5, mutants 100/90 at 0.833 ns); routed DEF sha256 equal to signoff-11's; runs/signoff.csv unchanged by --record; own checks PASS; release runs: csx PASS (29) and csx-1g2 PASS (30), record 19/19 each"
+synth-2l,2026-12-24,synthesis,-65,,,,,,80239,"two lanes at 0.909 ns, five builds (seeds and effort): estimates missed the clock by 65 to 242 ps; build of seed 1 taken (80,239 cells, 16,110 registers, 17,486.0 um2 with macros); the one-lane netlist stays byte-identical (c0a2e0f5...)"
+place-2l-1,2026-12-24,placement,27.8,0,16.8,2,,,,"two-lane derivative placed at 0.909 ns in its sized outline, then fixed at 184.140 x 185.220 um (3,410 sites x 686 rows, start 55.92%); 7,740 registers on site; trial global route 2 tracks over, 0 in the final report; floor check PASS and seen to fail on three bad inputs"
+lanes-1,2026-12-24,simulation,,,,,,,,"proposed bench change for two lanes: patched bench 12/12 at one lane (0.833, 0.909 ns) and two lanes (0.909 ns), patched gate check 12/12 at one and two lanes; faults: dispatch ignoring room and lane 1's gate held open caught by the patched bench, passed by the locked one"
+signoff-2l-1,2026-12-24,signoff,37.8,0,11.4,0,0,13533.1,80231,"first full pass of csx-2l on commit 4d3e108: SIGNOFF FAIL (27 passed; ir 26.5% at the reorder-buffer macros, which no M7 strap crossed; record has no row yet); bench 16/16, gatesim 24/24, coverage 99.4/99.5, mutants 96.7/85 on the locked bench alone; 103.4 mW"
