@@ -159,8 +159,8 @@ counted cells. ``VT_INPUT`` selects the input, by default the placed DEF.
 Unit benches
 ------------
 
-``make unit`` runs every bench under ``tests/unit`` (lane, emitter, front end,
-dispatch, reorder buffer, register port) alone in the simulator with the RTL
+``make unit`` runs every bench under ``tests/unit`` (lane, lane drain, emitter, front
+end, dispatch, reorder buffer, register port) alone in the simulator with the RTL
 and the renamed cell models. A bench passes when the simulator exits cleanly and its
 only verdict line is ``PASS`` with its own name. The target prints one line a
 bench and ``unit: N passed, M failed``, and fails on any failure or when no
@@ -173,6 +173,15 @@ and the register-port bench leaves the new output open; the box-only
 behaviour is the top-level bench's (``+test=box_only_suite``). Both benches
 failed CI once the change was folded into the RTL, before they were given
 the new port.
+
+The lane drain bench (``csx_lane_drain_tb``) queues curves of one depth
+behind a stalled leaf port and then drains them, checking every leaf's value
+and order. From the second curve on, the gap between curves must be exactly
+2, 5 and 11 cycles at depths 1 to 3, the lane schedule of the specification,
+and 1 or 2 cycles at depth 0. A lane whose queue-head read was skipped with
+two curves stored behind a stack word (a survivor of run signoff-2l-1's
+mutants) failed it on one gap (run mutants-2l-1). Drains that mix depths are
+not checked.
 
 The dispatch bench (``csx_dispatch_tb``) runs a dispatch at two lanes and one
 at three side by side against a model of the specification's rule (section
