@@ -44,3 +44,4 @@ synth-2l,2026-12-24,synthesis,-65,,,,,,80239,"two lanes at 0.909 ns, five builds
 place-2l-1,2026-12-24,placement,27.8,0,16.8,2,,,,"two-lane derivative placed at 0.909 ns in its sized outline, then fixed at 184.140 x 185.220 um (3,410 sites x 686 rows, start 55.92%); 7,740 registers on site; trial global route 2 tracks over, 0 in the final report; floor check PASS and seen to fail on three bad inputs"
 lanes-1,2026-12-24,simulation,,,,,,,,"proposed bench change for two lanes: patched bench 12/12 at one lane (0.833, 0.909 ns) and two lanes (0.909 ns), patched gate check 12/12 at one and two lanes; faults: dispatch ignoring room and lane 1's gate held open caught by the patched bench, passed by the locked one"
 signoff-2l-1,2026-12-24,signoff,37.8,0,11.4,0,0,13533.1,80231,"first full pass of csx-2l on commit 4d3e108: SIGNOFF FAIL (27 passed; ir 26.5% at the reorder-buffer macros, which no M7 strap crossed; record has no row yet); bench 16/16, gatesim 24/24, coverage 99.4/99.5, mutants 96.7/85 on the locked bench alone; 103.4 mW"
+signoff-2l-1b,2026-12-24,signoff,35.7,0,11.9,0,0,,,"csx-2l rebuilt on commit 0facb61 with M7 straps over the reorder-buffer column: partial runs only, power and ir PASS (drop 0.98% VDD, 1.07% VSS, 102.9 mW) and grid, routing, drc, lvs, slack PASS; no whole sign-off yet"

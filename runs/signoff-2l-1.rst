@@ -110,5 +110,19 @@ power and drop checks alone (``--only power,ir``, 29 minutes):
    figures: power_mw=102.88
 
 The drop is 1.07% on the worse rail, near the 1.2% that the plan expected.
-This is a partial run. The whole sign-off of the changed layout is not yet
-run, so ``csx-2l`` is not signed off.
+A second partial run on the same layout (``--only
+grid,routing,drc,lvs,slack``, 52 minutes beside other runs) passed all five:
+
+::
+
+   PASS  grid         7 of 7 items passed, 352 s
+   PASS  lvs          7 of 7 items passed, 527 s
+   PASS  slack        36 of 36 items passed, 1532 s
+   PASS  routing      6 of 6 items passed, 2301 s
+   PASS  drc          3 of 3 items passed, 3132 s
+   figures: wire_length_um=1.0102e+06 period_ns=0.909 setup_slack_ns=0.035672 hold_slack_ns=0.01189
+
+Setup is +35.7 ps and hold +11.9 ps. The other checks (among them gate
+simulation, equivalence and the clock and electrical checks on the rebuilt
+netlist, and the record) were not run on the changed layout, so ``csx-2l`` is
+not signed off.

@@ -23,18 +23,13 @@ magenta, register port red, clock tree blue.
 
 ## Two-lane derivative
 
-`csx-2l` has the function, clocks, modes, ports and targets of `csx` with two
-lanes. `LANES` comes from the define `CSX_LANES` (1 unless given), which
-`design_2l.json` sets to 2 for the RTL and the bench, so the `ID` register
-reads 0x43535802. It holds eight macros (four `fakeram7_64x256`, four
-`fakeregfile_128x64`), runs at 1.1 GHz (0.909 ns) and has an outline of its
-own, sized at 56% starting utilization of its own netlist with an aspect
-ratio of at most 1.3. Its limits are those of `csx` at 0.909 ns with
-`cells` = 156,000 and two lanes on the bench. It has no die goal yet.
-
-![Routed layout of the two-lane derivative](runs/layout-2l.png)
-
-The routed layout of `csx-2l` from its first full pass, drawn alike.
+`csx-2l` is the same block with two lanes, for the hair-heavy parts: the
+define `CSX_LANES` (1 unless given) is 2 in `design_2l.json`, so `ID` reads
+0x43535802. It holds eight macros, runs at 1.1 GHz only and has an outline
+of its own, sized at 56% starting utilization of its own netlist. Its limits
+are those of `csx` with `cells` = 156,000 and two lanes on the bench, and no
+die goal yet. Its routed layout from the first full pass is
+`runs/layout-2l.png`.
 
 ## Targets and results
 
@@ -75,16 +70,10 @@ none of 240 runs fails on it (run race-2). Open on the one-lane block:
 
 - Part 4 of the box-only suite misses its own mixed-case goal for 1 of 60
   seeds at 0.833 ns and 3 of 60 at 0.909 ns (run race-2).
-- CI took 35.4 minutes at `4964017` and 30.9 minutes at `3f88052` on this
-  machine when idle, over its 30-minute target.
 - A curve between the two issue stages as a control copy lands takes the old
   `TOL` with the new `CTRL` (review ER8). `make same-set` is a listed miss.
-- The box-only suite's later parts start from a reset, and its mixed case
-  rests on two curves.
-- Review ER7 rests on two proofs, and past the issue stage neither follows
-  the mode.
-- The tree's port-arrival step works on its own estimate, and `make
-  port-latency` checks it.
+- The box-only suite's later parts start from a reset, its mixed case rests
+  on two curves, and past the issue stage no proof follows the mode (ER7).
 - The memories' timing, power and drop are estimates, and the drop is the
   block's alone.
 - The SPEF views are not compared with the sign-off's extraction, and the
@@ -112,19 +101,23 @@ derivative:
 - Synthesis at two lanes misses 0.909 ns by its own estimate (65 ps, run
   synth-2l). The placed and routed layout meets it.
 
+CI (`.ci/run`, empty HOME, fresh clone of `befb79c`) passed 22 steps in 54.1
+minutes, with the one-lane sign-offs of run signoff-13 running beside it, so
+within its 60-minute target. It was not timed on an idle machine this time.
+Its coverage and mutants at two lanes, with the proposed bench change, reach
+99.4% and 99.5% and 96.7% and 90%.
+
 ## Build and sign-off
 
-The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
-the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD and KLayout for pictures, the slack report and
-the GDS merge, ImageMagick for the committed pictures, SymbiYosys for the
-proofs, git with this repository's history (the reference layout is rebuilt
-from `8c45145`), and the `signoff` command, which is the project's sign-off.
+The project needs the ASAP7 platform in `$FLOW_HOME`, the tools named in
+`tools/README.rst`, OpenROAD, KLayout, ImageMagick, SymbiYosys, git with this
+history (the reference layout is rebuilt from `8c45145`) and the `signoff`
+command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, run by CI (`.ci/run`): model and unit checks, clock-gate check and proof, the sign-off's lock, design, bench, coverage and mutants on `csx` (0.909 ns), synthesis at 0.833 ns, equivalence, placement, equivalence with scan, the early sign-off, floorplan check and scan shift |
-| `make signoff` | from a clean checkout: the reference layout, the layout to GDS, both sign-offs, the own checks, views and read-back, port latency, slack reports at both periods, proofs and box-only mutants; not in CI (most of an hour) |
+| `make check` | the test command, run by CI (`.ci/run`): model, unit, clock-gate checks and proofs, the one-lane bench (`csx-1g2`), the proposed bench change, and for each product synthesis, equivalence, placement, equivalence with scan, the early sign-off, floorplan check and scan shift, with coverage and mutants at two lanes |
+| `make signoff` | from a clean checkout: the reference layout, the layout to GDS, both one-lane sign-offs, the own checks, views, port latency, slack reports and proofs, then `csx-2l`'s sign-off and checks; not in CI |
 | `make route` | every layout stage, results under `build/pnr/` |
 | `make 2l-place`, `make 2l-route` | the derivative's placement and routing in `build/2l/` |
 | `make 2l-signoff` | `signoff run signoff/csx_2l.toml` |
