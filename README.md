@@ -64,7 +64,11 @@ in `doc/releases.rst`.
 ## Closed and open
 
 Release 1.3.1 is closed. Both grades end `SIGNOFF PASS`, and both release
-runs pass with the sign-off record compared (run signoff-12). The bench's
+runs pass with the sign-off record compared (run signoff-12). With the
+derivative's flow in place, `make signoff` from a clean clone of `0facb61`
+rebuilt the same routed DEF (`b5a0f995...`) and again gave `SIGNOFF PASS`
+for both grades and passing own checks (run signoff-13, stopped before the
+derivative's sign-off). The bench's
 race at 0.833 ns (review GR6) is gone with the corrected locked bench, and
 none of 240 runs fails on it (run race-2). Open on the one-lane block:
 
@@ -90,7 +94,8 @@ lay between two M7 strap pairs, and the record (no row yet). With the grid
 fixed the drop is 1.07%, by the power and drop checks alone. Open on the
 derivative:
 
-- A whole sign-off of the fixed layout, and its record row.
+- A whole sign-off of the fixed layout, and its record row. `make signoff`
+  runs it, but no run has reached it yet.
 - At two lanes the locked bench checks only lane 0's clock gates and fills
   no queue to its room limit (reviews LR1 and LR2). The proposed bench change
   (`make bench-lanes`, run lanes-1) adds both and is an extra bench of
