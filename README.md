@@ -1,13 +1,11 @@
 # Gelnor-CSX
 
-Gelnor-CSX is the hair-curve swept-primitive expander of one builder slice of
-a GPU's ray-tracing geometry builder. It accepts one cubic curve a cycle as
-four FP32 control points with radii, snaps it into a power-of-two frame of its
-own as 30-bit fixed point, picks a subdivision depth of 0 to 3 from the
-curve's largest second difference against a programmed tolerance, splits it
-depth-first by midpoint de Casteljau subdivision, and writes one 16-bit
-quantized linear swept sphere or axis-aligned box per subsegment into a
-reorder buffer that drains in order, two 128-bit records a cycle.
+Gelnor-CSX is the hair-curve swept-primitive expander of a GPU's ray-tracing
+geometry builder. It takes one cubic curve a cycle, converts it to fixed
+point in a frame of its own, picks a subdivision depth of 0 to 3 against a
+programmed tolerance, splits it by de Casteljau subdivision and writes one
+16-bit quantized swept sphere or box per subsegment into a reorder buffer
+that drains in order, two records a cycle.
 
 It is one flat hard macro on ASAP7. Release 1.3.1 (tag `v1.3.1` on
 `dd64951`) is the one-lane block, with one split lane, six SRAM macros and
@@ -54,8 +52,7 @@ die goal yet. Its routed layout from the first full pass is
 | mutants, all and control | 85% and 70% | 100% and 90% | 96.7% and 85% |
 | power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz | 103.4 mW at 1.1 GHz |
 
-One-lane coverage and mutants are the same at both periods. Power and drop are
-estimates on the memories' typical-only views. As a drop-in for release 1.2,
+Power and drop are estimates on the memories' typical-only views. As a drop-in for release 1.2,
 the one-lane block keeps 1.2's outline, pins and supply straps (0 changes),
 and its clock arrival at the port registers stays within 5 ps of 1.2's (+2.5
 ps at most, `make port-latency`). The full tables and the release history are
