@@ -84,3 +84,8 @@ max = 8.0
 [[goal]]
 figure = "bench_unsplit_latency_cycles"
 max = 20
+
+# outline fixed at the first full pass: 56% starting utilization of its own netlist, die 184.140 x 185.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 34106.5

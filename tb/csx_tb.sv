@@ -315,6 +315,13 @@ module csx_tb;
   int      accepted_slots = 0;
   bit      count_slots = 1'b0;
 
+  // Offers counted while the slots in use, by the bench's count, leave the allocator room for any curve. The
+  // drain count reaches the allocator a cycle late, so 240 keeps eight slots free with margin.
+  bit          lane_watch = 1'b0;
+  int unsigned lane_watch_records = 0;
+  int          lane_watch_offers = 0;
+  int          lane_watch_refusals = 0;
+
   always @(negedge rst_core_n) begin
     core_edges_since_fall = 0;
     core_low_cfg_edges = 0;
@@ -440,6 +447,11 @@ module csx_tb;
     frame_held_data = seen_frame_data;
 
     stalled_cycles = (curve_valid && seen_curve_ready !== 1'b1) ? stalled_cycles + 1 : 0;
+    if (lane_watch && curve_valid && accepted_slots - int'(records_count - lane_watch_records) <= 240) begin
+      lane_watch_offers++;
+      if (seen_curve_ready !== 1'b1)
+        lane_watch_refusals++;
+    end
 
     if (watch_armed && rst_core_n && (!sb.idle() || curve_queue.size() > 0)
         && core_cycle - last_progress_cycle > longint'(watch_limit)) begin
@@ -1426,6 +1438,74 @@ module csx_tb;
       fail($sformatf("%s: curve acceptance never stopped", what));
   endtask
 
+  // one lane's queue at its room limit, two lanes only
+  function automatic logic [511:0] curve_of_depth(input real tolerance, input control_t control, input int depth);
+    logic [511:0] points;
+    do
+      points = curve_for_depth(rng, 1.0, tolerance, control, depth);
+    while (int'(depth_under(points, control)) != depth);
+    return points;
+  endfunction
+
+  // From a core reset both lanes have room, so dispatch alternates and lane 0 takes the even curves. Depth-1
+  // curves with a depth-2 curve in ten there outrun lane 0 until its queue reaches the room limit, while lane 1
+  // takes depth-0 curves. The depth-0 curves behind them must go to lane 1 whenever lane 0 has no room, so an
+  // offer refused while the allocator has slots to spare fails the part: the frame port is held ready and lane 1
+  // stays below its limit. Depth-3 curves follow behind the full queue.
+  task automatic test_lane_fill(input real tolerance, input control_t control);
+    int first;
+    int first_deep;
+    longint start;
+
+    pulse_core_reset(core_reset_min);
+    wait_core_ready(600, "lanes: core reset");
+    wait_settled("lanes: core reset");
+    watch_limit = 2000;
+    accepted_slots = 0;
+    count_slots = 1'b1;
+    lane_watch_records = records_count;
+    lane_watch_offers = 0;
+    lane_watch_refusals = 0;
+    first = sb.serial;
+
+    for (int n = 0; n < 300; n++) begin
+      send_mixed(curve_of_depth(tolerance, control, n % 10 == 9 ? 2 : 1), n == 0);
+      send_mixed(curve_of_depth(tolerance, control, 0), 1'b0);
+    end
+    for (int n = 0; n < 200; n++)
+      send_mixed(curve_of_depth(tolerance, control, 0), 1'b0);
+    first_deep = sb.serial + curve_queue.size();
+    for (int n = 0; n < 200; n++)
+      send_mixed(curve_of_depth(tolerance, control, n % 8 == 0 ? 3 : 0), 1'b0);
+
+    start = core_cycle;
+    lane_watch = 1'b1;
+    while (sb.serial < first_deep && core_cycle - start < 4000)
+      @(posedge clk_core);
+    lane_watch = 1'b0;
+    count_slots = 1'b0;
+    $display("NOTE lanes: %0d curves taken in %0d cycles, %0d of %0d offers refused with slots to spare",
+             sb.serial - first, core_cycle - start, lane_watch_refusals, lane_watch_offers);
+    if (sb.serial < first_deep)
+      fail($sformatf("lanes: only %0d of %0d curves taken after %0d cycles", sb.serial - first, first_deep - first,
+                     core_cycle - start));
+    else if (lane_watch_offers < 400)
+      fail($sformatf("lanes: only %0d offers with slots to spare, the part did not keep the reorder buffer open",
+                     lane_watch_offers));
+    else if (lane_watch_refusals > 0)
+      fail($sformatf("lanes: %0d offers refused with slots to spare, dispatch did not pass curves to the lane with room",
+                     lane_watch_refusals));
+    else
+      pass_check();
+
+    wait_sent(8000, "lanes: depth-3 curves behind the full queue");
+    drain(8000, "lanes: depth-3 curves behind the full queue");
+    watch_limit = 20000;
+  endtask
+
+  logic [31:0] fill_id = '0;
+  bit          fill_id_read = 1'b0;
+
   task automatic test_fill();
     real tolerance;
     control_t control;
@@ -1435,6 +1515,14 @@ module csx_tb;
     program_control(fp32(tolerance), 2'd3);
     control = mirror_control();
     watch_limit = 20000;
+
+    // read while the first round runs, so that the core sees the same cycles as before
+    fork
+      begin
+        cfg_read(ADDR_ID, fill_id);
+        fill_id_read = 1'b1;
+      end
+    join_none
 
     for (int round = 0; round < 3; round++) begin
       watch_armed = 1'b0;
@@ -1482,6 +1570,14 @@ module csx_tb;
       send_mixed(curve_for_depth(rng, 1.0, tolerance, control, n % 5 == 0 ? 3 : 0), n % 11 == 0);
     wait_sent(40000, "depth-3 curves behind a full queue");
     drain(20000, "depth-3 curves behind a full queue");
+
+    wait (fill_id_read);
+    if (fill_id !== ID_VALUE)
+      fail($sformatf("ID reads %h, expected %h", fill_id, ID_VALUE));
+    if (fill_id[7:0] == 8'd2)
+      test_lane_fill(tolerance, control);
+    else
+      $display("NOTE lanes: skipped, the queue fill needs two lanes and ID reports %0d", fill_id[7:0]);
     watch_limit = 6000;
     check_counters("fill");
   endtask
