@@ -143,13 +143,13 @@ bench:
 VERIFY_JOBS ?= 8
 VERIFY_CONFIG ?= signoff/csx.toml
 VERIFY_OUT ?= build/signoff-verify
-verify: bench-lanes-tb
+verify:
 	signoff run $(VERIFY_CONFIG) -j $(VERIFY_JOBS) --only lock,design,bench,coverage,mutants --out $(VERIFY_OUT)
 
 # the set that CI runs: the one-lane block's bench and flow through
 # placement, then the derivative's coverage, mutants and flow through
 # placement
-CHECK_STEPS := model-check unit gate-check gate-proof gate-proof-2l bench bench-lanes synth equiv place equiv-place early \
+CHECK_STEPS := model-check unit gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l bench synth equiv place equiv-place early \
 	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
 
 check: $(CHECK_STEPS)
@@ -191,7 +191,7 @@ DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 SYNTH_DIR=$(DERIVATIVE_DI
 	$(MAKE) $(DERIVATIVE_VARS) $*
 
 # the derivative's whole sign-off on its routed layout
-2l-signoff: bench-lanes-tb
+2l-signoff:
 	$(MAKE) $(DERIVATIVE_VARS) route
 	$(SIGNOFF_2L) $(SIGNOFF_FLAGS)
 

@@ -232,8 +232,8 @@ and at the next falling edge it requires exactly one gated rising edge when a
 term was high and none when all were low. A run fails on a mismatch, and when
 either gate was never closed or never open outside reset. The same top asserts
 in every cycle that ``wr_pending`` is never high without a current segment, a
-queued curve or a pending right half. The top reads lane 0 and emitter 0
-only, at two lanes as well (see Two-lane derivative).
+queued curve or a pending right half. The top reads every lane and emitter;
+``make gate-check-2l`` runs it at two lanes (see Two-lane derivative).
 
 A copy of the RTL with ``hold_valid`` stuck at 1 in the lane's enable (a
 survivor of the sign-off's mutants) failed all 11 runs of the target. A copy
@@ -360,14 +360,14 @@ CI and the whole sign-off
 CI runs the steps that ``make check-steps`` prints, each as a make target of
 its own (``.ci/run``), and fails if any step fails. The steps are, in order:
 
-#. ``model-check``, ``unit``, ``gate-check``, ``gate-proof`` and
-   ``gate-proof-2l``
+#. ``model-check``, ``unit``, ``gate-check`` (one lane), ``gate-check-2l``,
+   ``bench-lanes-faults``, ``gate-proof`` and ``gate-proof-2l``
 #. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
-   configuration) and ``bench-lanes``
+   configuration)
 #. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
    ``floor-check`` and ``scan-shift`` for ``csx``
-#. ``2l-verify`` (lock, design, bench, coverage and mutants of ``csx-2l``,
-   whose configuration names the patched fill test as an extra bench)
+#. ``2l-verify`` (lock, design, bench, coverage and mutants of ``csx-2l``
+   on the locked bench)
 #. ``2l-synth``, ``2l-equiv``, ``2l-place``, ``2l-equiv-place``,
    ``2l-early``, ``2l-floor-check`` and ``2l-scan-shift``
 
@@ -517,28 +517,25 @@ failed on altered logs in each form.
 Two-lane derivative
 -------------------
 
-``csx-2l`` runs the locked bench unchanged, and at two lanes it misses two
-things (run lanes-1). The gate-check top reads lane 0 and emitter 0 only, so
-a lane 1 gate that stays open in idle cycles passes. No part brings a lane's
-queue to its room limit, because the two lanes share the 256 reorder-buffer
-slots, so a dispatch that sends a curve to a lane without room passes every
-run. The unit benches of the dispatch and the reorder buffer and ``make
-gate-proof-2l`` above cover the new logic alone, and a proposed change to
-the bench covers it in the whole block.
+At two lanes the former locked bench missed two things (run lanes-1). Its
+gate-check top read lane 0 and emitter 0 only, so a lane 1 gate that stayed
+open in idle cycles passed. No part brought a lane's queue to its room limit,
+because the two lanes share the 256 reorder-buffer slots, so a dispatch that
+sent a curve to a lane without room passed every run. The unit benches of
+the dispatch and the reorder buffer and ``make gate-proof-2l`` above cover
+the new logic alone. The project's change to the bench, which run lanes-1
+measured as a patch (commit 7189785), covers it in the whole block, and the
+lock has taken it unchanged (design review LR1 and LR2). ``csx-2l`` has no
+extra bench: the locked bench is its bench, and its coverage and mutants
+count the fill part.
 
-Proposed change to the locked bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change is a patch (``tests/lanes/lanes.patch``) that ``make
-bench-lanes-tb`` applies to copies of the bench and of its gate-check top in
-``build/lanes/tb``, so ``tb/`` stays as it is. The sign-off configuration of
-``csx-2l`` names the patched fill test (``+test=fill +seed=5``) as an extra
-bench, and ``make verify`` and ``make 2l-signoff`` build the copies first.
+The locked bench at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The gate-check top checks the gate of every lane and emitter and the
   ``wr_pending`` rule of every lane, and prints one ``GATES`` line and one
   note of the highest queue count for each lane. At one lane its ``GATES``
-  lines are those of ``make gate-check`` byte for byte (run lanes-1).
+  lines are those of the former gate check byte for byte (run lanes-1).
 * The fill test reads ``ID`` during its first round and fails on a value
   other than the bench's. When ``ID`` reports two lanes, a part follows the
   fill test's own. After a core reset it offers 300 pairs of a depth-1 curve
@@ -557,35 +554,45 @@ bench, and ``make verify`` and ``make 2l-signoff`` build the copies first.
   cycles. The depth-3 curves are then drained and checked. At one lane the
   part prints a note that it is skipped.
 
+Weaknesses of the part, which stay listed: it holds lane 0 at its room limit
+for 34 cycles of its 833-cycle window; its refusal count rests on lane 1
+staying below its limit in that window, which holds for the present lane
+schedule at every seed tried but would need a new count of pairs if the
+schedule changed; and a dispatch that ignores room is caught by the
+watchdog, not by a named check.
+
 ==========================  ==================================================  ===============================================
 target                      runs                                                passes when
 ==========================  ==================================================  ===============================================
+``gate-check-2l``           the design's twelve bench runs under the locked     every run exits cleanly with ``BENCH PASS`` and
+                            gate-check top at two lanes and 0.909 ns            no ``BENCH FAIL`` and prints one ``GATES`` line
+                                                                                for each of the two lanes
 ``bench-lanes``             the design's twelve bench runs in five sets: the    every run exits cleanly with ``BENCH PASS`` and
-                            patched bench at one lane at 0.833 and 0.909 ns     no ``BENCH FAIL``, and each gate-check run
-                            and at two lanes at 0.909 ns, and the patched gate  prints one ``GATES`` line per lane
-                            check at one and two lanes at 0.909 ns
-``bench-lanes-faults``      the fill test at two lanes and 0.909 ns on each     every fault run fails, and the locked bench's
-                            fault, under the patched bench, then the locked     runs are findings that are not judged
-                            bench and gate check over all twelve runs with the
-                            same faults
+                            locked bench at one lane at 0.833 and 0.909 ns      no ``BENCH FAIL``, and each gate-check run
+                            and at two lanes at 0.909 ns, and the gate check    prints one ``GATES`` line per lane
+                            at one and two lanes at 0.909 ns
+``bench-lanes-faults``      the fill test at two lanes and 0.909 ns on each     every fault run fails
+                            fault, under the locked bench or, for the gate
+                            fault, its gate-check top
 ==========================  ==================================================  ===============================================
 
-Both targets run three simulations side by side (``LANES_PARALLEL``), print a
-line for each run and a total for each set, and write them to
-``build/lanes/bench.txt`` and ``build/lanes/faults.txt``. A fault run that
-passes is printed as ``MISSED`` and fails the target. Each fault is a patch
-in ``tests/lanes/faults``, applied to a copy of ``rtl/``. The target requires
-only that the run fail. The table gives what caught each fault in run
-lanes-1, where the locked bench passed all twelve runs with each of them.
+``bench-lanes`` and ``bench-lanes-faults`` run three simulations side by side
+(``LANES_PARALLEL``), print a line for each run and a total for each set, and
+write them to ``build/lanes/bench.txt`` and ``build/lanes/faults.txt``. A
+fault run that passes is printed as ``MISSED`` and fails the target. Each
+fault is a patch in ``tests/lanes/faults``, applied to a copy of ``rtl/``.
+The target requires only that the run fail; the table gives what caught each
+fault. In run lanes-1 the former locked bench passed all twelve runs with
+each of them.
 
 ===========================  ==============================================  ===================================================
-fault                        change                                          caught in run lanes-1 by
+fault                        change                                          caught by
 ===========================  ==============================================  ===================================================
 ``dispatch_ignores_room``    the lane at the turn takes every curve,         the watchdog, after the full queue overflows and
                              with room or without                            no transfer follows for 2,000 cycles
 ``dispatch_waits_for_turn``  a curve waits until the lane at the turn has    the refusal count (208 offers refused)
                              room, instead of going to the other lane
-``lane1_gate_open``          the test enable of lane 1's gate is held high   the patched gate check on lane 1's gate
+``lane1_gate_open``          the test enable of lane 1's gate is held high   the gate check on lane 1's gate
 ===========================  ==============================================  ===================================================
 
 Floorplan check

@@ -561,8 +561,9 @@ second lane.
      - A change to the locked bench gives the gate check monitors and
        assertions for every lane and leaves its one-lane output as it is.
        The change goes into the lock before the derivative is closed.
-     - ``make bench-lanes``: the changed gate check at one and two lanes;
-       ``make bench-lanes-faults``: lane 1's gate held open must fail it
+     - ``make gate-check`` and ``make gate-check-2l``: the locked gate
+       check at one and two lanes; ``make bench-lanes-faults``: lane 1's
+       gate held open must fail it
    * - LR2
      - At two lanes no part of the locked bench fills a lane's queue to its
        room limit.
@@ -579,12 +580,12 @@ second lane.
        depth-2 curve in every ten, while the other lane takes depth-0
        curves and must keep receiving them. Depth-3 curves then follow
        behind the full queue. The bench keeps its twelve runs and 40 s, and
-       the changed bench runs as an extra bench of ``csx-2l`` until the lock
-       takes it.
+       the changed bench ran as an extra bench of ``csx-2l`` until the lock
+       took it.
      - The fill section in ``make bench-lanes`` at one and two lanes;
-       ``make bench-lanes-faults``: a dispatch that ignores room must fail
-       it; coverage and mutants of ``csx-2l`` with the changed bench as an
-       extra bench
+       ``make bench-lanes-faults``: a dispatch that ignores room and one
+       that waits for its turn must fail it; the bench, coverage and
+       mutants of ``csx-2l``
    * - LR3
      - The derivative's ``cells`` setting admits three times its planned
        size.

@@ -22,13 +22,3 @@ vars = { CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "909" }
-
-# The proposed change to the locked bench for two lanes (make bench-lanes-tb
-# writes it): the fill test holds one lane's queue at its room limit while the
-# other keeps receiving, then sends depth-3 curves behind the full queue.
-[[extra_bench]]
-top = "csx_tb"
-files = ["model/csx_model_pkg.sv", "tb/csx_tb_pkg.sv", "build/lanes/tb/csx_tb.sv"]
-defines = { CSX_LANES = "2" }
-plusargs = ["+test=fill +seed=5"]
-timescale = "1ns/1ps"

@@ -1,27 +1,37 @@
-.PHONY: gate-check gate-proof gate-proof-2l copy-reset-proof box-only-read-proof
+.PHONY: gate-check gate-check-2l gate-proof gate-proof-2l copy-reset-proof box-only-read-proof
 
 GATE_DIR := build/gate
 FORMAL_DIR := build/formal
 
-# Every run of the bench again, under a top that also checks the clock gates of
-# lane 0 and its emitter through the hierarchy, which the sign-off bench may not
-# reach.
+# Every run of the bench again, under the locked top that also checks the
+# clock gates of every lane and emitter through the hierarchy, which the
+# sign-off bench may not reach: at one lane at the design's period, and at two
+# lanes (gate-check-2l) at the derivative's. Each run prints a GATES line for
+# every lane.
+GATE_LANES ?= 1
+GATE_DEFINES = $(if $(filter-out 1,$(GATE_LANES)),+define+CSX_LANES=$(GATE_LANES))
+GATE_PERIOD ?= $$($(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]')
+
 gate-check: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
 	mkdir -p $(GATE_DIR)
 	$(DESIGN_FIELD) '"\n".join(d["bench"]["plusargs"])' > $(GATE_DIR)/runs.txt
-	period=$$($(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]'); \
+	period=$(GATE_PERIOD); \
 	failed=0; \
 	while read -r run; do \
 		log=$(GATE_DIR)/$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
 		if $(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top csx_gate_check $(addprefix -v ,$^) \
-				$(BENCH_FILES) tb/csx_gate_check.sv $$run +period_ns=$$period > $$log 2>&1 \
-			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^GATES' $$log; then \
-			echo "pass $$run: $$(grep '^GATES' $$log)"; \
+				$(GATE_DEFINES) $(BENCH_FILES) tb/csx_gate_check.sv $$run +period_ns=$$period > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& [ "$$(grep -c '^GATES' $$log)" = $(GATE_LANES) ]; then \
+			echo "pass $$run at $$period ns: $$(grep '^GATES' $$log | paste -sd ';')"; \
 		else \
-			echo "FAIL $$run ($$log)"; failed=1; \
+			echo "FAIL $$run at $$period ns ($$log)"; failed=1; \
 		fi; \
 	done < $(GATE_DIR)/runs.txt; \
 	[ $$failed = 0 ]
+
+gate-check-2l:
+	$(MAKE) gate-check GATE_LANES=2 GATE_DIR=build/gate-2l GATE_PERIOD=0.909
 
 # No store write is pending in a lane without other work, by k-induction from
 # reset. The emitter with its gate equals the emitter with the gate always
