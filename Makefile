@@ -159,18 +159,20 @@ check-steps:
 
 # the whole sign-off from a clean build: the reference layout of release 1.1
 # for the drop-in comparison, the layout, both grades' sign-offs and then the
-# project's own checks, then the two-lane derivative's sign-off and checks
+# project's own checks, then the two-lane derivative's sign-off, checks and
+# views
 signoff: reference-check $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_1G2) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k floor-check xprop scan-shift SCAN_DB=$(FINAL_ODB) vt-mix VT_INPUT=$(FINAL_DEF) || status=1; \
-	$(MAKE) -k views views-check port-latency || status=1; \
+	$(MAKE) -k views views-check port-latency interface-latency || status=1; \
 	$(MAKE) -k slack-report slack-report-1g1 || status=1; \
 	$(MAKE) -k copy-reset-proof box-only-read-proof box-only-mutants || status=1; \
 	$(MAKE) 2l-signoff || status=1; \
 	$(MAKE) -k gate-proof-2l 2l-floor-check 2l-xprop 2l-scan-shift SCAN_DB=$(DERIVATIVE_DIR)/pnr/eco.odb \
 		2l-vt-mix VT_INPUT=$(DERIVATIVE_DIR)/pnr/eco.def || status=1; \
+	$(MAKE) -k 2l-views 2l-views-check 2l-interface-latency || status=1; \
 	exit $$status
 
 # two-lane derivative
@@ -185,7 +187,8 @@ DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 SYNTH_DIR=$(DERIVATIVE_DI
 	PNR_DIR=$(DERIVATIVE_DIR)/pnr PNR_SETTINGS=flow/settings_2l.tcl \
 	CHECKS_DIR=$(DERIVATIVE_DIR)/checks SIGNOFF_EARLY='$(SIGNOFF_2L)' EARLY_OUT=$(DERIVATIVE_DIR)/signoff-early \
 	PUBLISHED_LAYOUT=runs/layout-2l.png PUBLISHED_LANE=doc/lane-band-2l.png \
-	VERIFY_CONFIG=signoff/csx_2l.toml VERIFY_OUT=$(DERIVATIVE_DIR)/signoff-verify
+	VERIFY_CONFIG=signoff/csx_2l.toml VERIFY_OUT=$(DERIVATIVE_DIR)/signoff-verify \
+	VIEWS_DIR=$(DERIVATIVE_DIR)/views VIEWS_1G1=
 
 2l-%: FORCE
 	$(MAKE) $(DERIVATIVE_VARS) $*

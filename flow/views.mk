@@ -2,12 +2,15 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
+# the one-lane layout also carries the 1.1 GHz grade's constraints; the
+# derivative has one grade, at its own period
+VIEWS_1G1 ?= 1
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,csx.gds csx.lef csx.v columns.tcl displacement.rpt \
 	$(foreach corner,$(VIEW_CORNERS),csx_$(corner).lib csx_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),csx_$(mode).sdc csx_1g1_$(mode).sdc))
+	$(foreach mode,$(VIEW_MODES),csx_$(mode).sdc $(if $(VIEWS_1G1),csx_1g1_$(mode).sdc)))
 
-VIEWS_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+VIEWS_ENV = PNR_RESULTS=$(ROUTE_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(FINAL_ODB)
 
 .PHONY: views views-check views-compare
@@ -37,33 +40,33 @@ $(VIEWS_DIR)/columns.tcl: flow/columns.tcl
 # The displacement report reads 10_detail_place.odb in the folder that
 # PNR_RESULTS names, so a folder of its own holds the final database under
 # that name, beside the scripted sites.
-$(VIEWS_DIR)/displacement.rpt: flow/report_displacement.tcl flow/settings.tcl $(FINAL_ODB)
+$(VIEWS_DIR)/displacement.rpt: flow/report_displacement.tcl flow/settings.tcl $(PNR_SETTINGS) $(FINAL_ODB)
 	mkdir -p $(VIEWS_WORK)/placement
 	ln -sfn $(abspath $(FINAL_ODB)) $(VIEWS_WORK)/placement/10_detail_place.odb
 	ln -sfn $(abspath $(ROUTE_DIR)/columns.sites) $(VIEWS_WORK)/placement/columns.sites
-	PNR_RESULTS=$(VIEWS_WORK)/placement PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	PNR_RESULTS=$(VIEWS_WORK)/placement PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
 		$(PNR) -no_init -exit flow/report_displacement.tcl > $(VIEWS_WORK)/displacement.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/displacement.log; exit 1; }
 	cp $(VIEWS_WORK)/placement/displacement.rpt $@
 
-$(VIEWS_DIR)/csx.lef: flow/views_lef.tcl flow/views_common.tcl flow/settings.tcl $(FINAL_ODB)
+$(VIEWS_DIR)/csx.lef: flow/views_lef.tcl flow/views_common.tcl flow/settings.tcl $(PNR_SETTINGS) $(FINAL_ODB)
 	$(call views_stage,views_lef,lef)
 
 $(addprefix $(VIEWS_DIR)/,$(foreach corner,$(VIEW_CORNERS),csx_$(corner).spef)) &: \
-		flow/views_spef.tcl flow/views_common.tcl flow/settings.tcl $(FINAL_ODB)
+		flow/views_spef.tcl flow/views_common.tcl flow/settings.tcl $(PNR_SETTINGS) $(FINAL_ODB)
 	$(call views_stage,views_spef,spef)
 
 # one session a corner, since with both loaded the fast model takes slow delays
-$(VIEWS_DIR)/csx_%.lib: flow/views_lib.tcl flow/views_common.tcl flow/settings.tcl constraints/func.sdc \
+$(VIEWS_DIR)/csx_%.lib: flow/views_lib.tcl flow/views_common.tcl flow/settings.tcl $(PNR_SETTINGS) constraints/func.sdc \
 		$(FINAL_ODB) $(VIEWS_DIR)/csx_%.spef
 	$(call views_stage,views_lib,lib_$*,VIEWS_CORNER=$*)
 
 # the 1.1 GHz grade's constraints on the same layout
-$(VIEWS_DIR)/csx_1g1_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl constraints/%.sdc \
+$(VIEWS_DIR)/csx_1g1_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl $(PNR_SETTINGS) constraints/%.sdc \
 		$(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
 	$(call views_stage,views_sdc,sdc_1g1_$*,VIEWS_MODE=$* VIEWS_SDC_NAME=csx_1g1_$* CORE_PERIOD=909)
 
-$(VIEWS_DIR)/csx_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl constraints/%.sdc \
+$(VIEWS_DIR)/csx_%.sdc: flow/views_sdc.tcl flow/views_common.tcl flow/settings.tcl $(PNR_SETTINGS) constraints/%.sdc \
 		$(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
 	$(call views_stage,views_sdc,sdc_$*,VIEWS_MODE=$*)
 
@@ -100,4 +103,24 @@ views-check: $(VIEWS)
 	$(call views_check_step,views_check,,abstract); \
 	$(foreach mode,$(VIEW_MODES),$(call views_check_step,views_check_netlist,VIEWS_MODE=$(mode),netlist_$(mode));) \
 	$(foreach corner,$(VIEW_CORNERS),$(call views_compare_step,$(corner));) \
+	exit $$status
+
+# Mean clock arrival at each interface's port registers, at SS and FF, one
+# session a corner, from the routed database and its SPEF views: the
+# insertion delay that a parent balances against. The one-lane block's
+# port-latency compares the same figures with release 1.2's.
+INTERFACE_LATENCY := $(VIEWS_WORK)/latency
+
+.PHONY: interface-latency
+interface-latency: $(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
+	rm -rf $(INTERFACE_LATENCY)
+	mkdir -p $(INTERFACE_LATENCY)
+	status=0; \
+	$(foreach corner,$(VIEW_CORNERS),\
+		PNR_RESULTS=$(INTERFACE_LATENCY) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
+		VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(INTERFACE_LATENCY) VIEWS_DB=$(FINAL_ODB) VIEWS_CORNER=$(corner) \
+		LATENCY_RESULT=$(INTERFACE_LATENCY)/$(corner).txt \
+		$(PNR) -no_init -exit flow/port_latency.tcl > $(INTERFACE_LATENCY)/$(corner).log 2>&1 \
+		|| { status=1; echo "$(corner) stopped ($(INTERFACE_LATENCY)/$(corner).log)"; tail -5 $(INTERFACE_LATENCY)/$(corner).log; }; \
+		grep '^interface ' $(INTERFACE_LATENCY)/$(corner).txt | sed 's/^/$(corner) /' || status=1;) \
 	exit $$status
