@@ -149,7 +149,7 @@ verify:
 # the set that CI runs: the one-lane block's bench and flow through
 # placement, then the derivative's coverage, mutants and flow through
 # placement
-CHECK_STEPS := model-check unit gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l bench synth equiv place equiv-place early \
+CHECK_STEPS := model-check unit unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l bench synth equiv place equiv-place early \
 	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
 
 check: $(CHECK_STEPS)

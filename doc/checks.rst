@@ -179,9 +179,13 @@ behind a stalled leaf port and then drains them, checking every leaf's value
 and order. From the second curve on, the gap between curves must be exactly
 2, 5 and 11 cycles at depths 1 to 3, the lane schedule of the specification,
 and 1 or 2 cycles at depth 0. A lane whose queue-head read was skipped with
-two curves stored behind a stack word (a survivor of run signoff-2l-1's
-mutants) failed it on one gap (run mutants-2l-1). Drains that mix depths are
-not checked.
+two curves stored behind a stack word (a survivor of the sign-off's mutants
+of ``csx-2l`` in lane 1, whose twin in lane 0 the locked bench catches)
+failed it on one gap (runs mutants-2l-1 and mutants-2l-2). ``make
+unit-faults`` applies that mutant (``tests/unit/faults``) to a copy of the
+RTL and requires the bench to end with its own ``FAIL`` line; a run that does
+not build or gives no verdict fails the target, and a patch that changes
+nothing failed it. Drains that mix depths are not checked.
 
 The dispatch bench (``csx_dispatch_tb``) runs a dispatch at two lanes and one
 at three side by side against a model of the specification's rule (section
@@ -360,7 +364,7 @@ CI and the whole sign-off
 CI runs the steps that ``make check-steps`` prints, each as a make target of
 its own (``.ci/run``), and fails if any step fails. The steps are, in order:
 
-#. ``model-check``, ``unit``, ``gate-check`` (one lane), ``gate-check-2l``,
+#. ``model-check``, ``unit``, ``unit-faults``, ``gate-check`` (one lane), ``gate-check-2l``,
    ``bench-lanes-faults``, ``gate-proof`` and ``gate-proof-2l``
 #. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
    configuration)
@@ -585,15 +589,20 @@ The target requires only that the run fail; the table gives what caught each
 fault. In run lanes-1 the former locked bench passed all twelve runs with
 each of them.
 
-===========================  ==============================================  ===================================================
-fault                        change                                          caught by
-===========================  ==============================================  ===================================================
-``dispatch_ignores_room``    the lane at the turn takes every curve,         the watchdog, after the full queue overflows and
-                             with room or without                            no transfer follows for 2,000 cycles
-``dispatch_waits_for_turn``  a curve waits until the lane at the turn has    the refusal count (208 offers refused)
-                             room, instead of going to the other lane
-``lane1_gate_open``          the test enable of lane 1's gate is held high   the gate check on lane 1's gate
-===========================  ==============================================  ===================================================
+=============================  ==============================================  ===================================================
+fault                          change                                          caught by
+=============================  ==============================================  ===================================================
+``dispatch_ignores_room``      the lane at the turn takes every curve,         the watchdog, after the full queue overflows and
+                               with room or without                            no transfer follows for 2,000 cycles
+``dispatch_waits_for_turn``    a curve waits until the lane at the turn has    the refusal count (208 offers refused)
+                               room, instead of going to the other lane
+``lane1_gate_open``            the test enable of lane 1's gate is held high   the gate check on lane 1's gate
+``lane0_busy_hold_stuck``      lane 0's ``hold_valid`` stuck at 1 in its       the gate check on lane 0's gate
+                               gate's busy term (a survivor of the sign-off's
+                               mutants, run mutants-2l-2)
+``lane1_gate_in_valid_stuck``  lane 1's ``in_valid`` stuck at 1 in its gate's  the gate check on lane 1's gate
+                               enable (a survivor, run mutants-2l-2)
+=============================  ==============================================  ===================================================
 
 Floorplan check
 ~~~~~~~~~~~~~~~

@@ -78,6 +78,31 @@ unit: $(CHECKS_DIR)/cells/SEQ_L.v
 	echo "unit: $$passed passed, $$failed failed"; \
 	[ $$passed -ne 0 ] && [ $$failed -eq 0 ]
 
+# Each patch in tests/unit/faults is a survivor of a sign-off's mutants that a
+# unit bench catches. It applies to a copy of the RTL, and the bench must end
+# with its own FAIL line: a run that does not build or ends without a verdict
+# fails the target too.
+UNIT_FAULTS := second_read_skipped:csx_lane_drain_tb
+UNIT_FAULT_DIR = $(CHECKS_DIR)/unit_faults
+
+.PHONY: unit-faults
+unit-faults: $(CHECKS_DIR)/cells/SEQ_L.v
+	rm -rf $(UNIT_FAULT_DIR)
+	status=0; \
+	for pair in $(UNIT_FAULTS); do \
+		fault=$${pair%%:*}; bench=$${pair#*:}; dir=$(UNIT_FAULT_DIR)/$$fault; \
+		mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		patch -p1 --batch --quiet --no-backup-if-mismatch -d $$dir < tests/unit/faults/$$fault.patch || { status=1; continue; }; \
+		$(SIM_RUN) --top $$bench -v $< $$dir/rtl/macros/*.sv $$(ls rtl/*.sv | sed "s|^rtl/|$$dir/rtl/|") \
+			model/csx_model_pkg.sv $(UNIT_DIR)/$$bench.sv > $$dir/$$bench.log 2>&1 || true; \
+		if [ "$$(grep -E '^(PASS|FAIL)( |$$)' $$dir/$$bench.log)" = "FAIL $$bench" ]; then \
+			echo "caught $$fault by $$bench: $$(grep -m1 '^ERROR' $$dir/$$bench.log)"; \
+		else \
+			echo "MISSED $$fault: $$bench gave no FAIL verdict ($$dir/$$bench.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # Listed miss (review ER8): one control state for every curve, which the RTL
 # does not keep when a copy lands between the two issue stages. This run fails.
 .PHONY: same-set

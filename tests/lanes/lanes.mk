@@ -32,9 +32,11 @@ bench-lanes: $(LANES_DIR)/runs.txt $(SIM_CELLS)
 		| tee $(LANES_DIR)/bench.txt
 
 # Each fault applies to its own copy of the RTL and must fail the locked bench
-# at two lanes: the dispatch faults in the fill test, the open gate in the
-# gate check.
-LANES_FAULTS := dispatch_ignores_room dispatch_waits_for_turn lane1_gate_open
+# at two lanes: the dispatch faults in the fill test, the gate faults in the
+# gate check. The last two are survivors of csx-2l's sign-off mutants (run
+# mutants-2l-2), each confined to one lane.
+LANES_GATE_FAULTS := lane1_gate_open lane0_busy_hold_stuck lane1_gate_in_valid_stuck
+LANES_FAULTS := dispatch_ignores_room dispatch_waits_for_turn $(LANES_GATE_FAULTS)
 LANES_FAULT_RUN := +test=fill +seed=5
 lanes_fault_files = $(patsubst rtl/%,$(LANES_DIR)/faults/$1/rtl/%,$2)
 
@@ -52,7 +54,7 @@ $(LANES_DIR)/faults/%/patched: tests/lanes/faults/%.patch $(RTL)
 bench-lanes-faults: $(LANES_DIR)/runs.txt $(SIM_CELLS) $(foreach fault,$(LANES_FAULTS),$(LANES_DIR)/faults/$(fault)/patched)
 	{ $(call lanes_fault,dispatch_ignores_room,$(BENCH_TOP)); \
 	  $(call lanes_fault,dispatch_waits_for_turn,$(BENCH_TOP)); \
-	  $(call lanes_fault,lane1_gate_open,csx_gate_check,tb/csx_gate_check.sv); \
+	  $(foreach fault,$(LANES_GATE_FAULTS),$(call lanes_fault,$(fault),csx_gate_check,tb/csx_gate_check.sv);) \
 	} > $(LANES_DIR)/faults.jobs
 	python3 tests/lanes/lanes_runs.py --parallel $(LANES_PARALLEL) --out $(LANES_DIR)/faults $(LANES_DIR)/faults.jobs \
 		| tee $(LANES_DIR)/faults.txt
