@@ -1,21 +1,22 @@
 Gelnor-CSX integration notes
 ============================
 
-``csx`` is one flat hard macro on ASAP7 with two clocks, two asynchronous
-resets, one supply pair and 32 scan chains. Twelve copies are placed on the
-chip, one per builder slice. These notes give what a parent needs to place,
-supply, clock, constrain and test a copy. They describe release 1.3.1, the
-1.2 GHz grade of release 1.2: the same function, outline, pins, pin order,
-supply straps and clock arrival at the port registers as 1.2, so a copy
-drops into 1.2's place. Release 1.3.1 is release 1.3 (same design and
-layout) signed off with the corrected locked bench. The figures are those of
-run signoff-12, from a clean build of commit ``dd64951`` (every recorded
-figure as in runs signoff-10 and signoff-11); the block is signed off at
-1.2 GHz and at 1.1 GHz (Gelnor-CSX releases, section Release 1.3.1). The
-views are built from the routed layout (``make views``, below
-``build/views``). The ports and their protocols are specified in the
-interface description (Gelnor-CSX interface). The two-lane derivative
-``csx-2l`` is described at the end.
+Release 2.0 holds two products, each one flat hard macro on ASAP7: the
+one-lane block ``csx`` and the two-lane derivative ``csx-2l``. These notes
+give what a parent needs to place, supply, clock, constrain and test a copy
+of each. ``csx`` has two clocks, two asynchronous resets, one supply pair and
+32 scan chains; twelve copies are placed on the chip, one per builder slice.
+Its layout is that of release 1.3.1, the 1.2 GHz grade of release 1.2: the
+same function, outline, pins, pin order, supply straps and clock arrival at
+the port registers as 1.2, so a copy drops into 1.2's place, and it is
+signed off at 1.2 GHz and at 1.1 GHz. Its figures below are those of run
+signoff-12 from a clean build of commit ``dd64951``, which run signoff-14
+(commit ``8f4f2db``, release 2.0) repeated on the same routed DEF with every
+recorded figure unchanged (Gelnor-CSX releases, sections Release 2.0 and
+Release 1.3.1). The views are built from the routed layout (``make views``,
+below ``build/views``). The ports and their protocols are specified in the
+interface description (Gelnor-CSX interface). ``csx-2l`` is described at
+the end, with its own views below ``build/2l/views``.
 
 Outline and pins
 ----------------
@@ -48,7 +49,8 @@ edge. The pin order along each edge is given in the floorplan description
 (Gelnor-CSX floorplan, power grid and clocking, section Pins). Every data
 input drives one ``BUFx2_ASAP7_75t_L`` beside its pin, so each input pin sees
 the same small load, and the register file sits beside its pins at the west
-end of the south edge. The die is a whole number of sites (2,792) and rows (542), so copies
+end of the south edge. The die is a whole number of sites (2,792) and rows
+(542), so copies
 abut on the placement grid.
 
 The LEF blocks M1 to M7 over the whole outline. The parent routes no signal
@@ -66,7 +68,8 @@ the block's own drop is 1.24% on ``VDD`` (7.80 mV) and 1.25% on ``VSS``
 macros, at 1.2 GHz (1.14% and 1.15% at 1.1 GHz), at the hair
 workload. The drop of the parent's grid and bumps adds to these, so the
 parent has 0.76 points of the 2% left on ``VDD`` and 0.75 on ``VSS`` for the
-same limit on the whole path at 1.2 GHz. The memories' power, and so part of the drop, rests on their
+same limit on the whole path at 1.2 GHz. The memories' power, and so part of
+the drop, rests on their
 typical-only views and is an estimate.
 
 Power at the hair workload (``+test=workload``) at SS is 78.4 mW at 1.2 GHz,
@@ -254,8 +257,9 @@ only between shift and capture.
 Open items
 ----------
 
-Both grades are signed off (run signoff-12, Gelnor-CSX releases, section
-Release 1.3.1). The following are estimates or not measured:
+Both grades are signed off (runs signoff-12 and signoff-14, Gelnor-CSX
+releases, sections Release 1.3.1 and Release 2.0). The following are
+estimates or not measured, for both products:
 
 * The memories have typical-only timing and power views. Paths into and out of
   them carry a 10% derate, and their power (44.1 of 78.4 mW at 1.2 GHz) and its share of
@@ -273,26 +277,57 @@ Release 1.3.1). The following are estimates or not measured:
 Two-lane derivative
 -------------------
 
-``csx-2l`` is the block with two lanes (``LANES`` = 2). It has the ports,
-streams, registers and reset behaviour of ``csx``, and ``ID`` reads
-0x43535802 (Gelnor-CSX interface). It is not a release (Gelnor-CSX
-releases), and it does not fit release 1.2's place: the parent places and
-times it as a new block. The figures below are those of its first full pass
-in ``build/2l``, the sizes from run place-2l-1 and the pin positions read
-from the routed DEF (``build/2l/pnr/eco.def``).
+``csx-2l`` is the block with two lanes (``LANES`` = 2, from the define
+``CSX_LANES`` in ``design_2l.json``), for the hair-heavy parts of the chip.
+It has the ports, streams, registers, resets, scan ports and budgets of
+``csx``, and ``ID`` reads 0x43535802 (0x43535801 in ``csx``; Gelnor-CSX
+interface). It runs at 1.1 GHz only. It does not fit release 1.2's place:
+the parent places, supplies and times it as a new block. Its figures are
+those of run signoff-14 (a clean build of commit ``8f4f2db``), whose routed DEF
+has sha256 ``4c18f55f...``. Its views are built by ``make 2l-views`` below
+``build/2l/views`` and read back by ``make 2l-views-check``, beside the
+one-lane views below ``build/views``, which are unchanged.
+
+What differs from ``csx``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ===============================  ===============================
+item                            ``csx`` (and ``csx-1g2``)        ``csx-2l``
+==============================  ===============================  ===============================
+lanes, ``ID``                   1, 0x43535801                    2, 0x43535802
+``clk_core``                    0.833 ns, 0.909 ns also          0.909 ns only
+                                signed off
+die                             150.768 x 146.340 um             184.140 x 185.220 um
+                                (22,063.4 um2)                   (34,106.4 um2), 3,410 sites by
+                                                                 686 rows, aspect 1.005
+memory macros                   6                                8
+supply straps per net, M8/M9    13 or 14 / 14                    17 / 17
+curve pins on the west edge     88.5 um span                     78.1 um span, between the two
+                                                                 lanes' west store macros
+register port pins              south edge, west end             south edge, x 120.8 to 160.6 um
+mean ``clk_core`` arrival at    227.1 ps SS, 138.0 ps FF         278.6 ps SS, 169.6 ps FF
+the curve port registers
+hair cycles per curve           5.0                              2.5 (with two lanes; the goal is at most 8 for cycles times lanes)
+power, hair workload, SS        73.0 mW at 1.1 GHz               102.9 mW at 1.1 GHz
+scan                            32 chains, 11,455 flops          32 chains, 16,110 flops
+==============================  ===============================  ===============================
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================  ============================================
 item                        value
 ==========================  ============================================
 die                         184.140 x 185.220 um (34,106.4 um2), 3,410
-                            sites by 686 rows
+                            sites by 686 rows, a whole number of each
 core                        183.708 x 184.680 um, with the ring of
                             ``csx``: one row on the north and south, four
                             sites on the west and east
-placement site, routing     as ``csx``
+placement site, routing     as ``csx``: rows of 0.27 um, signals on M2 to
+                            M7, M1 to M7 blocked in the LEF
 supply                      ``VDD`` and ``VSS`` straps on M8 and M9, 1.6 um
-                            wide at a pitch of 10.8 um, 17 of each net on
-                            each layer
+                            wide at a pitch of 10.8 um, 17 pin shapes of
+                            each net on each layer
 signal pins                 1,081, on M4 (east and west) and M5 (north
                             and south)
 ==========================  ============================================
@@ -312,22 +347,122 @@ north      M5     65     ``scan_en``, ``scan_in[31:0]``,             x 46.764 (`
 
 Lane 0 keeps the north band of ``csx`` and lane 1 takes the south band. The
 curve pins sit on the west edge between the west store macros of the two
-lanes, 550 pins at a pitch of 0.142 um (78.1 um) against 88.5 um in
-``csx``, with ``clk_core`` at y 90.108 um. Records and frame words leave on
-the east edge as before. The register port is placed on the south edge in
-the channel between lane 1's east store macro and the reorder-buffer column,
-which spans x 120.568 to 160.866 um, and its flops stand in the 24 rows
-above its pins. The scan pins stay in the middle of the north edge. The
-bands and the pin placement are described in the floorplan description
-(Gelnor-CSX floorplan, power grid and clocking, section Two-lane
+lanes, 550 pins at a pitch of 0.142 um, with ``clk_core`` at y 90.108 um.
+Records and frame words leave on the east edge as before. The register port
+is on the south edge in the channel between lane 1's east store macro and
+the reorder-buffer column (x 120.568 to 160.866 um), and its flops stand in
+the 24 rows above its pins. The scan pins stay in the middle of the north
+edge. The bands and the pin placement are described in the floorplan
+description (Gelnor-CSX floorplan, power grid and clocking, section Two-lane
 derivative).
 
-``clk_core`` runs at 0.909 ns (1.1 GHz) only, and ``clk_cfg`` at 4 ns as in
-``csx``. The constraints are those of ``csx`` at that period, so the port
-budgets are the same shares (409.1 ps in and 363.6 ps out on ``clk_core``).
-The tree stage has no arrival target at the port registers, because no
-arrival of release 1.2 applies to a new block.
+The specification's static drop limit is 2% of the supply on each rail at
+SS. Fed ideally at its M9 pin shapes, the block's own drop is 0.98% on
+``VDD`` (6.19 mV) and 1.07% on ``VSS`` (6.75 mV) at the
+hair workload. The reorder-buffer macros stand between two core M7 strap
+pairs, so the grid gives them M7 straps of their own, joined to M8.
 
-The hand-off views of ``csx-2l`` (LEF, timing models, SDC, netlist and
-parasitics) are not built yet, and ``make views-check`` has not been run on
-it.
+Memory macros
+~~~~~~~~~~~~~
+
+=====================================================  ======================  =========================  ===========
+instance                                               cell                    lower-left corner (um)     orientation
+=====================================================  ======================  =========================  ===========
+``g_lane[0].u_lane.u_store.g_macro[0].u_ram``          ``fakeram7_64x256``     0.216, 138.144             FN
+``g_lane[0].u_lane.u_store.g_macro[1].u_ram``          ``fakeram7_64x256``     85.158, 138.144            N
+``g_lane[1].u_lane.u_store.g_macro[0].u_ram``          ``fakeram7_64x256``     0.216, 0.312               S
+``g_lane[1].u_lane.u_store.g_macro[1].u_ram``          ``fakeram7_64x256``     85.158, 0.312              FS
+``u_rob.g_bank[0].u_rf.u_macro_hi``                    ``fakeregfile_128x64``  163.026, 129.312           N
+``u_rob.g_bank[0].u_rf.u_macro_lo``                    ``fakeregfile_128x64``  163.026, 93.552            N
+``u_rob.g_bank[1].u_rf.u_macro_hi``                    ``fakeregfile_128x64``  163.026, 57.792            N
+``u_rob.g_bank[1].u_rf.u_macro_lo``                    ``fakeregfile_128x64``  163.026, 22.032            N
+=====================================================  ======================  =========================  ===========
+
+The store macros are 33.250 x 46.800 um and the register files 8.360 x
+33.600 um. As in ``csx`` they have typical-only views, so their paths carry
+a 10% derate and their power is an estimate.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 0.909 ns and ``clk_cfg`` at 4 ns, asynchronous to it.
+The constraints are those of ``csx`` at that period, so the port budgets are
+the same shares: 45% (409.1 ps) of the period outside the block for
+``curve_*``, ``rec_ready`` and ``frame_ready`` inputs and 40% (363.6 ps) for
+the stream outputs, 50% of 4 ns on ``cfg_*``, each counted from the mean
+clock arrival at the interface's port registers below. The tree stage of
+the derivative has no arrival target, because no earlier release's arrival
+applies to a new block. The mean arrival at each interface's port registers
+(``make 2l-interface-latency``, on the routed database and the SPEF views,
+one session a corner), in ps:
+
+==============  ==========  ==========  =========  =============================
+interface       SS          FF          registers  ``csx``, SS / FF
+==============  ==========  ==========  =========  =============================
+curve           278.6       169.6       1,088      227.1 / 138.0
+records         279.6       169.2       518        229.8 / 139.2
+frame words     279.9       169.0       209        224.5 / 135.6
+register port   87.4        51.8        71         90.3 / 53.2
+==============  ==========  ==========  =========  =============================
+
+The ``clk_core`` tree is about 51 ps longer at SS than the one-lane block's,
+because it reaches twice the lane and emitter registers over a larger die.
+A parent that holds both products balances each to its own arrival.
+
+Over all registers, the flow's final report of the routed layout
+(``build/2l/pnr/final.rpt``, written by ``flow/finish.tcl``) gives the
+clock insertion delay and skew below. Its skew holds the early and late
+derates' difference as well, so it is larger than the spread of arrivals.
+The sign-off's skew at the port registers is 9.6 ps on ``clk_core`` over
+1,877 port registers, around a mean of 264.7 ps at SS (199.1 ps at TT, 162.2
+ps at FF), and 1.1 ps on ``clk_cfg`` over 72, around 78.5 ps (58.4 and 47.0
+ps); the worst clock slew is 35.7 ps at TT.
+
+=============  ====================  ====================  ==============================
+clock          SS, min to max        FF, min to max        skew, SS / FF
+=============  ====================  ====================  ==============================
+``clk_core``   232.3 to 294.6 ps     141.7 to 178.1 ps     62.2 / 36.3 ps
+``clk_cfg``    71.2 to 88.1 ps       42.2 to 52.5 ps       16.9 / 10.3 ps
+=============  ====================  ====================  ==============================
+
+Function, throughput and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch gives each curve to a lane with room, in turn, and the reorder
+buffer returns records and frame words in curve order, so the streams carry
+the same words in the same order as in ``csx``. On the locked bench at two
+lanes (run signoff-14): 2.5 ``clk_core`` cycles per hair curve at the hair
+workload (5.0 in ``csx``), so about 440 million hair curves a second at 1.1
+GHz, and the record of an unsplit curve accepted by an idle block transfers
+17 cycles after the curve (at most 20 allowed), as in ``csx``. In the fill
+part, 800 curves were taken in 833 cycles with one lane at its room limit,
+and no offer was refused while slots were free.
+
+Power at the hair workload (``+test=workload``) at SS and 1.1 GHz is
+102.9 mW, of which 52.1 mW is in the eight memory macros (an estimate from
+their typical views and the specification's figures per macro), 6.5 mW in
+the clock network and 2.5 mW leakage (run signoff-14). The bench's workload
+run takes 6.45 us and 663 nJ, against 12.40 us and 905 nJ in ``csx`` at 1.1
+GHz.
+
+Views
+~~~~~
+
+The views are those of ``csx`` (section Views), written the same way: one
+session a corner for each timing model, from constraints without the driving
+cell. There is one grade, so the SDC views are ``csx_func.sdc`` and
+``csx_shift.sdc`` at 0.909 ns, and no ``csx_1g1_*`` files. The models agree
+with the routed netlist and its SPEF in the same timer within 2.0 ps for
+every value: 104,900 at SS and 130,076 at FF, over the same points as for
+``csx`` (run signoff-14). The lane and
+emitter register sites are in ``columns.tcl`` and ``displacement.rpt``:
+all 7,740 registers are on their scripted sites (0.000 um worst, run
+signoff-14).
+
+Scan has 32 chains: chain 0 holds the 181 ``clk_cfg`` flops, and chains 1
+to 31 hold 15,929 ``clk_core`` flops, 509 to 514 each. ``make 2l-scan-shift``
+flushes a pattern through every chain of the routed netlist.
+
+Open items of the derivative are those of ``csx`` above, and synthesis at
+two lanes misses 0.909 ns by its own estimate (65 ps, run synth-2l) while
+the routed layout meets it.
