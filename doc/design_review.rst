@@ -630,3 +630,18 @@ second lane.
      - CI keeps the one-lane bench and runs coverage and mutants at two
        lanes, where every line of the one-lane build is present as well.
      - CI's measured time in the README
+
+LR1 and LR2 are closed by the lock. The project's change to the bench
+passed at one and two lanes and caught a dispatch that ignores room, a
+dispatch that waits for its turn and lane 1's gate held open, each of which
+the former locked bench passed (run lanes-1). The lock took the change
+unchanged, so ``tb/`` now holds it and ``csx-2l`` has no extra bench. On the
+locked bench, ``make gate-check-2l`` passes all twelve runs with a ``GATES``
+line for each lane, ``make bench-lanes-faults`` sees all three faults fail
+it, the fill run catches the mutant of lane 1's ``hold_after`` that the
+former bench missed (run mutants-2l-2), and ``csx-2l`` is signed off with
+its coverage (99.4% and 99.5%) and mutants (96.7% and 90%) counted on it
+(run signoff-14). The part's weaknesses stay listed (Gelnor-CSX checks,
+section Two-lane derivative): it holds lane 0 at its room limit for 34 of
+833 cycles, its refusal count rests on the present lane schedule, and a
+dispatch that ignores room is caught by the watchdog.
