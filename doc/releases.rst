@@ -1,11 +1,11 @@
 Gelnor-CSX releases
 ===================
 
-Every release of Gelnor-CSX so far is the one-lane block ``csx``, one flat hard
-macro on ASAP7. Release 1.3.1 is signed off at 1.2 GHz (configuration
-``csx-1g2``, 0.833 ns) and at 1.1 GHz (configuration ``csx``, 0.909 ns) on one
-layout, and the main line builds it. The two-lane derivative ``csx-2l`` is not
-a release yet.
+Releases 1.0 to 1.3.1 of Gelnor-CSX are the one-lane block ``csx``, one flat
+hard macro on ASAP7. Release 2.0 adds the two-lane derivative ``csx-2l`` and
+signs off three configurations from one commit: ``csx-1g2`` (one lane,
+0.833 ns), ``csx`` (the same layout at 0.909 ns) and ``csx-2l`` (two lanes,
+0.909 ns, a layout of its own). The main line builds all three.
 
 Releases and commits
 --------------------
@@ -55,9 +55,160 @@ tags, so the commits are named beside them.
      - ``dd64951``
      - ``dd64951``
      - signoff-12
+   * - 2.0
+     - release 1.3.1's layout on the new locked bench, and the two-lane
+       derivative ``csx-2l``
+     - ``v2.0``
+     - ``8f4f2db``
+     - ``8f4f2db``
+     - signoff-14
 
 An earlier release is built from its own commit, for example release 1.2 with
 ``git checkout 8c45145 && make signoff``.
+
+Release 2.0
+-----------
+
+Release 2.0 holds two products. The one-lane block keeps release 1.3.1's
+RTL at one lane, netlist and layout (routed DEF ``b5a0f995...``), signed off
+at 1.2 GHz (``csx-1g2``) and 1.1 GHz (``csx``). The two-lane derivative
+``csx-2l`` builds the same RTL with ``CSX_LANES`` = 2: two split lanes and
+emitters behind one dispatch, eight memory macros, 1.1 GHz only, in a die of
+184.140 x 185.220 um (34,106.4 um2), and ``ID`` 0x43535802. The only RTL
+change is that ``csx`` takes ``LANES`` from the define.
+
+The lock of release 2.0 adds the derivative's outline as a goal
+(``die_area_um2`` at most 34,106.5) and takes the project's change to the
+bench (design review LR1 and LR2): the gate check covers every lane and
+emitter, and at two lanes the fill test holds one lane's queue at its room
+limit while the other lane keeps receiving. The one-lane figures did not move
+on it.
+
+The derivative was closed in four steps: a first full pass (runs synth-2l,
+place-2l-1 and signoff-2l-1), which failed only the static drop (26.5%)
+because no core M7 strap pair crossed the reorder-buffer column; a grid rule
+that gives such a macro M7 straps of its own (commit ``0facb61``, drop
+1.07%); the bench change in the lock; and tests for the mutants that
+survive on it (run mutants-2l-2).
+
+Run signoff-14 built a clean clone of commit ``8f4f2db`` with ``make
+signoff`` and ended ``SIGNOFF PASS`` for ``csx``, ``csx-1g2`` and ``csx-2l``
+with every own check passing; its ``--record`` rewrote the one-lane rows of
+``runs/signoff.csv`` byte for byte and added the derivative's. On the same build, ``signoff run --release`` ran for each configuration
+side by side, each with its own ``--out`` (``-j 4``, ``-j 4`` and ``-j 6``):
+``SIGNOFF PASS csx`` (29 passed, 81 minutes), ``SIGNOFF PASS csx-1g2`` (30
+passed, frozen 7 of 7, 82 minutes) and ``SIGNOFF PASS csx-2l`` (29 passed,
+74 minutes), each with the record compared (19 of 19). Tag ``v2.0`` marks
+commit ``8f4f2db``; the commits after it add the run's records and
+documents and the tests of run mutants-2l-2.
+
+Targets and results of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from run signoff-14 (commit ``8f4f2db``). The one-lane
+column gives ``csx-1g2`` at 0.833 ns unless it names 0.909 ns (``csx``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - target
+     - specification
+     - ``csx-1g2`` and ``csx``
+     - ``csx-2l``
+   * - setup slack at SS, func
+     - met at the period
+     - +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns
+     - +35.7 ps at 0.909 ns
+   * - setup slack at SS, shift (10 ns)
+     - met
+     - +470 ps (+546 ps with 0.909 ns)
+     - +432 ps
+   * - hold slack at FF
+     - met
+     - +11.2 ps
+     - +11.9 ps
+   * - die
+     - ``csx-1g2`` at most 22,063.4 um2, ``csx-2l`` at most 34,106.5 um2
+     - 150.768 x 146.340 um, frozen against release 1.2
+     - 184.140 x 185.220 um (34,106.4 um2)
+   * - start and routed utilization
+     - at most 56% at start
+     - 55.95% and 62.8%
+     - 55.92% (run place-2l-1) and 61.75%
+   * - cells, synthesized and placed (sign-off's counts)
+     - ``cells`` 100,000 and 156,000
+     - 54,476 and 69,437
+     - 80,231 and 101,941
+   * - SLVT share
+     - at most 35%
+     - 17.3%
+     - 21.5%
+   * - static drop, worse rail
+     - 2%
+     - 1.25% at 1.2 GHz, 1.15% at 1.1 GHz
+     - 1.07%
+   * - port register skew, ``clk_core`` at SS
+     - 5% of the period
+     - 16.9 ps
+     - 9.6 ps
+   * - lane and emitter registers on site
+     - within 1 um
+     - 3,870, worst 0.000 um
+     - 7,740, worst 0.000 um
+   * - lanes; hair cycles per curve times lanes; unsplit latency
+     - ``csx-2l`` 2 lanes; at most 8; at most 20 cycles
+     - 1; 5.0 x 1; 17 cycles
+     - 2; 2.5 x 2; 17 cycles
+   * - DRC, LVS, router violations
+     - clean
+     - clean, 0
+     - clean, 0
+   * - coverage, lines and branches
+     - 90%
+     - 97.9% and 96.5% at both periods
+     - 99.4% and 99.5%
+   * - mutants, all and control
+     - 85% and 70%
+     - 100% and 90% at both periods
+     - 96.7% and 90%
+   * - power, hair workload at SS
+     - recorded
+     - 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz
+     - 102.9 mW at 1.1 GHz
+
+Power and drop are estimates on the memories' typical-only views. Run
+synth-2l's synthesis count of the same netlist, 80,239 cells, counts the
+cells in the synthesis log's own way and differs from the sign-off's 80,231;
+the table gives the sign-off's.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.3.1 below hold for both products, except the CI
+time, whose target is now 60 minutes. The derivative adds these:
+
+* The fill part at two lanes holds lane 0 at its room limit for 34 of its
+  833 cycles. Its refusal count rests on lane 1 staying below its limit in
+  that window, which holds for the present lane schedule but needs a new
+  count of pairs if the schedule changes. A dispatch that ignores room is
+  caught by the watchdog, not by a named check.
+* Synthesis at two lanes misses 0.909 ns by its own estimate (65 ps, run
+  synth-2l); the routed layout meets it with +35.7 ps.
+* Of the mutants that survive the sign-off at two lanes, two change only a
+  clock gate and one only a curve's timing at the lane's leaf port. The
+  sign-off's mutants cannot see them; the gate checks and the lane drain
+  bench catch each (run mutants-2l-2).
+* The composed two-lane gate proof was not shown to fail from reset on the
+  room fault (the dispatch proof catches it), the emitter gate proof
+  compares stage valid bits rather than all stage data, and the lane drain
+  bench does not mix depths.
+* The derivative's tree has no arrival target at its port registers; its
+  arrivals are measured (``make 2l-interface-latency``) and given in the
+  integration notes.
+* The plan's 32 scan chains are read as 32 in all, as the port list fixes
+  (chain 0 on ``clk_cfg``, 181 flops; 31 chains of 509 to 514 flops on
+  ``clk_core``).
 
 Release 1.3.1
 -------------

@@ -152,3 +152,21 @@ and 130,076 model values within 2.0 ps), port latency against release 1.2
 FF), slack reports (+34.31 ps and +95.53 ps setup, +11.16 ps hold), the
 copy-reset and box-only read proofs, and the box-only mutants (24 mutants, 22
 caught, 2 proved).
+
+Release runs
+------------
+
+On the same build, from 05:57, the three release runs ran side by side,
+each with its own ``--out``::
+
+   signoff run signoff/csx.toml --release -j 4 --out build/release-csx          4,884 s
+   SIGNOFF PASS csx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/csx_1g2.toml --release -j 4 --out build/release-csx_1g2  4,943 s
+   SIGNOFF PASS csx-1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/csx_2l.toml --release -j 6 --out build/release-csx_2l    4,429 s
+   SIGNOFF PASS csx-2l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each compared its figures with ``runs/signoff.csv`` (``record``: 19 of 19),
+and ``csx-1g2``'s frozen table against release 1.2 passed (7 of 7). So
+release 2.0 is signed off in all three configurations from commit
+``8f4f2db``, which tag ``v2.0`` marks.

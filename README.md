@@ -7,107 +7,86 @@ programmed tolerance, splits it by de Casteljau subdivision and writes one
 16-bit quantized swept sphere or box per subsegment into a reorder buffer
 that drains in order, two records a cycle.
 
-It is one flat hard macro on ASAP7. Release 1.3.1 (tag `v1.3.1` on
-`dd64951`) is the one-lane block, with one split lane, six SRAM macros and
-about 54,500 cells in a die of 22,063 um2, signed off at 1.2 GHz (`csx-1g2`,
-0.833 ns) and at 1.1 GHz (`csx`, 0.909 ns) on one layout. The two-lane
-derivative `csx-2l` is in progress.
+Release 2.0 (commit `8f4f2db`, run signoff-14) holds two flat hard macros on
+ASAP7, built from one RTL:
+
+- `csx`, the one-lane block: one split lane, six SRAM macros, about 54,500
+  cells in a die of 22,063 um2, signed off at 1.2 GHz (`csx-1g2`, 0.833 ns)
+  and at 1.1 GHz (`csx`, 0.909 ns) on release 1.3.1's layout, a drop-in for
+  release 1.2's place;
+- `csx-2l`, the two-lane derivative for the hair-heavy parts: the define
+  `CSX_LANES` = 2 (`design_2l.json`), eight macros, about 80,200 cells in a
+  die of 184.140 x 185.220 um, 1.1 GHz only, `ID` 0x43535802, twice the
+  throughput.
+
+Release 2.0 is signed off: `make signoff` from a clean clone of `8f4f2db`
+ended `SIGNOFF PASS` for all three configurations, and each one's release
+run passed with the sign-off record compared (run signoff-14). Tag `v2.0` is
+on `8f4f2db`; later commits add records, documents and tests only.
 
 ![Routed layout of the one-lane block](runs/layout.png)
 
-The routed layout of the 1.2 GHz grade, wires hidden. Cells are coloured by
-unit: front end green, lane yellow, emitter cyan, reorder buffer
-magenta, register port red, clock tree blue.
-
-## Two-lane derivative
-
-`csx-2l` is the same block with two lanes, for the hair-heavy parts: the
-define `CSX_LANES` (1 unless given) is 2 in `design_2l.json`, so `ID` reads
-0x43535802. It holds eight macros, runs at 1.1 GHz only and has an outline
-of its own, sized at 56% starting utilization of its own netlist. Its limits
-are those of `csx` with `cells` = 156,000 and two lanes on the bench, and no
-die goal yet. Its routed layout from the first full pass is
-`runs/layout-2l.png`.
+The routed layout of the one-lane block, wires hidden. Cells are coloured by
+unit: front end green, lane yellow, emitter cyan, reorder buffer magenta,
+register port red, clock tree blue. The derivative's is `runs/layout-2l.png`.
 
 ## Targets and results
 
+All figures are from run signoff-14, a clean `make signoff` of commit
+`8f4f2db`; cells are the sign-off's counts.
+
 | target | limit | `csx-1g2` and `csx` | `csx-2l` |
 |---|---|---|---|
-| run, commit | | signoff-12, `dd64951` | signoff-2l-1, `4d3e108` |
-| setup slack at SS | met at 0.833 ns (`csx-1g2`) and 0.909 ns | +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | +37.8 ps at 0.909 ns |
-| hold slack at FF | met | +11.2 ps | +11.4 ps |
-| scan shift, 100 MHz | met | +470 ps, 11,455 flops in 32 chains | +479 ps, 16,110 flops in 32 chains |
-| start utilization | at most 56% | 55.95% | 55.92% |
-| die | `csx-1g2` 22,063.4 um2, `csx-2l` aspect at most 1.3 | 150.768 x 146.340 um | 184.140 x 185.220 um, aspect 1.005 |
-| routed utilization | | 62.8% | 61.9% |
-| cells, synthesized and placed | `cells` 100,000, `csx-2l` 156,000 | 54,476 and 69,437 | 80,231 and 102,139 |
-| SLVT share | at most 35% | 17.3% | 20.6% |
-| static drop, worse rail | 2% | 1.25% at 1.2 GHz, 1.15% at 1.1 GHz | 26.5% in signoff-2l-1; 1.07% after the grid fix (`0facb61`, power and drop only) |
-| lane and emitter register sites | within 1 um | 3,870 registers, worst 0.000 um | 7,740 registers, worst 0.000 um |
-| lanes on the bench | 2 for `csx-2l` | 1 | 2 |
+| setup slack at SS | met | +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | +35.7 ps at 0.909 ns |
+| hold slack at FF | met | +11.2 ps | +11.9 ps |
+| scan shift, 100 MHz | met | +470 ps, 11,455 flops in 32 chains | +432 ps, 16,110 flops in 32 chains |
+| die | 22,063.4 and 34,106.5 um2 | 150.768 x 146.340 um | 184.140 x 185.220 um |
+| start and routed utilization | at most 56% at start | 55.95%, 62.8% | 55.92%, 61.75% |
+| cells, synthesized and placed | 100,000 and 156,000 | 54,476 and 69,437 | 80,231 and 101,941 |
+| SLVT share | at most 35% | 17.3% | 21.5% |
+| static drop, worse rail | 2% | 1.25% at 1.2 GHz | 1.07% |
+| lane and emitter registers on site | within 1 um | 3,870, worst 0.000 um | 7,740, worst 0.000 um |
 | hair cycles per curve times lanes | at most 8 | 5.0 x 1 | 2.5 x 2 |
 | unsplit latency | at most 20 cycles | 17 cycles | 17 cycles |
-| DRC, LVS, router violations | clean | clean, 0 violations | clean, 0 violations |
+| DRC, LVS, router violations | clean | clean, 0 | clean, 0 |
 | coverage, lines and branches | 90% | 97.9% and 96.5% | 99.4% and 99.5% |
-| mutants, all and control | 85% and 70% | 100% and 90% | 96.7% and 85% |
-| power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz | 103.4 mW at 1.1 GHz |
+| mutants, all and control | 85% and 70% | 100% and 90% | 96.7% and 90% |
+| power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz | 102.9 mW |
 
-Power and drop are estimates on the memories' typical-only views. As a drop-in for release 1.2,
-the one-lane block keeps 1.2's outline, pins and supply straps (0 changes),
-and its clock arrival at the port registers stays within 5 ps of 1.2's (+2.5
-ps at most, `make port-latency`). The full tables and the release history are
-in `doc/releases.rst`.
+Power and drop are estimates on the memories' typical-only views. The
+one-lane block keeps release 1.2's outline, pins and supply straps (0
+changes), and its port-register clock stays within 2.5 ps of 1.2's (`make
+port-latency`). Run synth-2l's own count of the derivative's netlist is
+80,239 cells. The full tables and the history are in `doc/releases.rst`.
 
 ## Closed and open
 
-Release 1.3.1 is closed. Both grades end `SIGNOFF PASS`, and both release
-runs pass with the sign-off record compared (run signoff-12). With the
-derivative's flow in place, `make signoff` from a clean clone of `0facb61`
-rebuilt the same routed DEF (`b5a0f995...`) and again gave `SIGNOFF PASS`
-for both grades and passing own checks (run signoff-13, stopped before the
-derivative's sign-off). The bench's
-race at 0.833 ns (review GR6) is gone with the corrected locked bench, and
-none of 240 runs fails on it (run race-2). Open on the one-lane block:
+Closed in release 2.0: the lock takes the derivative's die goal and the
+bench change for two lanes (reviews LR1 and LR2), so the locked bench checks
+every lane's clock gate and fills a lane's queue to its room limit. All
+three configurations end `SIGNOFF PASS` in one clean run, with every own
+check, the views of both products, their read-back and the models' match
+with flat timing. Each mutant that survives at two lanes is caught by an own
+test (run mutants-2l-2).
 
-- Part 4 of the box-only suite misses its own mixed-case goal for 1 of 60
-  seeds at 0.833 ns and 3 of 60 at 0.909 ns (run race-2).
+Open, with reasons in `doc/releases.rst`:
+
+- CI has not been timed on an idle machine since the lock (54.1 minutes
+  at `befb79c` with a sign-off beside it; its target is 60 minutes).
 - A curve between the two issue stages as a control copy lands takes the old
-  `TOL` with the new `CTRL` (review ER8). `make same-set` is a listed miss.
-- The box-only suite's later parts start from a reset, its mixed case rests
-  on two curves, and past the issue stage no proof follows the mode (ER7).
+  `TOL` with the new `CTRL` (review ER8); `make same-set` is a listed miss.
+- Part 4 of the box-only suite misses its own mixed-case goal for some seeds
+  (run race-2), and past the issue stage no proof follows the mode.
 - The memories' timing, power and drop are estimates, and the drop is the
   block's alone.
-- The SPEF views are not compared with the sign-off's extraction, and the
-  timing models are compared with flat timing only, not in a parent.
-- About 200 um2 stays empty in the register port's corner.
+- The SPEF views are not compared with the sign-off's extraction.
+- About 200 um2 stays empty in the one-lane register port's corner.
 - Scan capture, test patterns and fault coverage are not provided.
-- A lane schedule one cycle faster at depth 3 needed 2,600 more cells (runs
-  route-5 and route-6). No target asks for it.
+- At two lanes the fill part holds a queue at its limit for 34 cycles, and
+  its refusal count rests on the present lane schedule.
+- Synthesis at two lanes misses 0.909 ns by its own estimate (65 ps); the
+  layout meets it.
 
-`csx-2l` has had its first full pass and is not signed off. Its outline is
-fixed at 184.140 x 185.220 um (start 55.92%, run place-2l-1). Run
-signoff-2l-1 failed only the static drop, because the reorder-buffer column
-lay between two M7 strap pairs, and the record (no row yet). With the grid
-fixed the drop is 1.07%, by the power and drop checks alone. Open on the
-derivative:
-
-- A whole sign-off of the fixed layout, and its record row. `make signoff`
-  runs it, but no run has reached it yet.
-- At two lanes the locked bench checks only lane 0's clock gates and fills
-  no queue to its room limit (reviews LR1 and LR2). The proposed bench change
-  (`make bench-lanes`, run lanes-1) adds both and is an extra bench of
-  `csx-2l` until the lock takes it. Its fill part holds the queue at the limit
-  only briefly.
-- signoff-2l-1's coverage and mutants counted the locked bench alone. Four
-  mutants survived there (run mutants-2l-1).
-- Synthesis at two lanes misses 0.909 ns by its own estimate (65 ps, run
-  synth-2l). The placed and routed layout meets it.
-
-CI (`.ci/run`, empty HOME, fresh clone of `befb79c`) passed 22 steps in 54.1
-minutes, with the one-lane sign-offs of run signoff-13 running beside it, so
-within its 60-minute target. It was not timed on an idle machine this time.
-Its coverage and mutants at two lanes, with the proposed bench change, reach
-99.4% and 99.5% and 96.7% and 90%.
 
 ## Build and sign-off
 
@@ -118,30 +97,30 @@ command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, run by CI (`.ci/run`): model, unit, clock-gate checks and proofs, the one-lane bench (`csx-1g2`), the proposed bench change, and for each product synthesis, equivalence, placement, equivalence with scan, the early sign-off, floorplan check and scan shift, with coverage and mutants at two lanes |
-| `make signoff` | from a clean checkout: the reference layout, the layout to GDS, both one-lane sign-offs, the own checks, views, port latency, slack reports and proofs, then `csx-2l`'s sign-off and checks; not in CI |
-| `make route` | every layout stage, results under `build/pnr/` |
-| `make 2l-place`, `make 2l-route` | the derivative's placement and routing in `build/2l/` |
-| `make 2l-signoff` | `signoff run signoff/csx_2l.toml` |
-| `make bench-lanes`, `bench-lanes-faults` | the proposed bench change at one and two lanes, and the faults it must catch |
-| `make views`, `publish-pictures` | the hand-off views below `build/views`, and the committed pictures |
+| `make check` | the test command, run by CI (`.ci/run`): model, unit benches and their faults, gate checks at one and two lanes with their faults, proofs, the one-lane bench (`csx-1g2`), and for each product synthesis, equivalence, placement, equivalence with scan, the early sign-off, floorplan check and scan shift, with coverage and mutants at two lanes |
+| `make signoff` | from a clean checkout: the reference layout, both products' layouts, all three sign-offs, own checks, views, their read-back, port latency, slack reports and proofs; not in CI |
+| `make route`, `make 2l-route` | every layout stage of `csx` (`build/pnr/`) or `csx-2l` (`build/2l/pnr/`) |
+| `make views`, `make 2l-views` | each product's hand-off views, below `build/views` and `build/2l/views` |
+| `make 2l-signoff` | `signoff run signoff/csx_2l.toml` on the derivative's layout |
+| `make bench-lanes`, `bench-lanes-faults` | the locked bench at one and two lanes, and the faults it must catch |
 | `make sim` | the bench at `BENCH_PERIOD` (0.833 ns unless given) |
-| `make same-set`, `make -j12 bench-race` | ER8's listed miss (fails), and the locked bench's race over 60 seeds |
+| `make same-set`, `make -j12 bench-race` | ER8's listed miss (fails), and the bench's race over 60 seeds |
 
 `CORE_PERIOD` (ps, 833 by default) is the period that synthesis and layout
-target and the constraints read. Each sign-off configuration gives its own
-(909 for `csx` and `csx-2l`, 833 for `csx-1g2`). `build/` holds every result
-and is never committed.
+target and the constraints read; each sign-off configuration gives its own
+(909 for `csx` and `csx-2l`, 833 for `csx-1g2`). Every stage reruns only
+when its inputs' content changes. `build/` holds every result and is never
+committed.
 
 ## Documents
 
 | document | content |
 |---|---|
 | `doc/spec.rst`, `doc/interface.rst` | specification, and ports, registers and rules for verification |
-| `doc/floorplan.rst` | floorplan, power grid, clock tree, scan and their derivation |
+| `doc/floorplan.rst` | floorplans, power grid, clock tree, scan and their derivation |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
-| `doc/checks.rst` | the own checks, with `make reference` and `port-latency` |
-| `doc/integration.rst` | notes for the parent, and the hand-off views |
+| `doc/checks.rst` | the own checks |
+| `doc/integration.rst` | notes for the parent and the hand-off views of both products |
 | `doc/releases.rst` | releases, closure accounts, full result tables, open items |
 | `runs/` | run table, sign-off record and run records |
 | `tools/README.rst` | the tools and their versions |
