@@ -23,6 +23,10 @@ for lib in $CELL_LIBS $MACRO_LIBS; do
     libs+=(--lib "$lib")
 done
 remove=()
+defines=()
+for name in ${RTL_DEFINES:-}; do
+    defines+=(-D "$name")
+done
 
 # The stitched chains drive scan_out, which the RTL ties low, so the port
 # leaves both sides: the reference drops it and the netlist keeps it as a wire.
@@ -43,7 +47,7 @@ else
     cp "$netlist" "$work/in/csx.v"
 fi
 
-gatesyn ref --top csx -G "LANES=$lanes" --threads 4 "${libs[@]}" "${remove[@]}" \
+gatesyn ref --top csx -G "LANES=$lanes" "${defines[@]}" --threads 4 "${libs[@]}" "${remove[@]}" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
 
 quoted=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)

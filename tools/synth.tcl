@@ -28,7 +28,15 @@ set_dont_use {
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # design
-read_rtl -top csx -parameter LANES=$lanes $sources
+# A configuration may give defines (RTL_DEFINES), such as the derivative's
+# fine clock gating.
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) {
+        lappend define_options -define $name
+    }
+}
+read_rtl -top csx -parameter LANES=$lanes {*}$define_options $sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -41,6 +49,16 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # The lane and emitter clock gates are instantiated and must stay as written.
 set_dont_touch [get_cells -hierarchical *u_clock_gate*]
+
+# memory clock gates
+# The estimate of the tree puts a gate's clock at the root, where the layout
+# drives it from the leaf's parent beside its macro. Its enable also drives the
+# macro's own enable pin, which stays timed, so the gate's own check is left to
+# the layout.
+set memory_gates [get_pins -quiet -hierarchical {*u_rf.u_clock_gate_*/ENA *u_store.*u_clock_gate*/ENA}]
+if {[llength $memory_gates] > 0} {
+    set_false_path -to $memory_gates
+}
 
 # The longer search keeps the clock with the xp cells in use, where the
 # default one misses it by about 100 ps by its own estimate.
