@@ -7,6 +7,10 @@ LANES ?= 1
 SYNTH_DIR ?= build/synth
 # seed of the synthesis build, where a configuration names one
 SYNTH_SEED ?=
+# defines that synthesis and the equivalence reference give the RTL
+RTL_DEFINES ?=
+export RTL_DEFINES
+DEFINES_STAMP = $(if $(RTL_DEFINES),RTL_DEFINES=$(RTL_DEFINES))
 # The layout is signed off for both grades: csx at 1.1 GHz and csx-1g2, the
 # 1.2 GHz speed grade that the flow targets.
 SIGNOFF = signoff run signoff/csx.toml -j $(THREADS)
@@ -42,7 +46,7 @@ endef
 synth: $(SYNTH_DIR)/csx.v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) SYNTH_SEED=$(SYNTH_SEED) $(TOOL_VERSIONS))
+	@$(call stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) SYNTH_SEED=$(SYNTH_SEED) $(DEFINES_STAMP) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/csx.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -53,7 +57,7 @@ $(SYNTH_DIR)/csx.v: $(SYNTH_DIR)/inputs.sha
 equiv: $(SYNTH_DIR)/equiv.pass
 
 $(SYNTH_DIR)/equiv.sha: FORCE
-	@$(call stamp,$(SYNTH_DIR)/csx.v $(EQUIV_RUN),$(TOOL_VERSIONS))
+	@$(call stamp,$(SYNTH_DIR)/csx.v $(EQUIV_RUN),$(DEFINES_STAMP) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/csx.v $(SYNTH_DIR)/equiv.sha
 	rm -f $@
@@ -75,7 +79,7 @@ $(PLACED_NETLIST): $(PNR_DIR)/10_detail_place.odb
 	$(PNR) -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 $(SYNTH_DIR)/placed/equiv.sha: FORCE
-	@$(call stamp,$(PLACED_NETLIST) $(EQUIV_RUN),LANES=$(LANES) $(TOOL_VERSIONS))
+	@$(call stamp,$(PLACED_NETLIST) $(EQUIV_RUN),LANES=$(LANES) $(DEFINES_STAMP) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/placed/equiv.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/placed/equiv.sha
 	rm -f $@
@@ -183,7 +187,7 @@ signoff: reference-check $(FINAL_GDS)
 # synth-2l.
 DERIVATIVE_DIR := build/2l
 SIGNOFF_2L = signoff run signoff/csx_2l.toml -j $(THREADS)
-DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 SYNTH_DIR=$(DERIVATIVE_DIR)/synth \
+DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 RTL_DEFINES=CSX_FINE_GATING SYNTH_DIR=$(DERIVATIVE_DIR)/synth \
 	PNR_DIR=$(DERIVATIVE_DIR)/pnr PNR_SETTINGS=flow/settings_2l.tcl \
 	CHECKS_DIR=$(DERIVATIVE_DIR)/checks SIGNOFF_EARLY='$(SIGNOFF_2L)' EARLY_OUT=$(DERIVATIVE_DIR)/signoff-early \
 	PUBLISHED_LAYOUT=runs/layout-2l.png PUBLISHED_LANE=doc/lane-band-2l.png \

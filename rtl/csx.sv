@@ -289,6 +289,9 @@ module csx #(
     ) u_rob (
         .clk         (clk_core),
         .rst         (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en     (scan_en),
+`endif
         .wr_valid    (record_valid),
         .wr_ready    (record_ready),
         .wr_slot     (record_slot),

@@ -265,6 +265,9 @@ module csx_lane (
 
     csx_seg_sram u_store (
         .clk   (gated_clk),
+`ifdef CSX_FINE_GATING
+        .scan_en (scan_en),
+`endif
         .ce    (store_ce),
         .we    (store_we),
         .addr  (store_addr),

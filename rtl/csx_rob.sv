@@ -3,6 +3,9 @@ module csx_rob #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
+`ifdef CSX_FINE_GATING
+    input  logic                    scan_en,
+`endif
     input  logic [LANES-1:0]        wr_valid,
     output logic [LANES-1:0]        wr_ready,
     input  logic [LANES-1:0][7:0]   wr_slot,
@@ -196,6 +199,9 @@ module csx_rob #(
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         csx_rob_rf u_rf (
             .clk   (clk),
+`ifdef CSX_FINE_GATING
+            .scan_en (scan_en),
+`endif
             .wen   (bank_wen[bank]),
             .waddr (bank_waddr[bank]),
             .wdata (bank_wdata[bank]),
