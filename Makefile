@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
+include flow/macro_clocks.mk
 include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk

@@ -38,6 +38,39 @@ detailed_placement
 # resistance of M5 and overstates the tree's delay, so the estimate takes M5.
 set_wire_rc -clock -layer M5
 
+# memory clock gates off the tree
+# A gate whose output drives only macro clock pins is the last stage of the
+# tree at its macro, so it joins the tree once it stands, as ungated macro
+# clock pins do.
+set memory_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set macro_pins {}
+    set other_loads 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        } else {
+            incr other_loads
+        }
+    }
+    if {[llength $macro_pins] == 0 || $other_loads > 0} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lappend memory_gates $inst [[$clock_pin getNet] getName] $macro_pins
+    $clock_pin disconnect
+}
+
 # memory clock pins off the tree
 # The tree is balanced over the registers alone, and the memories join it
 # once it stands.
@@ -49,6 +82,10 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [lsearch -exact [lmap {gate source pins} $memory_gates {set gate}] [$driver getInst]] >= 0} {
             continue
         }
         if {[sta::is_clock [get_pins [$iterm getName]]]} {
@@ -129,6 +166,115 @@ dict for {macro pairs} $macro_leaves {
         -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
         -buffer_name clkbuf_macro -net_name clknet_macro
     puts "macro clock $macro beside [$leaf_buffer getName]"
+}
+
+# memory clock gates onto the register tree
+# Each gate takes the place of a copy of a leaf buffer near its macro clock
+# pin: it is driven from that leaf's parent net and placed beside the pin.
+# Leaves of one tree hang at different depths, and the gate is slower than
+# the buffer that it replaces, so of the parent and grandparent nets of the
+# leaves near the pin the one is taken whose leaf's arrival the pin then
+# matches best, as the copied buffer did. The gate is sized up until the pin's slew at the slow
+# corner is within release 2.0's worst macro clock slew, since one small gate
+# gives a 25 fF pin several hundred ps.
+set memory_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set memory_gate_slew 54.0
+set memory_gate_candidates 6
+set memory_gate_lines {}
+
+proc driver_input {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+            return [$input getNet]
+        }
+    }
+    return ""
+}
+
+proc worst_slew {pins} {
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+foreach {gate source pins} $memory_gates {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set pin_x [expr {$pin_x + $x / [llength $pins]}]
+        set pin_y [expr {$pin_y + $y / [llength $pins]}]
+    }
+    set leaves {}
+    foreach leaf [tree_leaves [$block findNet $source]] {
+        lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+        lappend leaves [list [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}] $leaf]
+    }
+    if {[llength $leaves] == 0} {
+        error "no leaf of the tree of $source for [$gate getName]"
+    }
+    set leaves [lrange [lsort -real -index 0 $leaves] 0 [expr {$memory_gate_candidates - 1}]]
+
+    set gate_name [$gate getName]
+    set load_pins [lmap iterm $pins {get_pins [$iterm getName]}]
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    replace_cell [get_cells $gate_name] [lindex $memory_gate_sizes end]
+    set best ""
+    set best_error 1e12
+    foreach candidate $leaves {
+        set leaf [lindex $candidate 1]
+        set parent [driver_input $leaf]
+        if {$parent eq ""} {
+            error "no buffer drives the leaf [$leaf getName]"
+        }
+        set grandparent [driver_input $parent]
+        foreach net [concat [list $parent] [expr {$grandparent eq "" ? {} : [list $grandparent]}]] {
+            set clock_pin [$gate findITerm CLK]
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
+            }
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            set leaf_pin [get_pins [[$leaf getFirstOutput] getName]]
+            set error [expr {abs([mean_arrival $load_pins] - [get_property $leaf_pin arrival_max_rise])}]
+            if {$error < $best_error} {
+                set best [list $leaf $net]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best best best_net
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best_net
+
+    foreach size $memory_gate_sizes {
+        replace_cell [get_cells $gate_name] $size
+        estimate_parasitics -placement
+        set slew [worst_slew $load_pins]
+        if {$slew <= $memory_gate_slew} {
+            break
+        }
+    }
+    set leaf_pin [get_pins [[$best getFirstOutput] getName]]
+    lappend memory_gate_lines [format "memory gate %s %s on %s beside %s, slew %.1f ps, arrival %+.1f ps against the leaf" \
+        $gate_name $size [$best_net getName] [[[$best getFirstOutput] getInst] getName] $slew \
+        [expr {[mean_arrival $load_pins] - [get_property $leaf_pin arrival_max_rise]}]]
+    puts [lindex $memory_gate_lines end]
 }
 
 # port registers' clock arrival
@@ -299,9 +445,19 @@ set report $results/cts.rpt
 set channel [open $report w]
 puts $channel "clock buffers stepped for port arrival: $stepped"
 puts $channel [join $port_arrival_lines \n]
+puts $channel [join $memory_gate_lines \n]
+set macro_clock_pins [lmap {iterm name} $macro_clocks {set iterm}]
+foreach {gate source pins} $memory_gates {
+    lappend macro_clock_pins {*}$pins
+}
+foreach iterm $macro_clock_pins {
+    set pin [get_pins [$iterm getName]]
+    puts $channel [format "macro clock %s arrival %.1f slew %.1f" [$iterm getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
 foreach scene {slow fast} {
     puts $channel [format "mean register arrival %s clk_core %.1f" $scene [mean_clock_arrival clk_core $scene]]
-    foreach {iterm name} $macro_clocks {
+    foreach iterm $macro_clock_pins {
         with_output_to_variable text [list report_arrival -scene $scene [get_pins [$iterm getName]]]
         puts $channel $text
     }
