@@ -32,6 +32,7 @@ include flow/reference.mk
 include tests/mutants/mutants.mk
 include tests/race/race.mk
 include tests/lanes/lanes.mk
+include tests/power/power.mk
 
 all: synth
 
