@@ -29,6 +29,7 @@ include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
 include flow/reference.mk
+include flow/reference_2l.mk
 include tests/mutants/mutants.mk
 include tests/race/race.mk
 include tests/lanes/lanes.mk
@@ -199,8 +200,9 @@ DERIVATIVE_VARS = LANES=2 CORE_PERIOD=909 SYNTH_SEED=1 RTL_DEFINES=CSX_FINE_GATI
 2l-%: FORCE
 	$(MAKE) $(DERIVATIVE_VARS) $*
 
-# the derivative's whole sign-off on its routed layout
-2l-signoff:
+# the derivative's whole sign-off on its routed layout, after the reference
+# layout of release 2.0 for the drop-in comparison
+2l-signoff: reference-2l-check
 	$(MAKE) $(DERIVATIVE_VARS) route
 	$(SIGNOFF_2L) $(SIGNOFF_FLAGS)
 

@@ -186,18 +186,17 @@ def read_arrivals(path):
     return interfaces
 
 
-def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: port_latency_report.py REPORT RESULTS REFERENCE_VIEWS NEW_VIEWS")
-    report_path, results, reference_views, new_views = sys.argv[1:]
-    views = {"1.2": reference_views, "new": new_views}
+def compare_arrivals(results, sides):
+    """Table rows, failures, notes and databases of the mean arrivals of the
+    new side against the reference side, from RESULTS/SIDE/CORNER.txt."""
+    reference = sides[0]
     rows = []
     failures = []
     notes = []
     databases = {}
 
     arrivals = {}
-    for side in SIDES:
+    for side in sides:
         for corner in CORNERS:
             path = Path(results) / side / f"{corner}.txt"
             try:
@@ -207,14 +206,14 @@ def main():
                 failures.append(f"{side} {corner}: no clock arrivals ({error})")
                 arrivals[side, corner] = {}
 
-    latency_header = ("interface", "clock", "corner", "registers (1.2/new)", "1.2 mean ps",
-                      "new mean ps", "difference ps", "limit ps", "result")
+    header = ("interface", "clock", "corner", f"registers ({reference}/new)", f"{reference} mean ps",
+              "new mean ps", "difference ps", "limit ps", "result")
     for name in INTERFACES:
         for corner in CORNERS:
-            sides = [arrivals[side, corner].get(name) for side in SIDES]
-            clock = next((side["clock"] for side in sides if side), "-")
-            counts = "/".join(str(side["count"]) if side else "-" for side in sides)
-            means = [side["mean"] if side else None for side in sides]
+            figures = [arrivals[side, corner].get(name) for side in sides]
+            clock = next((figure["clock"] for figure in figures if figure), "-")
+            counts = "/".join(str(figure["count"]) if figure else "-" for figure in figures)
+            means = [figure["mean"] if figure else None for figure in figures]
             if None in means:
                 rows.append((name, clock, corner, counts, *(f"{mean:.2f}" if mean is not None else "-" for mean in means),
                              "-", f"{LATENCY_LIMIT:g}", "FAIL"))
@@ -226,9 +225,52 @@ def main():
                 failures.append(f"{name} {corner}: mean arrival moved {difference:+.2f} ps")
             rows.append((name, clock, corner, counts, f"{means[0]:.2f}", f"{means[1]:.2f}",
                          f"{difference:+.2f}", f"{LATENCY_LIMIT:g}", result))
-            for side, data in zip(SIDES, sides):
-                if data and data["other"]:
-                    notes.append(f"{name} {corner} {side}: {data['other']} port registers on another clock, not counted")
+            for side, figure in zip(sides, figures):
+                if figure and figure["other"]:
+                    notes.append(f"{name} {corner} {side}: {figure['other']} port registers on another clock, not counted")
+    return header, rows, failures, notes, databases
+
+
+def table(header, lines):
+    widths = [max(len(str(line[column])) for line in [header, *lines]) for column in range(len(header))]
+    return "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
+                     for line in [header, *lines])
+
+
+def closing(failures, notes):
+    return "\n".join([f"FAIL {message}" for message in failures] + [f"note {message}" for message in notes]) \
+        or "no failures"
+
+
+def arrivals_only(release, report_path, results):
+    """The interface arrivals alone, against the named release."""
+    sides = (release, "new")
+    header, rows, failures, notes, databases = compare_arrivals(results, sides)
+    verdict = "interface-latency: PASS" if not failures else f"interface-latency: FAIL ({len(failures)})"
+    text = "\n\n".join([
+        f"Interface arrivals against release {release}",
+        "The latency is the mean late arrival of the rising clock edge at the clock pins of the\n"
+        "port registers, with propagated clocks and the SPEF of each side's views, and the new\n"
+        f"mean must stay within {LATENCY_LIMIT:g} ps of release {release}'s.",
+        "\n".join(f"{side}: {databases.get(side, '-')}" for side in sides),
+        table(header, rows),
+        closing(failures, notes),
+        verdict,
+    ]) + "\n"
+    Path(report_path).write_text(text)
+    sys.stdout.write(text)
+    return 1 if failures else 0
+
+
+def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--against":
+        return arrivals_only(*sys.argv[2:])
+    if len(sys.argv) != 5:
+        sys.exit("usage: port_latency_report.py REPORT RESULTS REFERENCE_VIEWS NEW_VIEWS\n"
+                 "       port_latency_report.py --against RELEASE REPORT RESULTS")
+    report_path, results, reference_views, new_views = sys.argv[1:]
+    views = {"1.2": reference_views, "new": new_views}
+    latency_header, rows, failures, notes, databases = compare_arrivals(results, SIDES)
 
     hold_rows = []
     hold_header = ("curve hold", "corner", "pins (1.2/new)", "1.2 ps", "new ps", "difference ps",
@@ -253,11 +295,6 @@ def main():
             hold_rows.append((label, corner, counts, f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}",
                               f"+{HOLD_TOLERANCE:g}", result))
 
-    def table(header, lines):
-        widths = [max(len(str(line[column])) for line in [header, *lines]) for column in range(len(header))]
-        return "\n".join("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
-                         for line in [header, *lines])
-
     verdict = "port-latency: PASS" if not failures else f"port-latency: FAIL ({len(failures)})"
     text = "\n\n".join([
         "Port latency and curve hold against release 1.2",
@@ -271,8 +308,7 @@ def main():
         "\n".join(f"{side}: {databases.get(side, '-')}, {views[side]}" for side in SIDES),
         table(latency_header, rows),
         table(hold_header, hold_rows),
-        "\n".join([f"FAIL {message}" for message in failures] + [f"note {message}" for message in notes])
-        or "no failures",
+        closing(failures, notes),
         verdict,
     ]) + "\n"
     Path(report_path).write_text(text)

@@ -19,7 +19,7 @@ REF_OUTPUTS := $(REF_DEF) $(REF12_ODB) \
 # ?= are taken out of the environment, and only the dry-run, question, touch,
 # keep-going and silent flags are passed on.
 REF_FLAGS = $(strip $(foreach flag,n q t k s,$(if $(findstring $(flag),$(firstword -$(MAKEFLAGS))),-$(flag))))
-REF_CLEAR = MAKEFLAGS MFLAGS MAKEOVERRIDES GNUMAKEFLAGS CORE_PERIOD SLACK_REPORT_CHECK \
+REF_CLEAR = MAKEFLAGS MFLAGS MAKEOVERRIDES GNUMAKEFLAGS CORE_PERIOD SLACK_REPORT_CHECK RTL_DEFINES \
 	$(foreach name,$(.VARIABLES),$(if $(findstring command line,$(origin $(name))),$(name))) \
 	$(shell git grep -h -o -E '^[A-Z_]+ \?=' $(REF_COMMIT) -- Makefile '*.mk' | cut -d' ' -f1)
 REF_ENV = env $(addprefix -u ,$(sort $(REF_CLEAR)))

@@ -15,9 +15,11 @@ set outline_from_netlist 1
 set lane_gap_rule least
 
 # ports' clock arrival
-# The parent times the derivative as a new block, so there is no arrival
-# target to hold.
-set port_arrival_target {}
+# The derivative takes release 2.0's place, and the parent has timed its ports
+# against 2.0's clock arrival at the port registers. These are 2.0's means at
+# SS by the tree stage's own estimate, in ps, from make reference-2l-arrivals
+# on 2.0's rebuilt database after the tree stage.
+set port_arrival_target {curve 298.8 records 301.7 frame 300.4}
 
 # register port
 # The south band's west store macro takes the south edge's west end.

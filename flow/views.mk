@@ -107,20 +107,36 @@ views-check: $(VIEWS)
 
 # Mean clock arrival at each interface's port registers, at SS and FF, one
 # session a corner, from the routed database and its SPEF views: the
-# insertion delay that a parent balances against. The one-lane block's
-# port-latency compares the same figures with release 1.2's.
+# insertion delay that a parent balances against. The derivative's figures
+# are compared with those of release 2.0's rebuilt layout and views, and none
+# may move by more than 5 ps. The one-lane block's are printed alone, and its
+# port-latency compares them with release 1.2's.
 INTERFACE_LATENCY := $(VIEWS_WORK)/latency
+# release compared with, none for the one-lane block
+INTERFACE_REFERENCE ?= $(if $(filter 2,$(LANES)),2.0)
+
+# FOLDER DATABASE VIEWS CORNER
+define interface_session
+mkdir -p $1
+PNR_RESULTS=$1 PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
+	VIEWS_DIR=$3 VIEWS_WORK=$1 VIEWS_DB=$2 VIEWS_CORNER=$4 LATENCY_RESULT=$1/$4.txt \
+	$(PNR) -no_init -exit flow/port_latency.tcl > $1/$4.log 2>&1 \
+	|| { status=1; echo "$4 stopped ($1/$4.log)"; tail -5 $1/$4.log; }
+endef
 
 .PHONY: interface-latency
-interface-latency: $(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef)
+interface-latency: $(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef) \
+		$(if $(INTERFACE_REFERENCE),reference-2l-views)
 	rm -rf $(INTERFACE_LATENCY)
 	mkdir -p $(INTERFACE_LATENCY)
 	status=0; \
-	$(foreach corner,$(VIEW_CORNERS),\
-		PNR_RESULTS=$(INTERFACE_LATENCY) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
-		VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(INTERFACE_LATENCY) VIEWS_DB=$(FINAL_ODB) VIEWS_CORNER=$(corner) \
-		LATENCY_RESULT=$(INTERFACE_LATENCY)/$(corner).txt \
-		$(PNR) -no_init -exit flow/port_latency.tcl > $(INTERFACE_LATENCY)/$(corner).log 2>&1 \
-		|| { status=1; echo "$(corner) stopped ($(INTERFACE_LATENCY)/$(corner).log)"; tail -5 $(INTERFACE_LATENCY)/$(corner).log; }; \
-		grep '^interface ' $(INTERFACE_LATENCY)/$(corner).txt | sed 's/^/$(corner) /' || status=1;) \
+	$(if $(INTERFACE_REFERENCE),\
+		$(foreach corner,$(VIEW_CORNERS),\
+			$(call interface_session,$(INTERFACE_LATENCY)/$(INTERFACE_REFERENCE),$(REF_2L_ODB),$(REF_2L_VIEWS),$(corner)); \
+			$(call interface_session,$(INTERFACE_LATENCY)/new,$(FINAL_ODB),$(VIEWS_DIR),$(corner));) \
+		python3 flow/port_latency_report.py --against $(INTERFACE_REFERENCE) $(INTERFACE_LATENCY)/latency.rpt \
+			$(INTERFACE_LATENCY) || status=1;,\
+		$(foreach corner,$(VIEW_CORNERS),\
+			$(call interface_session,$(INTERFACE_LATENCY),$(FINAL_ODB),$(VIEWS_DIR),$(corner)); \
+			grep '^interface ' $(INTERFACE_LATENCY)/$(corner).txt | sed 's/^/$(corner) /' || status=1;)) \
 	exit $$status

@@ -22,3 +22,12 @@ vars = { CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "909" }
+
+# drop-in for release 2.0
+# The reference is release 2.0's routed layout, rebuilt from its commit and
+# checked against its hash.
+[frozen]
+start = "build/ref-2l/build/2l/pnr/eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "release 2.1 replaces release 2.0 in the parent's slot, so it keeps 2.0's outline, port list, pin shapes and order, and supply straps on M8 and M9"
