@@ -28,6 +28,7 @@ include flow/macro_clocks.mk
 include tests/checks.mk
 include flow/slack.mk
 include tests/formal/formal.mk
+include tests/formal/reg_gates.mk
 include flow/reference.mk
 include flow/reference_2l.mk
 include tests/mutants/mutants.mk

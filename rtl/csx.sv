@@ -128,6 +128,9 @@ module csx #(
     csx_convert u_convert (
         .clk              (clk_core),
         .rst              (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en          (scan_en),
+`endif
         .advance          (advance),
         .in_valid         (front_valid),
         .in_points        (front_points),
@@ -157,6 +160,9 @@ module csx #(
     csx_issue u_issue (
         .clk              (clk_core),
         .rst              (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en          (scan_en),
+`endif
         .advance          (advance),
         .tol              (tol),
         .max_depth        (max_depth),
@@ -191,6 +197,9 @@ module csx #(
     csx_slot_alloc u_slot_alloc (
         .clk             (clk_core),
         .rst             (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en         (scan_en),
+`endif
         .in_valid        (issued_valid),
         .in_ready        (advance),
         .in_points       (issued_points),
@@ -214,6 +223,9 @@ module csx #(
     csx_frame_buf u_frame_buf (
         .clk         (clk_core),
         .rst         (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en     (scan_en),
+`endif
         .push_valid  (frame_push),
         .push_data   (frame_word),
         .credit      (frame_credit),
@@ -233,6 +245,9 @@ module csx #(
     ) u_dispatch (
         .clk         (clk_core),
         .rst         (rst_core),
+`ifdef CSX_FINE_GATING
+        .scan_en     (scan_en),
+`endif
         .in_valid    (alloc_valid),
         .in_points   (alloc_points),
         .in_tag      (alloc_tag),

@@ -1,6 +1,9 @@
 module csx_convert (
     input  logic         clk,
     input  logic         rst,
+`ifdef CSX_FINE_GATING
+    input  logic         scan_en,
+`endif
     input  logic         advance,
     input  logic         in_valid,
     input  logic [511:0] in_points,
@@ -37,6 +40,51 @@ module csx_convert (
     logic        s2_strand_start;
     logic        s2_mode;
 
+`ifdef CSX_FINE_GATING
+    // stage clocks
+    // A stage loads only a valid curve, so its registers hold the last curve
+    // through idle cycles.
+    logic stage1_clk;
+    logic stage2_clk;
+    logic stage3_clk;
+
+    csx_clock_gate u_clock_gate_stage1 (
+        .clk         (clk),
+        .enable      (advance & in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    csx_clock_gate u_clock_gate_stage2 (
+        .clk         (clk),
+        .enable      (advance & s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    csx_clock_gate u_clock_gate_stage3 (
+        .clk         (clk),
+        .enable      (advance & s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    // converters in value order
+    for (genvar k = 0; k < 16; k++) begin : g_value
+        csx_fp_to_fixed #(
+            .RADIUS ((k % 4) == 3)
+        ) u_fixed (
+            .stage1_clk (stage1_clk),
+            .stage2_clk (stage2_clk),
+            .stage3_clk (stage3_clk),
+            .value      (in_points[32*k +: 32]),
+            .exponent   (exponent[k]),
+            .special    (special[k]),
+            .frame      (s1_frame[k / 4]),
+            .fixed      (out_points[30*k +: 30])
+        );
+    end
+`else
     // converters in value order
     for (genvar k = 0; k < 16; k++) begin : g_value
         csx_fp_to_fixed #(
@@ -51,6 +99,7 @@ module csx_convert (
             .fixed    (out_points[30*k +: 30])
         );
     end
+`endif
 
     // frame exponent
     always_comb begin
@@ -75,6 +124,17 @@ module csx_convert (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage1_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            s1_frame[i] <= largest;
+        end
+        s1_special <= |special;
+        s1_id <= in_id;
+        s1_strand_start <= in_strand_start;
+        s1_mode <= in_mode;
+    end
+`else
     // F is copied once per point so that each copy feeds only four subtractors
     always_ff @(posedge clk) begin
         if (advance) begin
@@ -87,6 +147,7 @@ module csx_convert (
             s1_mode <= in_mode;
         end
     end
+`endif
 
     // stage 2
     always_ff @(posedge clk) begin
@@ -97,6 +158,15 @@ module csx_convert (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage2_clk) begin
+        s2_frame <= s1_frame[0];
+        s2_special <= s1_special;
+        s2_id <= s1_id;
+        s2_strand_start <= s1_strand_start;
+        s2_mode <= s1_mode;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             s2_frame <= s1_frame[0];
@@ -106,6 +176,7 @@ module csx_convert (
             s2_mode <= s1_mode;
         end
     end
+`endif
 
     // stage 3
     always_ff @(posedge clk) begin
@@ -116,6 +187,15 @@ module csx_convert (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage3_clk) begin
+        out_frame <= s2_frame;
+        out_special <= s2_special;
+        out_id <= s2_id;
+        out_strand_start <= s2_strand_start;
+        out_mode <= s2_mode;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             out_frame <= s2_frame;
@@ -125,5 +205,6 @@ module csx_convert (
             out_mode <= s2_mode;
         end
     end
+`endif
 
 endmodule

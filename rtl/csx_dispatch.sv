@@ -3,6 +3,9 @@ module csx_dispatch #(
 ) (
     input  logic                        clk,
     input  logic                        rst,
+`ifdef CSX_FINE_GATING
+    input  logic                        scan_en,
+`endif
     input  logic                        in_valid,
     input  logic [479:0]                in_points,
     input  logic [26:0]                 in_tag,
@@ -57,6 +60,24 @@ module csx_dispatch #(
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // lane input registers
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic lane_clk;
+
+        csx_clock_gate u_clock_gate_lane (
+            .clk         (clk),
+            .enable      (select[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (lane_clk)
+        );
+
+        always_ff @(posedge lane_clk) begin
+            lane_points[lane] <= in_points;
+            lane_tag[lane] <= in_tag;
+        end
+    end
+`else
     // lane input registers
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -66,5 +87,6 @@ module csx_dispatch #(
             end
         end
     end
+`endif
 
 endmodule

@@ -1,8 +1,14 @@
 module csx_fp_to_fixed #(
     parameter bit RADIUS = 1'b0
 ) (
+`ifdef CSX_FINE_GATING
+    input  logic        stage1_clk,
+    input  logic        stage2_clk,
+    input  logic        stage3_clk,
+`else
     input  logic        clk,
     input  logic        advance,
+`endif
     input  logic [31:0] value,
     output logic [7:0]  exponent,
     output logic        special,
@@ -40,6 +46,13 @@ module csx_fp_to_fixed #(
     // decode ahead of the register to keep the zero test off the shifter path
     assign zero = (value[30:23] == 8'd0) | special;
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage1_clk) begin
+        s1_negative <= ~RADIUS & value[31];
+        s1_exponent <= value[30:23];
+        s1_mantissa <= zero ? 24'd0 : {1'b1, value[22:0]};
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             s1_negative <= ~RADIUS & value[31];
@@ -47,6 +60,7 @@ module csx_fp_to_fixed #(
             s1_mantissa <= zero ? 24'd0 : {1'b1, value[22:0]};
         end
     end
+`endif
 
     // shift amount
     // the mantissa sits five places up and is shifted right by F - e, so the left
@@ -65,6 +79,16 @@ module csx_fp_to_fixed #(
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage2_clk) begin
+        s2_negative <= s1_negative;
+        // one copy for each half of the shifter, to halve the fan-out
+        s2_amount[0] <= amount;
+        s2_amount[1] <= amount;
+        s2_mantissa <= s1_mantissa;
+        s2_sticky <= below_guard;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             s2_negative <= s1_negative;
@@ -75,6 +99,7 @@ module csx_fp_to_fixed #(
             s2_sticky <= below_guard;
         end
     end
+`endif
 
     // scale into the frame
     assign upper = {s2_mantissa, 6'd0} >> s2_amount[0];
@@ -89,10 +114,16 @@ module csx_fp_to_fixed #(
     // round and negate with one incrementer: -(a + r) = ~a + (1 - r)
     assign result = ({1'b0, magnitude} ^ {30{s2_negative}}) + {29'd0, s2_negative ^ round_up};
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage3_clk) begin
+        fixed <= result;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             fixed <= result;
         end
     end
+`endif
 
 endmodule

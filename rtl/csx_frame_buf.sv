@@ -1,6 +1,9 @@
 module csx_frame_buf (
     input  logic         clk,
     input  logic         rst,
+`ifdef CSX_FINE_GATING
+    input  logic         scan_en,
+`endif
     input  logic         push_valid,
     input  logic [100:0] push_data,
     output logic         credit,
@@ -72,6 +75,36 @@ module csx_frame_buf (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // port entries
+    for (genvar k = 0; k < 2; k++) begin : g_port_entry
+        always_ff @(posedge clk) begin
+            if (fill == 1'(k)) begin
+                if (fill_free && back_any) begin
+                    entry[k] <= entry[{1'b1, back_head}];
+                end else if (direct) begin
+                    entry[k] <= push_data;
+                end
+            end
+        end
+    end
+
+    // queue entries
+    for (genvar k = 0; k < 2; k++) begin : g_queue
+        logic queue_clk;
+
+        csx_clock_gate u_clock_gate_queue (
+            .clk         (clk),
+            .enable      (push_valid & ~direct & (back_tail == 1'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk) begin
+            entry[2 + k] <= push_data;
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         if (fill_free && back_any) begin
             entry[{1'b0, fill}] <= entry[{1'b1, back_head}];
@@ -82,5 +115,6 @@ module csx_frame_buf (
             entry[{1'b1, back_tail}] <= push_data;
         end
     end
+`endif
 
 endmodule

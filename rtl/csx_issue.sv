@@ -1,6 +1,9 @@
 module csx_issue (
     input  logic         clk,
     input  logic         rst,
+`ifdef CSX_FINE_GATING
+    input  logic         scan_en,
+`endif
     input  logic         advance,
     input  logic [31:0]  tol,
     input  logic [1:0]   max_depth,
@@ -100,6 +103,39 @@ module csx_issue (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // stage clocks
+    logic stage1_clk;
+    logic stage2_clk;
+
+    csx_clock_gate u_clock_gate_stage1 (
+        .clk         (clk),
+        .enable      (advance & in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    csx_clock_gate u_clock_gate_stage2 (
+        .clk         (clk),
+        .enable      (advance & s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
+        s1_points <= in_points;
+        s1_magnitude <= magnitude;
+        // T, 4T and 16T are kept as three registers to split the fan-out of the 24 compares
+        s1_threshold <= threshold;
+        s1_threshold4 <= {threshold, 2'd0};
+        s1_threshold16 <= {threshold, 4'd0};
+        s1_frame <= in_frame;
+        s1_special <= in_special;
+        s1_id <= in_id;
+        s1_strand_start <= in_strand_start;
+        s1_mode <= in_mode;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             s1_points <= in_points;
@@ -115,6 +151,7 @@ module csx_issue (
             s1_mode <= in_mode;
         end
     end
+`endif
 
     // depth per difference, then the largest; this equals the depth of the largest
     // difference and keeps the compares off the maximum tree
@@ -170,6 +207,18 @@ module csx_issue (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge stage2_clk) begin
+        out_points <= s1_points;
+        out_depth <= limited;
+        out_difference <= {1'b0, largest};
+        out_frame <= s1_frame;
+        out_special <= s1_special;
+        out_id <= s1_id;
+        out_strand_start <= s1_strand_start;
+        out_mode <= s1_mode | box_only;
+    end
+`else
     always_ff @(posedge clk) begin
         if (advance) begin
             out_points <= s1_points;
@@ -182,5 +231,6 @@ module csx_issue (
             out_mode <= s1_mode | box_only;
         end
     end
+`endif
 
 endmodule

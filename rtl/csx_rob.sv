@@ -100,6 +100,44 @@ module csx_rob #(
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // entry clocks
+    // The tail takes every pushed record. Where the head takes it instead, the
+    // tail is empty after the edge, so the extra load does no harm.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
+        logic head_clk;
+        logic tail_clk;
+
+        csx_clock_gate u_clock_gate_head (
+            .clk         (clk),
+            .enable      (head_load[lane] & (tail_valid[lane] | wr_valid[lane])),
+            .test_enable (scan_en),
+            .gated_clk   (head_clk)
+        );
+
+        csx_clock_gate u_clock_gate_tail (
+            .clk         (clk),
+            .enable      (push[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (tail_clk)
+        );
+
+        always_ff @(posedge head_clk) begin
+            if (tail_valid[lane]) begin
+                head_slot[lane] <= tail_slot[lane];
+                head_data[lane] <= tail_data[lane];
+            end else begin
+                head_slot[lane] <= wr_slot[lane];
+                head_data[lane] <= wr_data[lane];
+            end
+        end
+
+        always_ff @(posedge tail_clk) begin
+            tail_slot[lane] <= wr_slot[lane];
+            tail_data[lane] <= wr_data[lane];
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             if (head_load[lane]) begin
@@ -117,6 +155,7 @@ module csx_rob #(
             end
         end
     end
+`endif
 
     // bank arbitration
     // On a conflict the favored lane wins and the turn passes to the next
@@ -190,10 +229,31 @@ module csx_rob #(
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // write register clocks
+    // The write registers load only with a grant, so the macro's address and
+    // data inputs hold still between writes.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_write
+        logic write_clk;
+
+        csx_clock_gate u_clock_gate_write (
+            .clk         (clk),
+            .enable      (|request[bank]),
+            .test_enable (scan_en),
+            .gated_clk   (write_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+            bank_waddr[bank] <= grant_addr[bank];
+            bank_wdata[bank] <= grant_data[bank];
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         bank_waddr <= grant_addr;
         bank_wdata <= grant_data;
     end
+`endif
 
     // banks
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank

@@ -1,6 +1,9 @@
 module csx_slot_alloc (
     input  logic         clk,
     input  logic         rst,
+`ifdef CSX_FINE_GATING
+    input  logic         scan_en,
+`endif
     input  logic         in_valid,
     output logic         in_ready,
     input  logic [479:0] in_points,
@@ -87,6 +90,36 @@ module csx_slot_alloc (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    // skid and frame word clocks
+    logic spare_clk;
+    logic word_clk;
+
+    csx_clock_gate u_clock_gate_spare (
+        .clk         (clk),
+        .enable      (~spare_valid & in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    csx_clock_gate u_clock_gate_word (
+        .clk         (clk),
+        .enable      (go),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+        spare_points <= in_points;
+        spare_depth <= in_depth;
+        spare_difference <= in_difference;
+        spare_frame <= in_frame;
+        spare_special <= in_special;
+        spare_id <= in_id;
+        spare_strand_start <= in_strand_start;
+        spare_mode <= in_mode;
+    end
+`else
     always_ff @(posedge clk) begin
         if (~spare_valid) begin
             spare_points <= in_points;
@@ -99,6 +132,7 @@ module csx_slot_alloc (
             spare_mode <= in_mode;
         end
     end
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -137,11 +171,17 @@ module csx_slot_alloc (
         end
     end
 
+`ifdef CSX_FINE_GATING
+    always_ff @(posedge word_clk) begin
+        frame_word <= word;
+    end
+`else
     always_ff @(posedge clk) begin
         if (go) begin
             frame_word <= word;
         end
     end
+`endif
 
     // curve to dispatch
     assign issue_valid = go;
