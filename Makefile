@@ -34,6 +34,7 @@ include flow/reference_2l.mk
 include tests/mutants/mutants.mk
 include tests/race/race.mk
 include tests/lanes/lanes.mk
+include tests/gates/gates.mk
 include tests/power/power.mk
 
 all: synth
@@ -157,7 +158,8 @@ verify:
 # the set that CI runs: the one-lane block's bench and flow through
 # placement, then the derivative's coverage, mutants and flow through
 # placement
-CHECK_STEPS := model-check unit unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l bench synth equiv place equiv-place early \
+CHECK_STEPS := model-check unit unit-faults 2l-unit 2l-unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l \
+	mem-gate-check mem-gate-faults mem-gate-proof bench synth equiv place equiv-place early \
 	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
 
 check: $(CHECK_STEPS)

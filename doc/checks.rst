@@ -27,7 +27,12 @@ observe what it checks (no record offered, no register read) also fails.
 The two-lane derivative ``csx-2l`` runs the same targets through ``make
 2l-TARGET`` (``make 2l-xprop``, for example), which sets ``LANES`` to 2, the
 core period to 0.909 ns and the derivative's layout settings, and writes
-below ``build/2l/checks``. The checks that only two lanes need are
+below ``build/2l/checks``. It also gives the RTL the derivative's defines
+(``RTL_DEFINES``, ``CSX_FINE_GATING`` from release 2.1), which the one-lane
+runs leave empty. The two-lane checks that run outside ``2l-TARGET``
+(``gate-check-2l``, the two-lane sets of ``bench-lanes``,
+``bench-lanes-faults`` and ``gate-proof-2l``) take the same defines from the
+derivative's make variables. The checks that only two lanes need are
 described with the unit benches and clock gates and at the end.
 
 Scan shift
@@ -164,7 +169,9 @@ end, dispatch, reorder buffer, register port) alone in the simulator with the RT
 and the renamed cell models. A bench passes when the simulator exits cleanly and its
 only verdict line is ``PASS`` with its own name. The target prints one line a
 bench and ``unit: N passed, M failed``, and fails on any failure or when no
-bench runs. The lane bench holds each depth to the steady state of the
+bench runs. ``make 2l-unit`` and ``make 2l-unit-faults`` run the same benches
+with the derivative's defines, under which each bench ties the ``scan_en``
+port of the units it instantiates low. The lane bench holds each depth to the steady state of the
 specification (section Lane schedule) plus 0.02 cycles per curve. A copy of the
 emitter bench that expected a latency of five cycles failed the target, and so
 did the lane bench with its earlier window, which measured 12.61 cycles per
@@ -364,8 +371,9 @@ CI and the whole sign-off
 CI runs the steps that ``make check-steps`` prints, each as a make target of
 its own (``.ci/run``), and fails if any step fails. The steps are, in order:
 
-#. ``model-check``, ``unit``, ``unit-faults``, ``gate-check`` (one lane), ``gate-check-2l``,
-   ``bench-lanes-faults``, ``gate-proof`` and ``gate-proof-2l``
+#. ``model-check``, ``unit``, ``unit-faults``, ``2l-unit``, ``2l-unit-faults``, ``gate-check``
+   (one lane), ``gate-check-2l``, ``bench-lanes-faults``, ``gate-proof``, ``gate-proof-2l``,
+   ``mem-gate-check``, ``mem-gate-faults`` and ``mem-gate-proof``
 #. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
    configuration)
 #. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
@@ -629,6 +637,122 @@ settings. Three items were added for it.
 The check failed on the first outline, which was not fixed, on a derivative
 four rows taller (start utilization 55.60%), and with the channel rule read
 over the one-lane layout (run place-2l-1).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+With ``CSX_FINE_GATING`` every memory macro of the derivative takes its clock
+through a gate of its own (``csx_clock_gate``, the kit's ICG cell), whose test
+enable is ``scan_en``. A gate that stays closed loses data, which the bench
+sees. A gate that opens too often costs only power, which no functional test
+sees, so the gates have checks of their own.
+
+====================================================  =======  ===============================================
+gate (below ``csx``)                                  enable   clocks
+====================================================  =======  ===============================================
+``u_rob.g_bank[b].u_rf.u_clock_gate_wlo``             ``wen``  ``u_macro_lo.wclk`` of bank *b*
+``u_rob.g_bank[b].u_rf.u_clock_gate_whi``             ``wen``  ``u_macro_hi.wclk`` of bank *b*
+``u_rob.g_bank[b].u_rf.u_clock_gate_rlo``             ``ren``  ``u_macro_lo.rclk`` of bank *b*
+``u_rob.g_bank[b].u_rf.u_clock_gate_rhi``             ``ren``  ``u_macro_hi.rclk`` of bank *b*
+``g_lane[l].u_lane.u_store.g_macro[m].u_clock_gate``  ``ce``   ``u_ram.clk`` of RAM *m*, below lane *l*'s gate
+====================================================  =======  ===============================================
+
+``make mem-gate-check`` runs all twelve runs of the derivative's bench
+(``design_2l.json``) at 0.909 ns with the derivative's defines, under a top
+of its own (``tests/gates/csx_mem_gate_check.sv``) that instantiates the
+locked bench, as the locked gate check does. The top holds one row for each
+of the twelve gates: the gate's instance, the expression that must open it
+and the clock pin that it drives. The expression reads the wrapper's own
+port (``wen``, ``ren`` or ``ce``), not the gate's pin, and the edges are
+counted at the macro's clock pin, so a gate on the wrong signal and a macro
+on the wrong clock both show. A probe on each row samples the enable and
+``scan_en`` at every rising edge of the gate's input clock, once the first
+edge with the core reset high has set the enables, and requires exactly one
+rising edge at the clock pin in that cycle when either was high and none
+when both were low. An unknown enable counts as a mismatch, and so does an
+edge at the pin after the input clock stopped. Each probe prints the cycles
+it found closed, open and wrong. A run passes when the simulator exits
+cleanly with ``BENCH PASS``, prints one line for every row of the table and
+finds no wrong cycle. On the workload run (``+test=workload +seed=1``) every
+gate must also close on at least 13% of its input clock's cycles, which is
+half the least share measured there (the reorder-buffer gates, 26.5%). The
+runner (``tests/gates/mem_gate_runs.py``) prints the floor and each gate's
+share. The register gates of release 2.1 can join the table as rows.
+
+``make mem-gate-faults`` applies each patch of ``tests/gates/faults`` to a
+copy of ``rtl/``, runs the workload and requires every check named for the
+fault to fail:
+
+=========================  ==============================================  =======================================
+fault                      change                                          caught by
+=========================  ==============================================  =======================================
+``bank0_write_closed``     bank 0's low write gate held closed             edge check (5,201 missed edges), bench
+``lane1_ram_closed``       lane 1's first store RAM gate held closed       edge check, bench
+``bank1_read_open``        bank 1's high read gate held open               edge check (1,879 extra edges),
+                                                                           closing floor (0.0% closed)
+``lane0_ram_open``         lane 0's second store RAM gate held open        edge check (2,698), closing floor (0.0%)
+``ram_ungated``            every store RAM on the lane's clock past its    edge check and closing floor on all
+                           gate                                            four RAM gates
+=========================  ==============================================  =======================================
+
+``make mem-gate-proof`` proves that each gated wrapper (``csx_seg_sram`` and
+``csx_rob_rf`` with the derivative's defines) equals the same wrapper without
+them (``tests/formal/mem_gate.sby``). Renamed copies of both versions run side
+by side on the same inputs, which are registered on the clock because they
+come from flops in ``csx``. The macros are the RTL models in ``rtl/macros``,
+because the store model of ``gate_models.sv`` returns free data and has no
+contents to compare. The gate is the latch model of ``gate_models.sv``,
+because the formal front end does not read the user-defined primitive of the
+kit's cell model. A free address, held for the whole trace, selects one word of
+every macro. Both copies must hold the same word, and the same read data
+whenever the last read was of that word. The address is free, so the proof
+covers every word and every read. Each task starts from any state in which
+the chosen word and the read data agree, and is proven by k-induction to
+depth 4, which is two clock cycles. The register file's model returns an unknown value on a
+read of the word written at the same edge. Such a read is the same event in
+both copies, because the inputs are shared, and it is left out of the
+comparison. The unknown is made a free value in each copy, and the
+``bank_collisions`` task, which compares those reads too, shows that it is
+free.
+
+=======================  ==================================================  ================================
+task                     model                                               required outcome
+=======================  ==================================================  ================================
+``store_low``            store wrapper, ``scan_en`` low                      proof
+``store_scan``           store wrapper, ``scan_en`` a free input             proof
+``bank_low``             register-file wrapper, ``scan_en`` low              proof
+``bank_scan``            register-file wrapper, ``scan_en`` a free input     proof
+``bank_collisions``      as ``bank_low``, colliding reads compared           counterexample
+``store_on_we``          the store gate opens on ``we`` instead of ``ce``    counterexample
+``bank_write_on_ren``    the low write gate opens on ``ren``                 counterexample
+=======================  ==================================================  ================================
+
+The last three run as bounded searches to the same depth. In a run of all
+seven tasks as proofs, two failing base cases left their induction jobs'
+slots with the formal tool's job server, and the seventh task never started.
+
+Weaknesses, which stay listed:
+
+* The simulation has no delays. It checks which cycles a gate passes, not
+  glitches or the enable's timing at the latch, which the sign-off's timing
+  checks cover.
+* The bench holds ``scan_en`` low, so the test enable is checked in the
+  proofs only.
+* The closing floor is one figure for all gates and is read on one run. A
+  store RAM gate (40.9% closed) could lose most of its closing and still
+  pass.
+* A gate held closed is caught by the edge check and the bench, never by
+  the floor.
+* The proofs take the wrappers alone. That each store wrapper's clock is its
+  lane's gated clock rests on the simulation.
+* The table is written for two lanes, and the top stops at any other count.
+
+The first runs of the targets were made on the RTL with the memory gates and
+the register gates of release 2.1 in progress. ``mem-gate-check`` passed
+12 of 12 runs, with the reorder-buffer gates closed on 26.5% of their cycles
+and the store RAM gates on 40.9% in the workload run. ``mem-gate-faults``
+caught all five faults. ``mem-gate-proof`` proved the four tasks and found
+the three counterexamples at step 1.
 
 Open points
 ~~~~~~~~~~~

@@ -1,6 +1,12 @@
 .PHONY: scan-shift xprop vt-mix
 
 CHECKS_DIR := build/checks
+
+# The derivative's defines, for its checks that run outside 2l-TARGET, where
+# RTL_DEFINES is empty.
+DERIVATIVE_DEFINES = $(patsubst RTL_DEFINES=%,%,$(filter RTL_DEFINES=%,$(DERIVATIVE_VARS)))
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
+
 CHECK_CELL_MODELS := $(ASAP7)/verilog/stdcell
 CHECK_CELLS := $(foreach group,SEQ INVBUF SIMPLE AO OA EMPTY,\
 	$(foreach flavour,R L SL,$(CHECKS_DIR)/cells/$(group)_$(flavour).v))
@@ -43,7 +49,7 @@ XPROP_LOG = $(CHECKS_DIR)/xprop/xprop_lanes$(LANES).log
 
 xprop: $(CHECKS_DIR)/cells/SEQ_L.v
 	mkdir -p $(CHECKS_DIR)/xprop
-	$(SIM_RUN) --top xprop_tb -G LANES=$(LANES) -v $< rtl/macros/*.sv $(XPROP_RTL) tests/xprop/xprop_tb.sv \
+	$(SIM_RUN) --top xprop_tb -G LANES=$(LANES) $(SIM_DEFINES) -v $< rtl/macros/*.sv $(XPROP_RTL) tests/xprop/xprop_tb.sv \
 		> $(XPROP_LOG) 2>&1 \
 		|| { grep -E '^ERROR|^xprop|rror:' $(XPROP_LOG) | head -30; exit 1; }
 	grep -E '^xprop' $(XPROP_LOG)
@@ -55,7 +61,8 @@ VT_INPUT ?= $(PLACED_DEF)
 vt-mix: $(VT_INPUT)
 	tclsh scripts/vt_mix.tcl $(VT_INPUT)
 
-# unit benches, each alone in the simulator
+# unit benches, each alone in the simulator, with the derivative's defines
+# under 2l-unit
 UNIT_DIR ?= tests/unit
 UNIT_SOURCES ?= rtl/macros/*.sv $(RTL)
 UNIT_BENCHES = $(basename $(notdir $(wildcard $(UNIT_DIR)/*_tb.sv)))
@@ -68,7 +75,7 @@ unit: $(CHECKS_DIR)/cells/SEQ_L.v
 	passed=0; failed=0; \
 	for bench in $(UNIT_BENCHES); do \
 		log=$(CHECKS_DIR)/unit/$$bench.log; \
-		if $(SIM_RUN) --top $$bench -v $< $(UNIT_SOURCES) model/csx_model_pkg.sv $(UNIT_DIR)/$$bench.sv > $$log 2>&1 \
+		if $(SIM_RUN) --top $$bench $(SIM_DEFINES) -v $< $(UNIT_SOURCES) model/csx_model_pkg.sv $(UNIT_DIR)/$$bench.sv > $$log 2>&1 \
 			&& [ "$$(grep -E '^(PASS|FAIL)( |$$)' $$log)" = "PASS $$bench" ]; then \
 			echo "pass $$bench"; passed=$$((passed + 1)); \
 		else \
@@ -93,7 +100,7 @@ unit-faults: $(CHECKS_DIR)/cells/SEQ_L.v
 		fault=$${pair%%:*}; bench=$${pair#*:}; dir=$(UNIT_FAULT_DIR)/$$fault; \
 		mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 		patch -p1 --batch --quiet --no-backup-if-mismatch -d $$dir < tests/unit/faults/$$fault.patch || { status=1; continue; }; \
-		$(SIM_RUN) --top $$bench -v $< $$dir/rtl/macros/*.sv $$(ls rtl/*.sv | sed "s|^rtl/|$$dir/rtl/|") \
+		$(SIM_RUN) --top $$bench $(SIM_DEFINES) -v $< $$dir/rtl/macros/*.sv $$(ls rtl/*.sv | sed "s|^rtl/|$$dir/rtl/|") \
 			model/csx_model_pkg.sv $(UNIT_DIR)/$$bench.sv > $$dir/$$bench.log 2>&1 || true; \
 		if [ "$$(grep -E '^(PASS|FAIL)( |$$)' $$dir/$$bench.log)" = "FAIL $$bench" ]; then \
 			echo "caught $$fault by $$bench: $$(grep -m1 '^ERROR' $$dir/$$bench.log)"; \

@@ -1,4 +1,4 @@
-.PHONY: gate-check gate-check-2l gate-proof gate-proof-2l copy-reset-proof box-only-read-proof
+.PHONY: gate-check gate-check-2l gate-proof gate-proof-2l copy-reset-proof box-only-read-proof mem-gate-proof
 
 GATE_DIR := build/gate
 FORMAL_DIR := build/formal
@@ -9,7 +9,7 @@ FORMAL_DIR := build/formal
 # lanes (gate-check-2l) at the derivative's. Each run prints a GATES line for
 # every lane.
 GATE_LANES ?= 1
-GATE_DEFINES = $(if $(filter-out 1,$(GATE_LANES)),+define+CSX_LANES=$(GATE_LANES))
+GATE_DEFINES = $(if $(filter-out 1,$(GATE_LANES)),+define+CSX_LANES=$(GATE_LANES)) $(SIM_DEFINES)
 GATE_PERIOD ?= $$($(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]')
 
 gate-check: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
@@ -31,7 +31,7 @@ gate-check: build/sim/cells/SEQ.v build/sim/cells/INVBUF.v
 	[ $$failed = 0 ]
 
 gate-check-2l:
-	$(MAKE) gate-check GATE_LANES=2 GATE_DIR=build/gate-2l GATE_PERIOD=0.909
+	$(MAKE) gate-check GATE_LANES=2 GATE_DIR=build/gate-2l GATE_PERIOD=0.909 RTL_DEFINES='$(DERIVATIVE_DEFINES)'
 
 # No store write is pending in a lane without other work, by k-induction from
 # reset. The emitter with its gate equals the emitter with the gate always
@@ -73,6 +73,7 @@ LANES_PENDING_DIR := $(FORMAL_DIR)/lanes_pending
 gate-proof-2l:
 	rm -rf $(LANES_PENDING_DIR)
 	mkdir -p $(LANES_PENDING_DIR)
+	for name in $(DERIVATIVE_DEFINES); do echo "-D $$name"; done > $(LANES_PENDING_DIR)/defines.f
 	python3 tests/formal/mutate.py tests/formal/lanes_pending_mutants.toml $(LANES_PENDING_DIR)/mutants csx_dispatch
 	python3 tests/formal/mutate.py tests/formal/lanes_pending_lane_mutants.toml $(LANES_PENDING_DIR)/mutants csx_lane
 	sby -f -j 3 --prefix $(LANES_PENDING_DIR)/task tests/formal/lanes_pending.sby > $(LANES_PENDING_DIR)/sby.log 2>&1 \
@@ -123,3 +124,41 @@ box-only-read-proof:
 	grep -q 'task_ungated\] DONE (FAIL, rc=0)' $(BOX_ONLY_READ_DIR)/sby.log
 	grep -q 'task_reach\] summary:   reached cover statement' $(BOX_ONLY_READ_DIR)/sby.log
 	grep -q 'task_reach\] DONE (PASS, rc=0)' $(BOX_ONLY_READ_DIR)/sby.log
+
+# Each gated memory wrapper, with the derivative's defines, equals the wrapper
+# without them in every word and every read, by k-induction from any equal
+# state, with the test enable low and free. The macros are the RTL models and
+# the clock gate is the latch model of gate_models.sv. A gate on the wrong
+# enable and a comparison of the register file's colliding reads must each end
+# in a counterexample. Those three run as bounded searches: as proofs, their
+# failed base cases kept the job slots of the killed induction runs and the
+# next task never started.
+MEM_GATE_PROOF_DIR := $(FORMAL_DIR)/mem_gate
+mem_gate_copy = { for name in $(DERIVATIVE_DEFINES); do echo "\`$1 $$name"; done; \
+	sed '1s/^module $2 (/module $2_$3 (/' $4; } > $(MEM_GATE_PROOF_DIR)/$5.sv; \
+	grep -q '^module $2_$3 (' $(MEM_GATE_PROOF_DIR)/$5.sv
+
+mem-gate-proof:
+	rm -rf $(MEM_GATE_PROOF_DIR)
+	mkdir -p $(MEM_GATE_PROOF_DIR)
+	sed -n '/^module ICGx1_ASAP7_75t_L (/,/^endmodule/p' tests/formal/gate_models.sv > $(MEM_GATE_PROOF_DIR)/icg.sv
+	grep -q '^module ICGx1_ASAP7_75t_L (' $(MEM_GATE_PROOF_DIR)/icg.sv
+	python3 tests/formal/mutate.py tests/formal/mem_gate_store_mutants.toml $(MEM_GATE_PROOF_DIR)/mutants csx_seg_sram
+	python3 tests/formal/mutate.py tests/formal/mem_gate_bank_mutants.toml $(MEM_GATE_PROOF_DIR)/mutants csx_rob_rf
+	$(call mem_gate_copy,define,csx_seg_sram,gated,rtl/csx_seg_sram.sv,store_gated)
+	$(call mem_gate_copy,undef,csx_seg_sram,plain,rtl/csx_seg_sram.sv,store_plain)
+	$(call mem_gate_copy,define,csx_seg_sram,gated,$(MEM_GATE_PROOF_DIR)/mutants/store_on_we.sv,store_on_we)
+	$(call mem_gate_copy,define,csx_rob_rf,gated,rtl/csx_rob_rf.sv,bank_gated)
+	$(call mem_gate_copy,undef,csx_rob_rf,plain,rtl/csx_rob_rf.sv,bank_plain)
+	$(call mem_gate_copy,define,csx_rob_rf,gated,$(MEM_GATE_PROOF_DIR)/mutants/bank_write_on_ren.sv,bank_write_on_ren)
+	sby -f -j 2 --prefix $(MEM_GATE_PROOF_DIR)/task tests/formal/mem_gate.sby > $(MEM_GATE_PROOF_DIR)/sby.log 2>&1 \
+		|| { grep -E 'summary|DONE|ERROR' $(MEM_GATE_PROOF_DIR)/sby.log; exit 1; }
+	grep -E 'summary: (engine_0 \(|  failed assertion .* step)|DONE' $(MEM_GATE_PROOF_DIR)/sby.log | awk '!seen[$$0]++'
+	for task in store_low store_scan bank_low bank_scan; do \
+		grep -q "task_$$task\] summary: engine_0 (smtbmc yices) returned pass for induction" $(MEM_GATE_PROOF_DIR)/sby.log \
+		&& grep -q "task_$$task\] DONE (PASS, rc=0)" $(MEM_GATE_PROOF_DIR)/sby.log || exit 1; \
+	done
+	for task in bank_collisions store_on_we bank_write_on_ren; do \
+		grep -q "task_$$task\] summary: engine_0 (smtbmc yices) returned FAIL$$" $(MEM_GATE_PROOF_DIR)/sby.log \
+		&& grep -q "task_$$task\] DONE (FAIL, rc=0)" $(MEM_GATE_PROOF_DIR)/sby.log || exit 1; \
+	done

@@ -31,6 +31,9 @@ module lanes_pending #(
     csx_slot_alloc u_slot_alloc (
         .clk             (clk),
         .rst             (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en         (scan_en),
+`endif
         .in_valid        (curve_valid),
         .in_ready        (curve_ready),
         .in_points       (curve_points),
@@ -61,6 +64,9 @@ module lanes_pending #(
     ) u_dispatch (
         .clk         (clk),
         .rst         (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en     (scan_en),
+`endif
         .in_valid    (alloc_valid),
         .in_points   (alloc_points),
         .in_tag      (alloc_tag),

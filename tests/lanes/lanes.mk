@@ -8,7 +8,7 @@ LANES_DIR := build/lanes
 LANES_PARALLEL ?= 3
 
 # the two-lane build, as the defines of design_2l.json give it, at its clock
-LANES_DEFINE := +define+CSX_LANES=2
+LANES_DEFINE = +define+CSX_LANES=2 $(addprefix +define+,$(DERIVATIVE_DEFINES))
 LANES_PERIOD_TWO := 0.909
 
 $(LANES_DIR)/runs.txt: FORCE

@@ -83,6 +83,9 @@ module dispatch_check #(
     logic [LANES-1:0]        lane_valid;
     logic [LANES-1:0][479:0] lane_points;
     logic [LANES-1:0][26:0]  lane_tag;
+`ifdef CSX_FINE_GATING
+    logic                    scan_en = 1'b0;
+`endif
 
     csx_dispatch #(.LANES(LANES)) dut (.*);
 

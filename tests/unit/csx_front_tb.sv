@@ -85,6 +85,9 @@ module csx_front_tb;
     csx_convert u_convert (
         .clk              (clk),
         .rst              (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en          (1'b0),
+`endif
         .advance          (advance),
         .in_valid         (front_valid),
         .in_points        (front_points),
@@ -103,6 +106,9 @@ module csx_front_tb;
     csx_issue u_issue (
         .clk              (clk),
         .rst              (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en          (1'b0),
+`endif
         .advance          (advance),
         .tol              (tol),
         .max_depth        (max_depth),
@@ -128,6 +134,9 @@ module csx_front_tb;
     csx_slot_alloc u_slot_alloc (
         .clk             (clk),
         .rst             (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en         (1'b0),
+`endif
         .in_valid        (issued_valid),
         .in_ready        (advance),
         .in_points       (issued_points),
@@ -151,6 +160,9 @@ module csx_front_tb;
     csx_frame_buf u_frame_buf (
         .clk         (clk),
         .rst         (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en     (1'b0),
+`endif
         .push_valid  (frame_push),
         .push_data   (alloc_word),
         .credit      (frame_credit),
@@ -164,6 +176,9 @@ module csx_front_tb;
     ) u_dispatch (
         .clk         (clk),
         .rst         (rst),
+`ifdef CSX_FINE_GATING
+        .scan_en     (1'b0),
+`endif
         .in_valid    (alloc_valid),
         .in_points   (alloc_points),
         .in_tag      (alloc_tag),

@@ -16,6 +16,9 @@ module csx_rob_tb;
     logic                    rec_ready;
     logic [255:0]            rec_data;
     logic [1:0]              drain_count;
+`ifdef CSX_FINE_GATING
+    logic                    scan_en = 1'b0;
+`endif
 
     csx_rob #(.LANES(LANES)) dut (.*);
 
