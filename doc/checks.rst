@@ -373,7 +373,7 @@ its own (``.ci/run``), and fails if any step fails. The steps are, in order:
 
 #. ``model-check``, ``unit``, ``unit-faults``, ``2l-unit``, ``2l-unit-faults``, ``gate-check``
    (one lane), ``gate-check-2l``, ``bench-lanes-faults``, ``gate-proof``, ``gate-proof-2l``,
-   ``mem-gate-check``, ``mem-gate-faults`` and ``mem-gate-proof``
+   ``gate-table-check``, ``gate-table-faults`` and ``mem-gate-proof``
 #. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
    configuration)
 #. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
@@ -638,50 +638,100 @@ The check failed on the first outline, which was not fixed, on a derivative
 four rows taller (start utilization 55.60%), and with the channel rule read
 over the one-lane layout (run place-2l-1).
 
-Memory clock gates
-~~~~~~~~~~~~~~~~~~
+Clock gates of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``CSX_FINE_GATING`` every memory macro of the derivative takes its clock
-through a gate of its own (``csx_clock_gate``, the kit's ICG cell), whose test
-enable is ``scan_en``. A gate that stays closed loses data, which the bench
-sees. A gate that opens too often costs only power, which no functional test
-sees, so the gates have checks of their own.
+With ``CSX_FINE_GATING`` every memory macro of the derivative and 17 groups of
+registers take their clock through a gate of their own (``csx_clock_gate``,
+the kit's ICG cell), whose test enable is ``scan_en``. A gate that stays
+closed loses data, which the bench sees. A gate that opens too often costs
+only power, which no functional test sees, so the gates have checks of their
+own. The last column gives the share of its input clock's cycles on which each
+gate was closed in the workload run.
 
-====================================================  =======  ===============================================
-gate (below ``csx``)                                  enable   clocks
-====================================================  =======  ===============================================
-``u_rob.g_bank[b].u_rf.u_clock_gate_wlo``             ``wen``  ``u_macro_lo.wclk`` of bank *b*
-``u_rob.g_bank[b].u_rf.u_clock_gate_whi``             ``wen``  ``u_macro_hi.wclk`` of bank *b*
-``u_rob.g_bank[b].u_rf.u_clock_gate_rlo``             ``ren``  ``u_macro_lo.rclk`` of bank *b*
-``u_rob.g_bank[b].u_rf.u_clock_gate_rhi``             ``ren``  ``u_macro_hi.rclk`` of bank *b*
-``g_lane[l].u_lane.u_store.g_macro[m].u_clock_gate``  ``ce``   ``u_ram.clk`` of RAM *m*, below lane *l*'s gate
-====================================================  =======  ===============================================
+====================================================  =======  ================================================  ======
+memory gate (below ``csx``)                           enable   clock checked                                     closed
+====================================================  =======  ================================================  ======
+``u_rob.g_bank[b].u_rf.u_clock_gate_wlo``             ``wen``  ``u_macro_lo.wclk`` of bank *b*                   26.5%
+``u_rob.g_bank[b].u_rf.u_clock_gate_whi``             ``wen``  ``u_macro_hi.wclk`` of bank *b*                   26.5%
+``u_rob.g_bank[b].u_rf.u_clock_gate_rlo``             ``ren``  ``u_macro_lo.rclk`` of bank *b*                   26.5%
+``u_rob.g_bank[b].u_rf.u_clock_gate_rhi``             ``ren``  ``u_macro_hi.rclk`` of bank *b*                   26.5%
+``g_lane[l].u_lane.u_store.g_macro[m].u_clock_gate``  ``ce``   ``u_ram.clk`` of RAM *m*, below lane *l*'s gate   40.9%
+====================================================  =======  ================================================  ======
 
-``make mem-gate-check`` runs all twelve runs of the derivative's bench
+=============================================  ================================================  ==================================  ======
+register gate (below ``csx``)                  enable, in the unit's signals                     clock checked                       closed
+=============================================  ================================================  ==================================  ======
+``u_convert.u_clock_gate_stage1``              ``advance & in_valid``                            ``g_value[15].u_fixed.stage1_clk``  63.3%
+``u_convert.u_clock_gate_stage2``              ``advance & s1_valid``                            ``g_value[15].u_fixed.stage2_clk``  63.3%
+``u_convert.u_clock_gate_stage3``              ``advance & s2_valid``                            ``g_value[15].u_fixed.stage3_clk``  63.3%
+``u_issue.u_clock_gate_stage1``                ``advance & in_valid``                            ``stage1_clk``                      63.3%
+``u_issue.u_clock_gate_stage2``                ``advance & s1_valid``                            ``stage2_clk``                      63.3%
+``u_slot_alloc.u_clock_gate_spare``            ``~spare_valid & in_valid``                       ``spare_clk``                       63.3%
+``u_slot_alloc.u_clock_gate_word``             ``go``                                            ``word_clk``                        63.3%
+``u_frame_buf.g_queue[k].u_clock_gate_queue``  ``push_valid & ~direct & (back_tail == k)``       ``g_queue[k].queue_clk``            100.0%
+``u_dispatch.g_lane[l].u_clock_gate_lane``     ``select[l]``                                     ``g_lane[l].lane_clk``              81.6%
+``u_rob.g_entry[l].u_clock_gate_head``         ``head_load[l] & (tail_valid[l] | wr_valid[l])``  ``g_entry[l].head_clk``             26.5%
+``u_rob.g_entry[l].u_clock_gate_tail``         ``push[l]``                                       ``g_entry[l].tail_clk``             26.5%
+``u_rob.g_write[b].u_clock_gate_write``        ``|request[b]``                                   ``g_write[b].write_clk``            26.5%
+=============================================  ================================================  ==================================  ======
+
+Both instances of a row closed on the same share to 0.1%. The queue entries
+of the frame buffer (entries 2 and 3) load only when a frame word cannot go
+straight to a port entry. The workload leaves ``frame_ready`` high, so the port
+entries take every word and the queue gates never open there. They open in
+the random, special, reset, fill and box-only runs (1,968 and 1,941 cycles
+over the twelve runs).
+
+``make gate-table-check`` runs all twelve runs of the derivative's bench
 (``design_2l.json``) at 0.909 ns with the derivative's defines, under a top
-of its own (``tests/gates/csx_mem_gate_check.sv``) that instantiates the
+of its own (``tests/gates/csx_clock_gate_check.sv``) that instantiates the
 locked bench, as the locked gate check does. The top holds one row for each
-of the twelve gates: the gate's instance, the expression that must open it
-and the clock pin that it drives. The expression reads the wrapper's own
-port (``wen``, ``ren`` or ``ce``), not the gate's pin, and the edges are
-counted at the macro's clock pin, so a gate on the wrong signal and a macro
-on the wrong clock both show. A probe on each row samples the enable and
-``scan_en`` at every rising edge of the gate's input clock, once the first
-edge with the core reset high has set the enables, and requires exactly one
-rising edge at the clock pin in that cycle when either was high and none
-when both were low. An unknown enable counts as a mismatch, and so does an
-edge at the pin after the input clock stopped. Each probe prints the cycles
-it found closed, open and wrong. A run passes when the simulator exits
-cleanly with ``BENCH PASS``, prints one line for every row of the table and
-finds no wrong cycle. On the workload run (``+test=workload +seed=1``) every
-gate must also close on at least 13% of its input clock's cycles, which is
-half the least share measured there (the reorder-buffer gates, 26.5%). The
-runner (``tests/gates/mem_gate_runs.py``) prints the floor and each gate's
-share. The register gates of release 2.1 can join the table as rows.
+of the 29 gates: the gate's instance, the expression that must open it and the
+clock that it drives. A memory gate's expression reads the wrapper's own port
+(``wen``, ``ren`` or ``ce``), and its edges are counted at the macro's clock
+pin. A register gate's expression is the enable term as its unit's RTL
+writes it, read from the unit's signals and never from the gate's pin, and
+its edges are counted on the gated net that the group's flops use. For the
+converter the net is taken at the clock ports of the last of the sixteen value
+converters, which hold most of the stages' flops. A gate on the wrong signal
+therefore shows in both kinds, and so does a macro on the wrong clock.
 
-``make mem-gate-faults`` applies each patch of ``tests/gates/faults`` to a
+A probe on each row samples the enable and ``scan_en`` at every rising edge of
+the gate's input clock, once the first edge with the core reset high has set
+the enables, and requires exactly one rising edge at the clock in that cycle
+when either was high and none when both were low. An unknown enable counts as
+a mismatch, and so does an edge at the clock after the input clock stopped.
+Each probe prints its kind and the cycles it found closed, open and wrong. For
+a register gate this shows that the gate passes exactly the cycles that its
+enable names. That the enable covers every load of the group is shown by
+``make reg-gate-proof``, which compares each gated unit with its ungated text,
+so the two together show that no load loses its edge.
+
+A run passes when the simulator exits cleanly with ``BENCH PASS``, prints one
+line for every row of the table and finds no wrong cycle. On the workload run
+(``+test=workload +seed=1``) every gate must also close on at least its kind's
+floor, and on at least one cycle. Each floor is half the least share of its
+kind on the first workload run, rounded down to a whole percent:
+
+=========  =============================================  =====
+kind       least share on the workload                    floor
+=========  =============================================  =====
+memory     26.5% (reorder-buffer register files)          13%
+register   26.5% (reorder buffer's head, tail and write)  13%
+=========  =============================================  =====
+
+Over all twelve runs every gate must open at least once, so that no edge
+check rests on a gate that was only ever closed. The runner
+(``tests/gates/gate_table_runs.py``) prints the floors, each gate's share and
+its open cycles over the runs.
+
+``make gate-table-faults`` applies each patch of ``tests/gates/faults`` to a
 copy of ``rtl/``, runs the workload and requires every check named for the
-fault to fail:
+fault to fail. The workload never opens the frame queue gates, so the queue
+fault runs on the first random run (``+test=random +seed=2``) instead. The
+last job runs the workload alone on ``rtl/`` as it stands and requires the
+opening check to fail.
 
 =========================  ==============================================  =======================================
 fault                      change                                          caught by
@@ -693,7 +743,18 @@ fault                      change                                          caugh
 ``lane0_ram_open``         lane 0's second store RAM gate held open        edge check (2,698), closing floor (0.0%)
 ``ram_ungated``            every store RAM on the lane's clock past its    edge check and closing floor on all
                            gate                                            four RAM gates
+``convert_stage2_closed``  the converter's second stage gate held closed   edge check (2,601), bench
+``issue_stage1_open``      the issue stage's first gate held open          edge check (4,478), closing floor
+                                                                           (0.0%), bench
+``rob_write1_open``        bank 1's write register gate held open          edge check (1,879), closing floor (0.0%)
+``queue1_closed``          the frame buffer's second queue gate held       edge check (190), bench
+                           closed (random run)
+workload alone             none, the workload is the only run              opening check (both frame queue gates)
 =========================  ==============================================  =======================================
+
+The issue stage's first gate held open also fails the bench, because the
+stage then loads while ``advance`` is low. Bank 1's write registers held open
+load as they did before the gate, which the bench does not see.
 
 ``make mem-gate-proof`` proves that each gated wrapper (``csx_seg_sram`` and
 ``csx_rob_rf`` with the derivative's defines) equals the same wrapper without
@@ -737,22 +798,34 @@ Weaknesses, which stay listed:
   glitches or the enable's timing at the latch, which the sign-off's timing
   checks cover.
 * The bench holds ``scan_en`` low, so the test enable is checked in the
-  proofs only.
-* The closing floor is one figure for all gates and is read on one run. A
-  store RAM gate (40.9% closed) could lose most of its closing and still
-  pass.
+  memory gate proofs only. The register gate proof holds it low as well.
+* A register gate's expression is its unit's enable term, copied from the
+  RTL. The edge check shows that the gate and its clock net carry that term,
+  not that the term is right, which rests on the register gate proof.
+* The edge check sees one clock net or port for each group. A flop of the
+  group on another clock is not seen.
+* The closing floors are read on one run and are far below most gates'
+  shares. A converter, issue or allocator gate (63.3%) or a dispatch gate
+  (81.6%) could lose most of its closing and still pass.
+* The frame queue gates never open on the workload, so their closing is
+  not measured under load. A queue gate held closed passes the workload and
+  is caught only in the runs that fill the queue.
 * A gate held closed is caught by the edge check and the bench, never by
   the floor.
-* The proofs take the wrappers alone. That each store wrapper's clock is its
-  lane's gated clock rests on the simulation.
+* The proofs take the wrappers and units alone. That each store wrapper's
+  clock is its lane's gated clock rests on the simulation.
 * The table is written for two lanes, and the top stops at any other count.
 
-The first runs of the targets were made on the RTL with the memory gates and
-the register gates of release 2.1 in progress. ``mem-gate-check`` passed
-12 of 12 runs, with the reorder-buffer gates closed on 26.5% of their cycles
-and the store RAM gates on 40.9% in the workload run. ``mem-gate-faults``
-caught all five faults. ``mem-gate-proof`` proved the four tasks and found
-the three counterexamples at step 1.
+The figures above come from runs of ``gate-table-check`` and
+``gate-table-faults`` on the RTL of commit 748181d (``THREADS=2``), which gave
+the same counts each time. ``gate-table-check`` passed 12 of 12 runs with no
+wrong cycle on any of the 29 gates, and every gate opened in some run.
+``gate-table-faults`` caught all nine faults and failed the workload alone on
+the opening check. ``queue1_closed`` run on the workload by hand gave
+``BENCH PASS`` and no wrong cycle. ``mem-gate-proof`` proved the four tasks
+and found the three counterexamples at step 1 in its first run, on the RTL
+with the memory gates and the register gates in progress. ``reg-gate-proof``
+was not rerun for these figures.
 
 Open points
 ~~~~~~~~~~~

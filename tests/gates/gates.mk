@@ -1,57 +1,71 @@
-.PHONY: mem-gate-check mem-gate-faults
+.PHONY: gate-table-check gate-table-faults
 
-# Every run of the derivative's bench under a top that checks the memory clock
-# gates through the hierarchy, with the defines that the derivative's checks
-# take (LANES_DEFINE). The workload run must also close every gate on at least
-# MEM_GATE_FLOOR percent of its input clock's cycles.
-MEM_GATE_DIR := build/gates
-MEM_GATE_PERIOD := 0.909
-MEM_GATE_TABLE := tests/gates/csx_mem_gate_check.sv
-MEM_GATE_TB := tests/gates/mem_gate_probe.sv $(MEM_GATE_TABLE)
-MEM_GATE_CLOSING_RUN := +test=workload +seed=1
-MEM_GATE_PARALLEL ?= 2
+# Every run of the derivative's bench under a top that checks the memory and
+# register clock gates through the hierarchy, with the defines that the
+# derivative's checks take (LANES_DEFINE). The workload run must also close
+# every gate on at least its kind's floor in percent of its input clock's
+# cycles, and every gate must open in at least one run.
+GATE_TABLE_DIR := build/gates
+GATE_TABLE_PERIOD := 0.909
+GATE_TABLE := tests/gates/csx_clock_gate_check.sv
+GATE_TABLE_TB := tests/gates/clock_gate_probe.sv $(GATE_TABLE)
+GATE_TABLE_CLOSING_RUN := +test=workload +seed=1
+GATE_TABLE_PARALLEL ?= 2
 
-# Half the least share on the first workload run of the target: the reorder
-# buffer gates closed on 26.5% of their cycles and the store RAM gates on 40.9%.
+# Half the least share of each kind on the first workload run of the target,
+# rounded down: the memory gates closed on 26.5% of their cycles (register
+# files) and 40.9% (store RAMs), the register gates on 26.5% (reorder buffer)
+# to 100% (frame queue).
 MEM_GATE_FLOOR := 13
+REG_GATE_FLOOR := 13
+GATE_FLOORS := --floor memory=$(MEM_GATE_FLOOR) --floor register=$(REG_GATE_FLOOR)
 
 DESIGN_2L_FIELD = python3 -c 'import json, sys; d = json.load(open("design_2l.json")); print(eval(sys.argv[1]))'
-MEM_GATE_FILES = $(shell $(DESIGN_2L_FIELD) '" ".join(d["files"] + d["bench"]["files"])')
+GATE_TABLE_FILES = $(shell $(DESIGN_2L_FIELD) '" ".join(d["files"] + d["bench"]["files"])')
 
-mem_gate_sim = $(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top csx_mem_gate_check $(addprefix -v ,$(SIM_CELLS)) \
-	$(LANES_DEFINE) $1 $(MEM_GATE_TB)
+gate_table_sim = $(SIM_RUN) --timescale $(BENCH_TIMESCALE) --top csx_clock_gate_check $(addprefix -v ,$(SIM_CELLS)) \
+	$(LANES_DEFINE) $1 $(GATE_TABLE_TB)
 
-$(MEM_GATE_DIR)/runs.txt: FORCE
+$(GATE_TABLE_DIR)/runs.txt: FORCE
 	mkdir -p $(@D)
 	$(DESIGN_2L_FIELD) '"\n".join(d["bench"]["plusargs"])' > $@
-	grep -qxF -- '$(MEM_GATE_CLOSING_RUN)' $@
+	grep -qxF -- '$(GATE_TABLE_CLOSING_RUN)' $@
 
-mem-gate-check: $(MEM_GATE_DIR)/runs.txt $(SIM_CELLS)
+gate-table-check: $(GATE_TABLE_DIR)/runs.txt $(SIM_CELLS)
 	@while read -r run; do \
-		kind=$$([ "$$run" = '$(MEM_GATE_CLOSING_RUN)' ] && echo closing || echo edges); \
-		echo "bench|$$run|$$kind||$(call mem_gate_sim,$(MEM_GATE_FILES)) $$run +period_ns=$(MEM_GATE_PERIOD)"; \
-	done < $< > $(MEM_GATE_DIR)/check.jobs
-	python3 tests/gates/mem_gate_runs.py --parallel $(MEM_GATE_PARALLEL) --table $(MEM_GATE_TABLE) \
-		--floor $(MEM_GATE_FLOOR) --out $(MEM_GATE_DIR)/check $(MEM_GATE_DIR)/check.jobs | tee $(MEM_GATE_DIR)/check.txt
+		kind=$$([ "$$run" = '$(GATE_TABLE_CLOSING_RUN)' ] && echo closing || echo edges); \
+		echo "bench|$$run|$$kind||$(call gate_table_sim,$(GATE_TABLE_FILES)) $$run +period_ns=$(GATE_TABLE_PERIOD)"; \
+	done < $< > $(GATE_TABLE_DIR)/check.jobs
+	python3 tests/gates/gate_table_runs.py --parallel $(GATE_TABLE_PARALLEL) --table $(GATE_TABLE) \
+		$(GATE_FLOORS) --out $(GATE_TABLE_DIR)/check $(GATE_TABLE_DIR)/check.jobs | tee $(GATE_TABLE_DIR)/check.txt
 
 # Each fault applies to its own copy of the RTL and runs the workload. A gate
 # held closed must fail the edge check, and a gate held open both the edge
-# check and the closing floor.
-MEM_GATE_FAULTS := bank0_write_closed:edges lane1_ram_closed:edges bank1_read_open:edges,closing \
-	lane0_ram_open:edges,closing ram_ungated:edges,closing
-mem_gate_fault_name = $(firstword $(subst :, ,$1))
+# check and the closing floor. The workload never opens the frame queue gates,
+# so a queue fault runs on the first random run instead. The workload alone,
+# on the RTL as it stands, must fail the opening check.
+GATE_TABLE_FAULTS := bank0_write_closed:edges lane1_ram_closed:edges bank1_read_open:edges,closing \
+	lane0_ram_open:edges,closing ram_ungated:edges,closing convert_stage2_closed:edges,bench \
+	issue_stage1_open:edges,closing rob_write1_open:edges,closing
+GATE_TABLE_QUEUE_RUN := +test=random +seed=2
+GATE_TABLE_QUEUE_FAULTS := queue1_closed:edges,bench
+gate_table_fault_name = $(firstword $(subst :, ,$1))
+gate_table_fault_job = echo "$(call gate_table_fault_name,$1)|$2|fault|$(lastword $(subst :, ,$1))|$(call gate_table_sim,$(patsubst \
+	rtl/%,$(GATE_TABLE_DIR)/faults/$(call gate_table_fault_name,$1)/rtl/%,$(GATE_TABLE_FILES))) $2 +period_ns=$(GATE_TABLE_PERIOD)";
 
-$(MEM_GATE_DIR)/faults/%/patched: tests/gates/faults/%.patch $(RTL)
+$(GATE_TABLE_DIR)/faults/%/patched: tests/gates/faults/%.patch $(RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
 	patch -p1 --batch --quiet --no-backup-if-mismatch -d $(@D) < $<
 	touch $@
 
-mem-gate-faults: $(SIM_CELLS) $(foreach fault,$(MEM_GATE_FAULTS),$(MEM_GATE_DIR)/faults/$(call mem_gate_fault_name,$(fault))/patched)
-	@{ $(foreach fault,$(MEM_GATE_FAULTS),echo "$(call mem_gate_fault_name,$(fault))|$(MEM_GATE_CLOSING_RUN)|fault|$(lastword \
-		$(subst :, ,$(fault)))|$(call mem_gate_sim,$(patsubst rtl/%,$(MEM_GATE_DIR)/faults/$(call \
-		mem_gate_fault_name,$(fault))/rtl/%,$(MEM_GATE_FILES))) $(MEM_GATE_CLOSING_RUN) +period_ns=$(MEM_GATE_PERIOD)";) \
-	} > $(MEM_GATE_DIR)/faults.jobs
-	python3 tests/gates/mem_gate_runs.py --parallel $(MEM_GATE_PARALLEL) --table $(MEM_GATE_TABLE) \
-		--floor $(MEM_GATE_FLOOR) --out $(MEM_GATE_DIR)/faults $(MEM_GATE_DIR)/faults.jobs | tee $(MEM_GATE_DIR)/faults.txt
+gate-table-faults: $(GATE_TABLE_DIR)/runs.txt $(SIM_CELLS) \
+		$(foreach fault,$(GATE_TABLE_FAULTS) $(GATE_TABLE_QUEUE_FAULTS),$(GATE_TABLE_DIR)/faults/$(call gate_table_fault_name,$(fault))/patched)
+	grep -qxF -- '$(GATE_TABLE_QUEUE_RUN)' $<
+	@{ $(foreach fault,$(GATE_TABLE_FAULTS),$(call gate_table_fault_job,$(fault),$(GATE_TABLE_CLOSING_RUN))) \
+		$(foreach fault,$(GATE_TABLE_QUEUE_FAULTS),$(call gate_table_fault_job,$(fault),$(GATE_TABLE_QUEUE_RUN))) \
+		echo "workload_alone|$(GATE_TABLE_CLOSING_RUN)|fault|opening|$(call gate_table_sim,$(GATE_TABLE_FILES)) $(GATE_TABLE_CLOSING_RUN) +period_ns=$(GATE_TABLE_PERIOD)"; \
+	} > $(GATE_TABLE_DIR)/faults.jobs
+	python3 tests/gates/gate_table_runs.py --parallel $(GATE_TABLE_PARALLEL) --table $(GATE_TABLE) \
+		$(GATE_FLOORS) --out $(GATE_TABLE_DIR)/faults $(GATE_TABLE_DIR)/faults.jobs | tee $(GATE_TABLE_DIR)/faults.txt

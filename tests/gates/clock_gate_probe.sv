@@ -3,7 +3,8 @@
 // One clock gate below the bench. At each rising edge of its input clock the
 // clocked pin must rise exactly once if the enable or the test enable was high
 // before that edge, and never otherwise.
-module mem_gate_probe #(
+module clock_gate_probe #(
+    parameter string KIND = "",
     parameter string NAME = ""
 ) (
     input  logic armed,
@@ -57,8 +58,8 @@ module mem_gate_probe #(
             wrong++;
             $display("ERROR %s passed %0d edges after the last cycle of its input clock", NAME, out_edges - taken);
         end
-        $display("MEMGATE %s: %0d cycles closed, %0d open, %0d wrong, %.1f%% closed", NAME, closed, opened, wrong,
-                 100.0 * closed_share());
+        $display("GATE %s %s: %0d cycles closed, %0d open, %0d wrong, %.1f%% closed", KIND, NAME, closed, opened,
+                 wrong, 100.0 * closed_share());
     end
 
 endmodule
