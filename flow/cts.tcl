@@ -285,10 +285,18 @@ foreach {gate source pins} $memory_gates {
 # against. The buffers between the root and the leaves above the port
 # registers are stepped a size up or down, one at a time, taking each time the
 # step that brings the interfaces' mean arrivals nearest to 1.2's.
+# Clock gates and macros are not port registers, as for the interface
+# arrivals that the layout is judged by.
+proc is_port_register {cell} {
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    expr {$lib_cell ne "" && ![get_property $lib_cell is_clock_gate] && ![get_property $lib_cell is_macro]
+        && ![get_property $lib_cell is_memory]}
+}
+
 proc port_clock_pins {inputs outputs} {
     set found {}
     foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
-        if {[get_property $pin is_port]} {
+        if {[get_property $pin is_port] || ![is_port_register [get_cells -of_objects $pin]]} {
             continue
         }
         foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
@@ -298,7 +306,8 @@ proc port_clock_pins {inputs outputs} {
         }
     }
     foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only] {
-        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]
+            && [is_port_register [get_cells -of_objects $pin]]} {
             dict set found [get_full_name $pin] $pin
         }
     }

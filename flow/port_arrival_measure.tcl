@@ -19,10 +19,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # port registers' clock pins, found as the tree stage finds them
+# Clock gates and macros are not port registers, as for the interface
+# arrivals that the layout is judged by.
+proc is_port_register {cell} {
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    expr {$lib_cell ne "" && ![get_property $lib_cell is_clock_gate] && ![get_property $lib_cell is_macro]
+        && ![get_property $lib_cell is_memory]}
+}
+
 proc port_clock_pins {inputs outputs} {
     set found {}
     foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
-        if {[get_property $pin is_port]} {
+        if {[get_property $pin is_port] || ![is_port_register [get_cells -of_objects $pin]]} {
             continue
         }
         foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
@@ -32,7 +40,8 @@ proc port_clock_pins {inputs outputs} {
         }
     }
     foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only] {
-        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]
+            && [is_port_register [get_cells -of_objects $pin]]} {
             dict set found [get_full_name $pin] $pin
         }
     }
