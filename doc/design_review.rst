@@ -645,3 +645,80 @@ its coverage (99.4% and 99.5%) and mutants (96.7% and 90%) counted on it
 section Two-lane derivative): it holds lane 0 at its room limit for 34 of
 833 cycles, its refusal count rests on the present lane schedule, and a
 dispatch that ignores room is caught by the watchdog.
+
+Review of the power recovery (release 2.1)
+------------------------------------------
+
+The plan for release 2.1 cuts the power of ``csx-2l`` by at least 10% on the
+locked workload, in release 2.0's outline, pins and straps and with its
+function and targets, by clock gates on the memories and on the stages behind
+the ports. Its review read the plan against the tree script, the release 2.0
+record and the port timing, and found PR1 to PR5. The plan was corrected for
+all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 7 23 20
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR1
+     - The memory gates do not fit release 2.0's tree script.
+     - The script takes every macro clock pin off the tree and hangs it on a
+       copy of its nearest leaf buffer. With the gate inside the wrapper the
+       pin's net holds no register, so the script stops, and left on the
+       netlist's ICGx1 a gate drives its 25 fF pin with several hundred ps
+       of slew, beyond the macro's 0.227 ns table.
+     - serious
+     - Each memory gate is the last stage of the tree at its macro. The tree
+       stage takes it off the tree, drives it from the parent or grandparent
+       net of a leaf near its pin, whichever matches that leaf's arrival
+       best, places it beside the pin and sizes it to release 2.0's worst
+       macro clock slew.
+     - ``make 2l-macro-clocks`` against release 2.0's layout: arrival, slew
+       and the worst setup and hold at every macro, at SS and FF (run
+       power-2l-1)
+   * - PR2
+     - The store clocks are already gated.
+     - Each lane's store is clocked from the lane gate, so only the reorder
+       buffer's eight clock pins run on every cycle, and the plan's figure
+       for the stores was too high.
+     - serious
+     - The store gates sit below the lane gate on ``ce``, and the breakdown
+       is measured per unit before any change.
+     - Run power-2l-0 (breakdown of release 2.0 by unit, store RAMs below
+       the lane gates, 8,370 free-running registers)
+   * - PR3
+     - Gating the port registers breaks the 5 ps arrival rule.
+     - A gate in front of the curve input, record, skid, frame word or
+       register port registers adds its delay and subtree, while the valid
+       and ready flops stay on the free tree, and the derivative's flow had
+       no arrival target.
+     - serious
+     - Port, skid, frame word, register port and crossing registers stay on
+       the free-running tree. Release 2.0's measured arrivals are the
+       derivative's arrival targets, and the tree stage counts registers
+       only, as the interface arrivals do.
+     - ``make 2l-interface-latency`` against release 2.0's rebuilt layout,
+       within 5 ps at SS and FF (run power-2l-1)
+   * - PR4
+     - The one-lane products would be signed off against the wrong RTL.
+     - With the gates in main's RTL at one lane, the one-lane netlist of
+       the earlier release no longer matches the RTL register by register.
+     - serious
+     - Every power change sits behind ``CSX_FINE_GATING``, which only
+       ``design_2l.json`` and the derivative's make variables give.
+     - One-lane netlist ``c0a2e0f5`` and routed DEF ``b5a0f995`` rebuilt
+       from the new RTL and flow (run power-2l-1)
+   * - PR5
+     - Levers would be judged where their cost and saving do not show.
+     - Placement has no tree, no gated subtrees and no hold buffers, and
+       synthesis seeds alone move the area by several hundred um2.
+     - serious
+     - Each lever is judged on a routed layout by the power check, and area
+       over three synthesis seeds.
+     - Lever table of run power-2l-1
