@@ -173,10 +173,10 @@ dict for {macro pairs} $macro_leaves {
 # pin: it is driven from that leaf's parent net and placed beside the pin.
 # Leaves of one tree hang at different depths, and the gate is slower than
 # the buffer that it replaces, so of the parent and grandparent nets of the
-# leaves near the pin the one is taken whose leaf's arrival the pin then
-# matches best, as the copied buffer did. The gate is sized up until the pin's slew at the slow
-# corner is within release 2.0's worst macro clock slew, since one small gate
-# gives a 25 fF pin several hundred ps.
+# leaves near the pin that drive flops, the one is taken whose flops' arrival
+# the pin then matches best, as the copied buffer did. The gate is sized up
+# until the pin's slew at the slow corner is within release 2.0's worst macro
+# clock slew, since one small gate gives a 25 fF pin several hundred ps.
 set memory_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set memory_gate_slew 54.0
 set memory_gate_candidates 6
@@ -203,6 +203,19 @@ proc worst_slew {pins} {
     return $slew
 }
 
+# clock pins of the flops on a leaf net, leaving out the clock gates whose
+# subtrees the builder hangs on early leaves
+proc leaf_registers {leaf} {
+    set pins {}
+    foreach iterm [$leaf getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend pins [get_pins [$iterm getName]]
+        }
+    }
+    return $pins
+}
+
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -221,6 +234,9 @@ foreach {gate source pins} $memory_gates {
     }
     set leaves {}
     foreach leaf [tree_leaves [$block findNet $source]] {
+        if {[llength [leaf_registers $leaf]] == 0} {
+            continue
+        }
         lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
         lappend leaves [list [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}] $leaf]
     }
@@ -250,8 +266,7 @@ foreach {gate source pins} $memory_gates {
             }
             $clock_pin connect $net
             estimate_parasitics -placement
-            set leaf_pin [get_pins [[$leaf getFirstOutput] getName]]
-            set error [expr {abs([mean_arrival $load_pins] - [get_property $leaf_pin arrival_max_rise])}]
+            set error [expr {abs([mean_arrival $load_pins] - [mean_arrival [leaf_registers $leaf]])}]
             if {$error < $best_error} {
                 set best [list $leaf $net]
                 set best_error $error
@@ -270,10 +285,9 @@ foreach {gate source pins} $memory_gates {
             break
         }
     }
-    set leaf_pin [get_pins [[$best getFirstOutput] getName]]
-    lappend memory_gate_lines [format "memory gate %s %s on %s beside %s, slew %.1f ps, arrival %+.1f ps against the leaf" \
+    lappend memory_gate_lines [format "memory gate %s %s on %s beside %s, slew %.1f ps, arrival %+.1f ps against its registers" \
         $gate_name $size [$best_net getName] [[[$best getFirstOutput] getInst] getName] $slew \
-        [expr {[mean_arrival $load_pins] - [get_property $leaf_pin arrival_max_rise]}]]
+        [expr {[mean_arrival $load_pins] - [mean_arrival [leaf_registers $best]]}]]
     puts [lindex $memory_gate_lines end]
 }
 

@@ -20,9 +20,9 @@ set lane_gap_rule least
 # SS by the tree stage's own estimate, in ps, from make reference-2l-arrivals
 # on 2.0's rebuilt database after the tree stage.
 # Against the extracted wires of the 2.1 layouts (run power-2l-1) the
-# estimate placed the records registers 9.1 ps and the curve registers about
-# 4 ps later than it did in 2.0, so their targets are raised by that much.
-set port_arrival_target {curve 302.8 records 310.8 frame 300.4}
+# estimate placed the records registers 4.7 ps and the curve registers 4 ps
+# later than it did in 2.0, so their targets are raised by that much.
+set port_arrival_target {curve 302.8 records 306.4 frame 300.4}
 
 # register port
 # The south band's west store macro takes the south edge's west end.
