@@ -76,12 +76,18 @@ module csx_frame_buf (
     end
 
 `ifdef CSX_FINE_GATING
+    // Each queue entry is a register of its own, since an array written on
+    // several clocks would be taken for a memory.
+    logic [100:0] queue_head;
+
+    assign queue_head = back_head ? g_queue[1].value : g_queue[0].value;
+
     // port entries
     for (genvar k = 0; k < 2; k++) begin : g_port_entry
         always_ff @(posedge clk) begin
             if (fill == 1'(k)) begin
                 if (fill_free && back_any) begin
-                    entry[k] <= entry[{1'b1, back_head}];
+                    entry[k] <= queue_head;
                 end else if (direct) begin
                     entry[k] <= push_data;
                 end
@@ -91,7 +97,8 @@ module csx_frame_buf (
 
     // queue entries
     for (genvar k = 0; k < 2; k++) begin : g_queue
-        logic queue_clk;
+        logic         queue_clk;
+        logic [100:0] value;
 
         csx_clock_gate u_clock_gate_queue (
             .clk         (clk),
@@ -101,7 +108,7 @@ module csx_frame_buf (
         );
 
         always_ff @(posedge queue_clk) begin
-            entry[2 + k] <= push_data;
+            value <= push_data;
         end
     end
 `else

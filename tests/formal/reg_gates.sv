@@ -583,9 +583,15 @@ module reg_gates_frame_buf (
             for (int i = 0; i < 4; i++) begin
                 assert (u_gated.shown[i] == u_ungated.shown[i]);
                 assert (u_gated.shown[i] == u_gated.shown[0]);
+            end
+            for (int i = 0; i < 2; i++) begin
                 if (u_gated.valid[i])
                     assert (u_gated.entry[i] == u_ungated.entry[i]);
             end
+            if (u_gated.valid[2])
+                assert (u_gated.g_queue[0].value == u_ungated.entry[2]);
+            if (u_gated.valid[3])
+                assert (u_gated.g_queue[1].value == u_ungated.entry[3]);
         end
     end
 
