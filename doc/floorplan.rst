@@ -585,6 +585,32 @@ column script places 7,740 lane and emitter registers of both lanes, each on
 its site after detailed placement (worst displacement 0.000 um, run
 place-2l-1).
 
+Clock gates of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps release 2.0's outline, pins and straps and adds clock
+gates behind ``CSX_FINE_GATING`` (Gelnor-CSX checks, section Clock gates of
+release 2.1). Seventeen register gates are ordinary sinks of the tree:
+the builder hangs each on an early leaf and balances the flops below it
+with the rest. The twelve memory gates are not. Each drives one macro clock
+pin (25 fF), so the tree stage takes it off the tree with the macro pins and
+joins it once the tree stands, in the place of the copied leaf buffer that
+an ungated macro pin gets. Of the six leaves nearest the pin that drive
+flops, the stage tries each leaf's parent and grandparent net and takes the
+one on which the pin's arrival comes nearest to that leaf's flops. The gate
+is placed beside the pin and sized from ICGx2 up until the pin's slew at SS
+is within 54 ps, release 2.0's worst macro clock slew. On the routed layout
+every gate came out at ICGx5, with 51.8 to 53.3 ps at its pin at SS. The arrivals
+against release 2.0's are in run power-2l-1.
+
+The derivative's parent has timed release 2.0's ports, so the tree stage
+steps the trunk buffers towards arrival targets, as the one-lane block does
+against release 1.2. The targets are release 2.0's means by the stage's own
+estimate (curve 298.8 ps, records 301.7 ps, frame words 300.4 ps), with the
+curve and records targets raised by 4.0 ps and 4.7 ps because the
+estimate placed those registers later against the extracted wires than it
+did in release 2.0. ``make 2l-interface-latency`` judges the result.
+
 Checks
 ------
 

@@ -401,7 +401,7 @@ if {[dict size $port_arrival_target] > 0} {
 
     estimate_parasitics -placement
     set stepped 0
-    for {set round 0} {$round < 16} {incr round} {
+    for {set round 0} {$round < 48} {incr round} {
         set excess [port_excess]
         puts "port arrival round $round: $excess"
         if {[tcl::mathfunc::max {*}[lmap value [dict values $excess] {expr {abs($value)}}]] <= $port_arrival_tolerance} {

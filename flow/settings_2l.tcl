@@ -5,9 +5,11 @@ set_thread_count $threads
 # floorplan
 # The outline was sized from the derivative's own netlist at the target
 # utilization in run place-2l-1 and is fixed here: 3,410 sites by 686 rows,
-# a core of 3,402 sites by 684 rows that starts at 55.92%.
+# a core of 3,402 sites by 684 rows that started at 55.92% in release 2.0.
+# Release 2.1 keeps it as a drop-in, so it is no longer sized from the
+# netlist and only the upper limit holds.
 set die_outline {184.140 185.220}
-set outline_from_netlist 1
+set outline_from_netlist 0
 
 # macros
 # The lane gap keeps its least width, and the width that the larger core
