@@ -66,6 +66,57 @@ tags, so the commits are named beside them.
 An earlier release is built from its own commit, for example release 1.2 with
 ``git checkout 8c45145 && make signoff``.
 
+Release 2.1 of the derivative
+-----------------------------
+
+Release 2.1 is ``csx-2l`` with at least 10% less power on the locked
+workload, a drop-in for release 2.0: the same function, clocks, modes,
+ports, outline, pins, pin order, supply straps, ``ID`` and targets, built
+again from RTL in the frozen outline. Every change sits behind the define
+``CSX_FINE_GATING``, which only ``design_2l.json`` and the derivative's make
+variables give, so the one-lane products keep release 2.0's netlist
+(``c0a2e0f5...``) and routed DEF (``b5a0f995...``), both rebuilt from the new
+RTL and flow and found unchanged (design review PR4).
+
+The power was measured by unit first (run power-2l-0): of release 2.0's
+102.9 mW, the memories took 52.1 mW, 23.7 mW of it in the register files'
+eight clock pins on every cycle, and 8,370 registers ran on the free clock.
+Two levers were kept (run power-2l-1). Twelve memory clock gates, one per
+macro clock pin on its port's enable, cut the memories to 41.3 mW. Seventeen
+register gates on the stages behind the ports, which load only on their
+valid qualifier, cut the registers' and the clock tree's power and 480 um2
+of enable multiplexers. Port, skid, frame word, register port and crossing
+registers stay on the free clock (review PR3), and release 2.0's arrivals
+are the derivative's arrival targets.
+
+The first whole sign-off of the derivative (run signoff-2l-21, commit
+``3b22bae``) passed 28 checks, the frozen table among them, at 86.5 mW,
+and failed the ``rtl`` check: the frame buffer's queue entries were one
+array written on three clocks, which the sign-off's reading kept as a
+memory. Commit ``c3a8fdb`` gives each gated entry a register of its own.
+On the layout after it, the tree builder put the register port's flops
+under three levels instead of two, 18 ps later than release 2.0, and the
+curve interface came 6.4 ps late at SS, so the derivative's tree options
+now keep the register port's clusters at up to 30 flops. Release 2.1 is not
+yet signed off.
+
+Open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``csx-2l`` at the present commit has no whole sign-off yet, and the clean
+  ``make signoff`` of all three configurations from one commit, their
+  release runs with the record compared, the tag ``v2.1`` and CI's time on
+  an idle machine are still to come.
+* Macro clock arrival is not held to release 2.0's: on the layout of run
+  signoff-2l-21 two register files' write clocks came 41 to 67 ps early and
+  one macro's clocks 23 ps late at SS, with every macro's setup and hold
+  met (run power-2l-1).
+* Survivor 12 of run signoff-2l-21's mutants sits on the register-file
+  model's arm for a read that meets a write of the same word, which the
+  reorder buffer never takes; no check shows that no run takes it.
+* Physical recovery (lever 4) was not tried.
+* The open items of release 2.0 below hold as they stand.
+
 Release 2.0
 -----------
 

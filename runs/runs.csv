@@ -48,3 +48,6 @@ signoff-2l-1b,2026-12-24,signoff,35.7,0,11.9,0,0,,,"csx-2l rebuilt on commit 0fa
 signoff-13,2026-12-24,signoff,34.3,0,11.2,0,0,9426.9,54476,"clean clone of 0facb61 (two-lane flow and grid rule in place), make signoff THREADS=10: routed DEF b5a0f995 and netlist c0a2e0f5 as signoff-12; SIGNOFF PASS csx (29) and SIGNOFF PASS csx-1g2 (30), record 19/19 each; own checks, views, port latency, slack reports and proofs PASS; stopped at the derivative's GDS merge, whose DEF (4c18f55f) equals the working build's"
 mutants-2l-2,2026-12-25,simulation,,,,,,,,"csx-2l on the new locked bench (partial sign-off, lock to mutants and gatesim): bench 16/16, gatesim 24/24, coverage 99.4/99.5, mutants 96.7/90; mutant 100 now caught by the locked fill run; survivors 4, 92 and 102 each a patch that make unit-faults or bench-lanes-faults must see fail (all caught); csx on the same bench: 97.9/96.5 and 100/90 as release 1.3.1"
 signoff-14,2026-12-25,signoff,35.7,0,11.9,0,0,13468.7,80231,"release 2.0 candidate, clean clone of 8f4f2db on the new lock, make signoff THREADS=10 --record, 229 min: SIGNOFF PASS csx (28), csx-1g2 (29) and csx-2l (28); one-lane DEF b5a0f995 and its record rows unchanged (setup +95.5/+34.3 ps, hold +11.2 ps); csx-2l DEF 4c18f55f: setup +35.7 ps, hold +11.9 ps, drop 1.07%, 102.9 mW, 80,231 synthesized and 101,941 placed cells, coverage 99.4/99.5, mutants 96.7/90, 7,740 registers on site; own checks, views of both products and model comparisons pass; release runs side by side: csx PASS (29), csx-1g2 PASS (30), csx-2l PASS (29), record 19/19 each; tag v2.0 on 8f4f2db"
+power-2l-0,2026-12-25,power,,,,,,,,"release 2.0's csx-2l (DEF 4c18f55f) by unit from signoff-14's power check: memories 52.1 of 102.9 mW (register files' clock pins 23.7 mW), clock tree 6.5 mW, 8,370 free-running registers; idle after reset 40.2 mW from the views, 56.2 mW with the assumed memory power; the same timer script gives 102.93 mW on the workload"
+power-2l-1,2026-12-25,power,,,,,,,,"levers of release 2.1 on routed layouts, power check each: memory gates 93.87 mW (DEF 099eb173), with register gates 86.79 mW (8a4ecfd8), signoff-2l-21's layout 86.47 mW (ef67d7bd); register gates take 484 um2 off the mean of three synthesis seeds; idle 23.5 mW with the assumed memory power; macro clock arrival not held to 2.0's (-67 to +23 ps at SS)"
+signoff-2l-21,2026-12-25,signoff,23.5,0,11.1,0,0,13514.4,74982,"commit 3b22bae, make 2l-signoff --record, 90 min: SIGNOFF FAIL csx-2l, 28 passed, rtl failed on the frame buffer's array written on three clocks (fixed in c3a8fdb); frozen 7/7; 86.47 mW; drop 1.09%; coverage 99.4/98.8; mutants 93.3/90 (survivor 12 on the register-file model's collision arm)"

@@ -22,7 +22,17 @@ ASAP7, built from one RTL:
 Release 2.0 is signed off: `make signoff` from a clean clone of `8f4f2db`
 ended `SIGNOFF PASS` for all three configurations, and each one's release
 run passed with the sign-off record compared (run signoff-14). Tag `v2.0` is
-on `8f4f2db`; later commits add records, documents and tests only.
+on `8f4f2db`.
+
+Release 2.1 is in progress on the main line: `csx-2l` with clock gates on
+its memories and on the stages behind its ports (define `CSX_FINE_GATING`),
+in release 2.0's outline, pins and straps. Its power on the locked workload
+fell from 102.9 mW to 86.5 mW (run signoff-2l-21, target at most 92.6 mW).
+Its first whole sign-off passed every check but the RTL reading, which a
+frame buffer array written on three clocks stopped; the fix is in, and the
+derivative's sign-off at the present commit, the clean run of all three
+products and the tag `v2.1` are still to come. The one-lane products are unchanged (netlist `c0a2e0f5`, routed
+DEF `b5a0f995`, rebuilt from the new RTL and flow).
 
 ![Routed layout of the one-lane block](runs/layout.png)
 
