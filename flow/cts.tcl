@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
 
 # tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_skew 30 {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # leaves of the register tree below a net

@@ -121,6 +121,8 @@ set top_rc_resistance 0.01
 # ps; the tree stage brings each interface back within the tolerance.
 set port_arrival_target {curve 245.5 records 248.7 frame 245.0}
 set port_arrival_tolerance 1.0
+# further options of the tree builder
+set clock_tree_options {}
 set port_interfaces {
     curve {{curve_valid curve_points* curve_id* curve_strand_start curve_mode} {curve_ready}}
     records {{rec_ready} {rec_valid* rec_data*}}

@@ -26,6 +26,13 @@ set lane_gap_rule least
 # later than it did in 2.0, so their targets are raised by that much.
 set port_arrival_target {curve 302.8 records 306.4 frame 300.4}
 
+# clock tree
+# The register port's 181 clk_cfg flops in the channel came out in clusters
+# of 11 to 14 under a tree of three levels, 18 ps later than release 2.0's
+# two, against which the parent has timed the port. Clusters of up to 30
+# sinks within 80 um give two levels, as in 2.0.
+set clock_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 80}
+
 # register port
 # The south band's west store macro takes the south edge's west end.
 set register_port_place channel
