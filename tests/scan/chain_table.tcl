@@ -108,7 +108,7 @@ dict for {chain flops} $reported {
             set input [$inst findITerm SI]
         } elseif {[regexp {^(BUF|HB)} $cell]} {
             set input [$inst findITerm A]
-        } elseif {[regexp {^INV} $cell]} {
+        } elseif {[regexp {^(INV|CKINV)} $cell]} {
             incr inverted
             set input [$inst findITerm A]
         } else {
