@@ -600,7 +600,7 @@ flops, the stage tries each leaf's parent and grandparent net and takes the
 one on which the pin's arrival comes nearest to that leaf's flops. The gate
 is placed beside the pin and sized from ICGx2 up until the pin's slew at SS
 is within 54 ps, release 2.0's worst macro clock slew. On the routed layout
-every gate came out at ICGx5, with 51.8 to 53.3 ps at its pin at SS. The arrivals
+every gate came out at ICGx5, with 51.9 to 53.2 ps at its pin at SS. The arrivals
 against release 2.0's are in run power-2l-1.
 
 The derivative's parent has timed release 2.0's ports, so the tree stage
@@ -609,7 +609,11 @@ against release 1.2. The targets are release 2.0's means by the stage's own
 estimate (curve 298.8 ps, records 301.7 ps, frame words 300.4 ps), with the
 curve and records targets raised by 4.0 ps and 4.7 ps because the
 estimate placed those registers later against the extracted wires than it
-did in release 2.0. ``make 2l-interface-latency`` judges the result.
+did in release 2.0. ``make 2l-interface-latency`` judges the result. The
+derivative's tree is built with clusters of up to 30 sinks within 80 um
+(``clock_tree_options``), because with the builder's own clusters the
+register port's 181 ``clk_cfg`` flops came out under three levels of
+buffers, 18 ps later than release 2.0's two.
 
 Checks
 ------

@@ -279,6 +279,9 @@ Two-lane derivative
 
 ``csx-2l`` is the block with two lanes (``LANES`` = 2, from the define
 ``CSX_LANES`` in ``design_2l.json``), for the hair-heavy parts of the chip.
+Release 2.1 of it, in progress, adds clock gates behind the define
+``CSX_FINE_GATING`` (section Release 2.1 below) and keeps everything else
+that this section gives.
 It has the ports, streams, registers, resets, scan ports and budgets of
 ``csx``, and ``ID`` reads 0x43535802 (0x43535801 in ``csx``; Gelnor-CSX
 interface). It runs at 1.1 GHz only. It does not fit release 1.2's place:
@@ -466,3 +469,34 @@ flushes a pattern through every chain of the routed netlist.
 Open items of the derivative are those of ``csx`` above, and synthesis at
 two lanes misses 0.909 ns by its own estimate (65 ps, run synth-2l) while
 the routed layout meets it.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 of ``csx-2l`` drops into release 2.0's place. The outline, port
+list, pin shapes and order and the M8 and M9 straps are release 2.0's, held
+by the sign-off's frozen table against release 2.0's layout rebuilt from
+commit ``8f4f2db`` (7 of 7 items, run signoff-2l-21). The mean clock
+arrival at each interface's port registers stays within 5 ps of release
+2.0's at SS and FF (``make 2l-interface-latency``, in ps):
+
+==============  ============  ============  ============  ============
+interface       SS, 2.0       SS, 2.1       FF, 2.0       FF, 2.1
+==============  ============  ============  ============  ============
+curve           278.56        282.95        169.60        168.53
+records         279.61        283.68        169.22        169.54
+frame words     279.88        277.86        168.96        168.59
+register port   87.40         87.24         51.82         51.20
+==============  ============  ============  ============  ============
+
+The block gates the clocks of its eight memory macros, each clock pin on
+its port's enable (register files' write clocks on ``wen``, read clocks on
+``ren``, store RAMs on ``ce``), and of 5,855 registers in the converter,
+issue, allocator, frame buffer queue, dispatch and reorder buffer, each
+group on its stage's valid qualifier. The port, skid, frame word, register
+port and crossing registers stay on the free-running clock. ``scan_en``
+high opens every gate. Power on the hair workload at SS and 1.1 GHz fell
+from 102.9 mW to 86.5 mW, and at idle after reset from 56.2 mW to 23.5 mW
+(runs power-2l-0 and power-2l-1, with the assumed memory power). The
+function, throughput, latency, ``ID`` and port budgets are release 2.0's.
+
