@@ -97,23 +97,26 @@ memory. Commit ``c3a8fdb`` gives each gated entry a register of its own.
 On the layout after it, the tree builder put the register port's flops
 under three levels instead of two, 18 ps later than release 2.0, and the
 curve interface came 6.4 ps late at SS, so the derivative's tree options
-now keep the register port's clusters at up to 30 flops. Release 2.1 is not
-yet signed off.
+now keep the register port's clusters at up to 30 flops. Run signoff-2l-22
+(commit ``63c42b9``) then ended ``SIGNOFF PASS csx-2l`` with 29 checks
+passed, the frozen table among them, at 87.9 mW, 14.6% below release 2.0.
+Setup slack is +28.0 ps at SS, hold +11.1 ps at FF, the drop 1.10%, and
+every interface's arrival within 4.4 ps of release 2.0's.
 
 Open items of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``csx-2l`` at the present commit has no whole sign-off yet, and the clean
-  ``make signoff`` of all three configurations from one commit, their
-  release runs with the record compared, the tag ``v2.1`` and CI's time on
-  an idle machine are still to come.
+* The clean ``make signoff`` of all three configurations from one commit,
+  their release runs with the record compared, the tag ``v2.1`` and CI's
+  time on an idle machine are still to come.
 * Macro clock arrival is not held to release 2.0's: on the layout of run
-  signoff-2l-21 two register files' write clocks came 41 to 67 ps early and
-  one macro's clocks 23 ps late at SS, with every macro's setup and hold
-  met (run power-2l-1).
+  signoff-2l-22 three register files' write clocks came 45 to 49 ps early
+  and lane 0's store RAMs 40 to 42 ps early at SS, with every macro's setup
+  and hold met (worst hold at FF 15.8 ps, 17.5 ps in 2.0).
 * Survivor 12 of run signoff-2l-21's mutants sits on the register-file
   model's arm for a read that meets a write of the same word, which the
-  reorder buffer never takes; no check shows that no run takes it.
+  reorder buffer never takes; no check shows that no run takes it. The
+  draw of run signoff-2l-22 set it aside.
 * Physical recovery (lever 4) was not tried.
 * The open items of release 2.0 below hold as they stand.
 

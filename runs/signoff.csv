@@ -36,20 +36,20 @@ csx-1g2,wire_length_um,576225
 csx-2l,bench_hair_cycles_per_curve,2.5
 csx-2l,bench_lanes,2
 csx-2l,bench_unsplit_latency_cycles,17
-csx-2l,cell_area_um2,13468.7
+csx-2l,cell_area_um2,13851.7
 csx-2l,core_area_um2,33927.2
 csx-2l,die_area_um2,34106.4
 csx-2l,excepted_endpoints,416
 csx-2l,exceptions,12
 csx-2l,hair_lane_cycles_per_curve,5
-csx-2l,hold_slack_ns,0.01189
+csx-2l,hold_slack_ns,0.011133
 csx-2l,max_delays_ns,0.909
 csx-2l,period_ns,0.909
-csx-2l,power_mw,102.884
-csx-2l,setup_slack_ns,0.035672
-csx-2l,synth_cells,80231
-csx-2l,timed_endpoints,68032
-csx-2l,wire_length_um,1.01023e+06
+csx-2l,power_mw,87.8867
+csx-2l,setup_slack_ns,0.027957
+csx-2l,synth_cells,71959
+csx-2l,timed_endpoints,68068
+csx-2l,wire_length_um,968129
 csx-eco,bench_hair_cycles_per_curve,5
 csx-eco,bench_lanes,1
 csx-eco,bench_unsplit_latency_cycles,17

@@ -26,12 +26,13 @@ on `8f4f2db`.
 
 Release 2.1 is in progress on the main line: `csx-2l` with clock gates on
 its memories and on the stages behind its ports (define `CSX_FINE_GATING`),
-in release 2.0's outline, pins and straps. Its power on the locked workload
-fell from 102.9 mW to 86.5 mW (run signoff-2l-21, target at most 92.6 mW).
-Its first whole sign-off passed every check but the RTL reading, which a
-frame buffer array written on three clocks stopped; the fix is in, and the
-derivative's sign-off at the present commit, the clean run of all three
-products and the tag `v2.1` are still to come. The one-lane products are unchanged (netlist `c0a2e0f5`, routed
+in release 2.0's outline, pins and straps. `make 2l-signoff` at commit
+`63c42b9` ended `SIGNOFF PASS csx-2l` (29 passed, frozen table 7 of 7
+against release 2.0) at 87.9 mW on the locked workload, 14.6% below release
+2.0's 102.9 mW (target at most 92.6 mW), with every interface's clock
+arrival within 4.4 ps of 2.0's (run signoff-2l-22). The clean run of all
+three products from one commit, their release runs, the tag `v2.1` and CI's
+time on an idle machine are still to come. The one-lane products are unchanged (netlist `c0a2e0f5`, routed
 DEF `b5a0f995`, rebuilt from the new RTL and flow).
 
 ![Routed layout of the one-lane block](runs/layout.png)
