@@ -476,7 +476,8 @@ Release 2.1
 Release 2.1 of ``csx-2l`` drops into release 2.0's place. The outline, port
 list, pin shapes and order and the M8 and M9 straps are release 2.0's, held
 by the sign-off's frozen table against release 2.0's layout rebuilt from
-commit ``8f4f2db`` (7 of 7 items, run signoff-2l-21). The mean clock
+commit ``8f4f2db`` (7 of 7 items, run signoff-2l-22, routed DEF
+``fceba3f7...``). The mean clock
 arrival at each interface's port registers stays within 5 ps of release
 2.0's at SS and FF (``make 2l-interface-latency``, in ps):
 
@@ -496,7 +497,12 @@ issue, allocator, frame buffer queue, dispatch and reorder buffer, each
 group on its stage's valid qualifier. The port, skid, frame word, register
 port and crossing registers stay on the free-running clock. ``scan_en``
 high opens every gate. Power on the hair workload at SS and 1.1 GHz fell
-from 102.9 mW to 86.5 mW, and at idle after reset from 56.2 mW to 23.5 mW
-(runs power-2l-0 and power-2l-1, with the assumed memory power). The
+from 102.9 mW to 87.9 mW (run signoff-2l-22), 41.3 mW of it in the
+memories, 5.7 mW in the clock network and 2.8 mW leakage, and at idle after
+reset from 56.2 mW to 23.8 mW (runs power-2l-0 and signoff-2l-22, with the
+assumed memory power). Setup slack is +28.0 ps at SS, hold +11.1 ps at FF,
+the static drop 1.10% and the sign-off's port skew 35.0 ps on ``clk_core``.
+The views below ``build/2l/views`` are rebuilt from this layout and agree
+with its flat timing within 2.0 ps (``make 2l-views-check``). The
 function, throughput, latency, ``ID`` and port budgets are release 2.0's.
 

@@ -24,8 +24,11 @@ still on idle cycles, which is lever 3 in the form that costs no logic.
 ``2l-21`` is ``L1+L2`` with the arrival targets and the memory gates'
 choice of leaf corrected (``3b22bae``); its figures are the whole
 sign-off's (run signoff-2l-21). That run failed only the ``rtl`` check, on
-the frame buffer's queue entries, and the layout after the fix
-(``c3a8fdb``) is a later run's.
+the frame buffer's queue entries. The layout after the fix (``c3a8fdb``)
+and the derivative's tree options (``63c42b9``) was signed off at 87.89 mW
+by run signoff-2l-22, 1.4 mW above this column: its clock tree has more
+buffers (5.61 mW) and its synthesis gave larger emitters (6.49 and 6.50
+mW).
 
 =================  ========  ========  ========  ========
 figure             2.0       L1        L1+L2     2l-21

@@ -43,32 +43,37 @@ register port red, clock tree blue. The derivative's is `runs/layout-2l.png`.
 
 ## Targets and results
 
-All figures are from run signoff-14, a clean `make signoff` of commit
-`8f4f2db`; cells are the sign-off's counts.
+The one-lane and release 2.0 figures are from run signoff-14, a clean `make
+signoff` of commit `8f4f2db`; release 2.1's from run signoff-2l-22, `make
+2l-signoff` at commit `63c42b9`. Cells are the sign-off's counts.
 
-| target | limit | `csx-1g2` and `csx` | `csx-2l` |
-|---|---|---|---|
-| setup slack at SS | met | +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | +35.7 ps at 0.909 ns |
-| hold slack at FF | met | +11.2 ps | +11.9 ps |
-| scan shift, 100 MHz | met | +470 ps, 11,455 flops in 32 chains | +432 ps, 16,110 flops in 32 chains |
-| die | 22,063.4 and 34,106.5 um2 | 150.768 x 146.340 um | 184.140 x 185.220 um |
-| start and routed utilization | at most 56% at start | 55.95%, 62.8% | 55.92%, 61.75% |
-| cells, synthesized and placed | 100,000 and 156,000 | 54,476 and 69,437 | 80,231 and 101,941 |
-| SLVT share | at most 35% | 17.3% | 21.5% |
-| static drop, worse rail | 2% | 1.25% at 1.2 GHz | 1.07% |
-| lane and emitter registers on site | within 1 um | 3,870, worst 0.000 um | 7,740, worst 0.000 um |
-| hair cycles per curve times lanes | at most 8 | 5.0 x 1 | 2.5 x 2 |
-| unsplit latency | at most 20 cycles | 17 cycles | 17 cycles |
-| DRC, LVS, router violations | clean | clean, 0 | clean, 0 |
-| coverage, lines and branches | 90% | 97.9% and 96.5% | 99.4% and 99.5% |
-| mutants, all and control | 85% and 70% | 100% and 90% | 96.7% and 90% |
-| power, hair workload at SS | recorded | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz | 102.9 mW |
+| target | limit | `csx-1g2` and `csx` | `csx-2l` 2.0 | `csx-2l` 2.1 |
+|---|---|---|---|---|
+| setup slack at SS | met | +34.3 ps at 0.833 ns, +95.5 ps at 0.909 ns | +35.7 ps | +28.0 ps |
+| hold slack at FF | met | +11.2 ps | +11.9 ps | +11.1 ps |
+| scan shift, 100 MHz | met | +470 ps, 11,455 flops in 32 chains | +432 ps, 16,110 flops in 32 chains | +444 ps, 16,110 flops in 32 chains |
+| die | 22,063.4 and 34,106.5 um2 | 150.768 x 146.340 um | 184.140 x 185.220 um | 2.0's, frozen |
+| start and routed utilization | at most 56% at start | 55.95%, 62.8% | 55.92%, 61.75% | 53.95% at start |
+| cells, synthesized and placed | 100,000 and 156,000 | 54,476 and 69,437 | 80,231 and 101,941 | 71,959 and 103,248 |
+| SLVT share | at most 35% | 17.3% | 21.5% | 23.0% |
+| static drop, worse rail | 2% | 1.25% at 1.2 GHz | 1.07% | 1.10% |
+| lane and emitter registers on site | within 1 um | 3,870, worst 0.000 um | 7,740, worst 0.000 um | 7,740, worst 0.000 um |
+| interface clock arrival | within 5 ps of the release replaced | within 2.5 ps of 1.2 | new block | within 4.4 ps of 2.0 |
+| hair cycles per curve times lanes | at most 8 | 5.0 x 1 | 2.5 x 2 | 2.5 x 2 |
+| unsplit latency | at most 20 cycles | 17 cycles | 17 cycles | 17 cycles |
+| DRC, LVS, router violations | clean | clean, 0 | clean, 0 | clean, 0 |
+| coverage, lines and branches | 90% | 97.9% and 96.5% | 99.4% and 99.5% | 99.4% and 98.9% |
+| mutants, all and control | 85% and 70% | 100% and 90% | 96.7% and 90% | 96.7% and 90% |
+| power, hair workload at SS | 2.1: at most 92.6 mW | 78.4 mW at 1.2 GHz, 73.0 mW at 1.1 GHz | 102.9 mW | 87.9 mW |
+| power at idle after reset | recorded | not measured | 56.2 mW | 23.8 mW |
 
-Power and drop are estimates on the memories' typical-only views. The
-one-lane block keeps release 1.2's outline, pins and supply straps (0
-changes), and its port-register clock stays within 2.5 ps of 1.2's (`make
-port-latency`). Run synth-2l's own count of the derivative's netlist is
-80,239 cells. The full tables and the history are in `doc/releases.rst`.
+Power and drop are estimates on the memories' typical-only views, with the
+requirements' assumed array power (16.0 mW at two lanes). The one-lane
+block keeps release 1.2's outline, pins and supply straps (0 changes), and
+its port-register clock stays within 2.5 ps of 1.2's (`make port-latency`).
+Idle power is the project's own figure (`make 2l-idle-power`, runs
+power-2l-0 and signoff-2l-22). The full tables and the history are in
+`doc/releases.rst`.
 
 ## Closed and open
 
@@ -80,10 +85,22 @@ check, the views of both products, their read-back and the models' match
 with flat timing. Each mutant that survives at two lanes is caught by an own
 test (run mutants-2l-2).
 
+Closed for release 2.1 so far: `csx-2l` is signed off at 87.9 mW in 2.0's
+outline, pins and straps, with its interface arrivals within 4.4 ps of
+2.0's (run signoff-2l-22); review findings PR1 to PR5 have their fixes and
+checks (`doc/design_review.rst`); each new clock gate has an edge check, a
+closing check and a proof (`doc/checks.rst`).
+
 Open, with reasons in `doc/releases.rst`:
 
+- Release 2.1 is not made: the clean `make signoff` of all three products
+  from one commit, their release runs and the tag `v2.1` are to come.
 - CI has not been timed on an idle machine since the lock (54.1 minutes
-  at `befb79c` with a sign-off beside it; its target is 60 minutes).
+  at `befb79c` with a sign-off beside it; its target is 60 minutes), and the
+  new two-lane checks have not run in `.ci/run` as a whole.
+- The memory macros' clock arrival is not held to release 2.0's (some
+  write clocks 45 to 49 ps early at SS); every macro's setup and hold are
+  met.
 - A curve between the two issue stages as a control copy lands takes the old
   `TOL` with the new `CTRL` (review ER8); `make same-set` is a listed miss.
 - Part 4 of the box-only suite misses its own mixed-case goal for some seeds
@@ -95,8 +112,8 @@ Open, with reasons in `doc/releases.rst`:
 - Scan capture, test patterns and fault coverage are not provided.
 - At two lanes the fill part holds a queue at its limit for 34 cycles, and
   its refusal count rests on the present lane schedule.
-- Synthesis at two lanes misses 0.909 ns by its own estimate (65 ps); the
-  layout meets it.
+- Synthesis at two lanes misses 0.909 ns by its own estimate (173 ps at
+  2.1, 65 ps at 2.0); the layout meets it.
 
 
 ## Build and sign-off
@@ -114,6 +131,9 @@ command, which is the project's sign-off.
 | `make views`, `make 2l-views` | each product's hand-off views, below `build/views` and `build/2l/views` |
 | `make 2l-signoff` | `signoff run signoff/csx_2l.toml` on the derivative's layout |
 | `make bench-lanes`, `bench-lanes-faults` | the locked bench at one and two lanes, and the faults it must catch |
+| `make gate-table-check`, `gate-table-faults`, `mem-gate-proof`, `reg-gate-proof` | the clock gates of release 2.1: edges, closing on the workload, faults and proofs |
+| `make 2l-power-units`, `2l-idle-power` | the derivative's power by unit and at idle |
+| `make 2l-interface-latency`, `2l-macro-clocks` | clock arrivals at the ports and the macros against release 2.0 |
 | `make sim` | the bench at `BENCH_PERIOD` (0.833 ns unless given) |
 | `make same-set`, `make -j12 bench-race` | ER8's listed miss (fails), and the bench's race over 60 seeds |
 
