@@ -41,7 +41,10 @@ Scan shift
 The placed database of the layout stages (``10_detail_place.odb``) is written
 out as a netlist, and ``tests/scan/chain_table.tcl`` walks every chain back from
 its ``scan_out`` pin to its ``scan_in`` pin. Scan flops, buffers and inverters
-are the only cells allowed on the way. Each scan flop drives the chain from
+are the only cells allowed on the way, the kit's clock inverters
+(``CKINVDC``) among the inverters, since repair uses them on data nets too
+(one stood on chain 7 of the derivative's release 2.1 layout, run
+signoff-2l-22). Each scan flop drives the chain from
 ``QN``, so it inverts, and an inverter on the path inverts too. The walk fails
 when a chain does not start at the ``scan_in`` of the same index, when its
 length differs from the stitching report (``scan_chains.rpt``), when a
