@@ -107,8 +107,10 @@ Open items of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The clean ``make signoff`` of all three configurations from one commit,
-  their release runs with the record compared, the tag ``v2.1`` and CI's
-  time on an idle machine are still to come.
+  their release runs with the record compared and the tag ``v2.1`` are
+  still to come. CI (``.ci/run``, empty ``HOME``, fresh clone of
+  ``b5b90d0``, idle machine) passed 30 steps in 43.6 minutes, and its
+  derivative netlist and placed DEF equal those of run signoff-2l-22.
 * Macro clock arrival is not held to release 2.0's: on the layout of run
   signoff-2l-22 three register files' write clocks came 45 to 49 ps early
   and lane 0's store RAMs 40 to 42 ps early at SS, with every macro's setup

@@ -52,3 +52,4 @@ power-2l-0,2026-12-25,power,,,,,,,,"release 2.0's csx-2l (DEF 4c18f55f) by unit 
 power-2l-1,2026-12-25,power,,,,,,,,"levers of release 2.1 on routed layouts, power check each: memory gates 93.87 mW (DEF 099eb173), with register gates 86.79 mW (8a4ecfd8), signoff-2l-21's layout 86.47 mW (ef67d7bd); register gates take 484 um2 off the mean of three synthesis seeds; idle 23.5 mW with the assumed memory power; macro clock arrival not held to 2.0's (-67 to +23 ps at SS)"
 signoff-2l-21,2026-12-25,signoff,23.5,0,11.1,0,0,13514.4,74982,"commit 3b22bae, make 2l-signoff --record, 90 min: SIGNOFF FAIL csx-2l, 28 passed, rtl failed on the frame buffer's array written on three clocks (fixed in c3a8fdb); frozen 7/7; 86.47 mW; drop 1.09%; coverage 99.4/98.8; mutants 93.3/90 (survivor 12 on the register-file model's collision arm)"
 signoff-2l-22,2026-12-25,signoff,28.0,0,11.1,0,0,13851.7,71959,"commit 63c42b9, make 2l-signoff --record, 59 min: SIGNOFF PASS csx-2l (29, frozen 7/7 against release 2.0); DEF fceba3f7; 87.89 mW on the workload (102.88 in 2.0, target 92.6); setup +28.0 ps, hold +11.1 ps, drop 1.10%, port skew 35.0 ps; coverage 99.4/98.9; mutants 96.7/90 (survivors 4, 91, 101 as in 2.0); own checks pass (interface arrivals within 4.4 ps of 2.0, 7,740 registers on site, scan 32/32 after 50cc805, SLVT 23.0%, views); idle 23.8 mW"
+ci-21,2026-12-25,ci,,,,,,,,".ci/run with an empty HOME on a fresh clone of b5b90d0, idle machine: 30 passed, 0 failed in 43.6 min (gate table, memory and register gate proofs, two-lane unit benches with the define among them); derivative netlist e435dd6f and placed DEF equal to signoff-2l-22's"

@@ -95,9 +95,10 @@ Open, with reasons in `doc/releases.rst`:
 
 - Release 2.1 is not made: the clean `make signoff` of all three products
   from one commit, their release runs and the tag `v2.1` are to come.
-- CI has not been timed on an idle machine since the lock (54.1 minutes
-  at `befb79c` with a sign-off beside it; its target is 60 minutes), and the
-  new two-lane checks have not run in `.ci/run` as a whole.
+- CI is timed: `.ci/run` with an empty `HOME` on a fresh clone of
+  `b5b90d0`, on an otherwise idle machine, passed 30 steps with 0 failed in
+  43.6 minutes (target 60), the two-lane checks with the define among them.
+  Its derivative netlist and placed DEF equal those of run signoff-2l-22.
 - The memory macros' clock arrival is not held to release 2.0's (some
   write clocks 45 to 49 ps early at SS); every macro's setup and hold are
   met.
