@@ -100,6 +100,7 @@ module csx #(
     csx_curve_in u_curve_in (
         .clk                (clk_core),
         .rst                (rst_core),
+        .rst_early          (rst_core_stage),
         .accept_enable      (ctrl_valid),
         .curve_valid        (curve_valid),
         .curve_ready        (curve_ready),

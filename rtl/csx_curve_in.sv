@@ -1,6 +1,7 @@
 module csx_curve_in (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_early,
     input  logic         accept_enable,
     input  logic         curve_valid,
     output logic         curve_ready,
@@ -58,13 +59,22 @@ module csx_curve_in (
         if (rst) begin
             main_valid <= 1'b0;
             spare_valid <= 1'b0;
-            curve_ready <= 1'b0;
             accepted <= 1'b0;
         end else begin
             main_valid <= main_valid_next;
             spare_valid <= spare_valid_next;
-            curve_ready <= accept_enable & ~spare_valid_next;
             accepted <= take;
+        end
+    end
+
+    // The port register is also cleared by the reset pipeline's stage before
+    // rst, so it is low in every cycle in which rst is asserted: the last
+    // curve is taken at the edge before rst rises, by logic not yet in reset.
+    always_ff @(posedge clk) begin
+        if (rst_early | rst) begin
+            curve_ready <= 1'b0;
+        end else begin
+            curve_ready <= accept_enable & ~spare_valid_next;
         end
     end
 

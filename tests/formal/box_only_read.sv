@@ -10,7 +10,7 @@ module box_only_read_proof #(
     input  logic         clk_cfg,
     input  logic         clk_core,
     input  logic         rst_cfg,
-    input  logic         rst_core,
+    input  logic         rst_core_stage,
     input  logic         cfg_req,
     input  logic         cfg_write,
     input  logic [7:0]   cfg_addr,
@@ -23,6 +23,12 @@ module box_only_read_proof #(
     input  logic         curve_mode,
     input  logic         advance
 );
+
+    // the last stage of the core's reset pipeline, as in csx
+    logic        rst_core = 1'b1;
+
+    always_ff @(posedge clk_core)
+        rst_core <= rst_core_stage;
 
     logic        cfg_ack;
     logic [31:0] cfg_rdata;
@@ -64,6 +70,7 @@ module box_only_read_proof #(
     csx_curve_in u_curve_in (
         .clk                (clk_core),
         .rst                (rst_core),
+        .rst_early          (rst_core_stage),
         .accept_enable      (GATED ? ctrl_valid : 1'b1),
         .curve_valid        (curve_valid),
         .curve_ready        (curve_ready),
@@ -167,7 +174,7 @@ module box_only_read_proof #(
 
     always_comb begin
         if (!cfg_reset_done || !core_reset_done)
-            assume (rst_cfg && rst_core);
+            assume (rst_cfg && rst_core_stage);
     end
 
     // box_only is taken into a valid curve only while ctrl_valid is high

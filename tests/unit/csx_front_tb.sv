@@ -66,6 +66,7 @@ module csx_front_tb;
     csx_curve_in u_curve_in (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst),
         .accept_enable      (accept_enable),
         .curve_valid        (curve_valid),
         .curve_ready        (curve_ready),
