@@ -36,6 +36,7 @@ include tests/race/race.mk
 include tests/lanes/lanes.mk
 include tests/gates/gates.mk
 include tests/power/power.mk
+include tests/reset/reset.mk
 
 all: synth
 
@@ -158,7 +159,7 @@ verify:
 # the set that CI runs: the one-lane block's bench and flow through
 # placement, then the derivative's coverage, mutants and flow through
 # placement
-CHECK_STEPS := model-check unit unit-faults 2l-unit 2l-unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l \
+CHECK_STEPS := model-check unit unit-faults core-reset-check core-reset-faults 2l-unit 2l-unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l \
 	gate-table-check gate-table-faults mem-gate-proof reg-gate-proof bench synth equiv place equiv-place early \
 	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
 

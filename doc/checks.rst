@@ -153,6 +153,169 @@ therefore stall a port instead of making it unknown. The run then fails only
 because the port's data was never sampled, and a lost reset whose flop changes
 neither the ports' values nor their traffic is not found by this run.
 
+Curve port in a core reset
+--------------------------
+
+The curve port must accept no transfer while the logic behind it is in
+reset. The core reset pin passes through the two-flop synchronizer and the
+two pipeline stages of the core (``rst_core_stage``, then ``rst_core``), and
+the specification (section Reset lengths and windows) gives the edges of
+each stage in simulation. The core's logic takes its reset from the 5th
+rising ``clk_core`` edge after the fall, and ``curve_ready``, which is cleared
+from ``rst_core_stage`` as well, is low after the 4th. The specification's
+table gives the curve port the 5th edge, because it allows the synchronizer
+one edge more for a fall close to an edge. The simulation has no delays, so
+the testbench takes the simulation's edges. The last curve can transfer at
+the 4th edge after the fall, and none from the 5th edge after the fall
+through the 4th edge after the rise, the last edge at which the core's logic
+sees ``rst_core``.
+
+``make core-reset-check`` (``tests/reset/reset.mk``) runs ``tests/reset/core_reset_tb.sv`` around ``csx``
+in four configurations and writes one log for each below ``build/reset/check``.
+
+=====================  =====  ===========================================
+run                    lanes  defines
+=====================  =====  ===========================================
+``lanes1``             1      none
+``lanes2``             2      none
+``lanes2-derivative``  2      ``CSX_LANES=2`` and the derivative's defines
+``lanes3``             3      none
+=====================  =====  ===========================================
+
+A run passes when the simulator exits cleanly and its one verdict line reads
+``core-reset: N passed, 0 failed`` with N above zero. The target fails if any
+run does not.
+
+Stimulus
+~~~~~~~~
+
+``clk_core`` runs at 0.909 ns and ``clk_cfg`` at 4.0 ns, started 1.3 ns
+later. Both resets are asserted at their minimum lengths and released. The
+register port then writes ``TOL`` (1.0) and ``CTRL`` and reads ``STATUS``
+until ``core_alive`` is 1 and ``pending`` is 0. From then on ``curve_valid``
+stays high, also in every reset, and the curve's fields change in every
+cycle.
+
+The run is divided into 60 phases. A phase starts at the first transfer after
+the previous release, runs its traffic for a number of cycles and then drops
+``rst_core_n`` at 10%, 50% or 90% of the period after a rising edge. The pin
+is held for 36.36 ns, the larger of 40 ``clk_core`` and 8 ``clk_cfg`` cycles,
+and ``CTRL`` is written for the next phase while it is low. Both consumers are
+then kept ready until a curve transfers again.
+
+======================  =========  ===================================================  ==============
+traffic                 max_depth  consumers                                            fall after
+======================  =========  ===================================================  ==============
+free                    0          ``rec_ready`` and ``frame_ready`` high               2 to 13 cycles
+skid                    0          ``frame_ready`` high in 2 cycles of every 5          40 to 51
+random                  1          each ready high with probability 3/4                 30 to 41
+free, lane-bound        2          both high                                            150 to 161
+skid, deep              3          ``frame_ready`` high in 2 cycles of every 5          60 to 71
+======================  =========  ===================================================  ==============
+
+Each kind falls after 12 consecutive cycle counts, and the offsets rotate
+among them, so the fall meets every step of a pattern in which
+``curve_ready`` toggles. The input stage's skid entry fills in every phase
+but those of the free kind, and at one lane the lane-bound kind fills the
+lane's queue to 61 curves, so ``curve_ready`` then follows the lane's room.
+Both were read through the hierarchy by a copy of the testbench at one lane,
+which the target does not run.
+
+Checks
+~~~~~~
+
+The clock process samples just before it raises ``clk_core``, so each value
+is the one that the flops take at that edge. A transfer is ``curve_valid``
+and ``curve_ready`` both high there.
+
+==========================  ================================================================
+check                       a phase fails when
+==========================  ================================================================
+port                        a curve transfers from the 5th edge after the fall through the
+                            4th edge after the rise, counted from the pin alone
+reset pipeline              a curve transfers at an edge where ``dut.rst_core`` is high
+traffic before the fall     no curve transferred at the 12 edges up to the fall
+back-pressure               a skid phase never held off an offered curve before the fall
+resumption                  no curve transfers within 400 edges after the rise
+==========================  ================================================================
+
+Every failure is reported with ``$error``, and a run with a failed phase ends
+with ``$fatal``. The log also gives, for each phase, the transfers before the
+fall and at edges 1 to 4, the cycles in which an offered curve was held off,
+and the edge after the rise at which curves flowed again, and it counts the
+phases that took a curve at the 4th edge.
+
+Faults
+~~~~~~
+
+``make core-reset-faults`` applies ``tests/reset/faults/curve_ready_late.patch``
+to a copy of the RTL below ``build/reset/faults``. The patch clears
+``curve_ready`` from ``rst_core`` alone, as before commit 502b78f. Every run of
+``core-reset-check`` is repeated on the copy and must fail with a failing
+verdict line and with errors from both the port check and the reset pipeline
+check. A run that passes, does not build or ends without a verdict fails the
+target.
+
+Results
+~~~~~~~
+
+The figures below come from ``make core-reset-check`` and ``make
+core-reset-faults`` with ``THREADS=2`` on the RTL of commit 502b78f. Each
+target took under 2 s.
+
+=====================  ============================  ==============================  ===========================
+run                    present RTL                   phases with a transfer          patched copy
+                                                     at the 4th edge
+=====================  ============================  ==============================  ===========================
+``lanes1``             60 passed, 0 failed           33                              31 passed, 29 failed
+``lanes2``             60 passed, 0 failed           36                              28 passed, 32 failed
+``lanes2-derivative``  60 passed, 0 failed           36                              28 passed, 32 failed
+``lanes3``             60 passed, 0 failed           37                              27 passed, 33 failed
+=====================  ============================  ==============================  ===========================
+
+Every failure of the patched copy is a transfer at the 5th edge, reported by
+both checks. Outside the target, seeds 1 to 10 of the simulator passed at one,
+two and three lanes, and the patched copy failed at each lane count for seeds
+1 to 5. The two files of the RTL as they were before commit 502b78f
+(``csx.sv`` and ``csx_curve_in.sv``), run once at one lane, failed the same 29
+phases, the first with::
+
+   ERROR: tests/reset/core_reset_tb.sv:163: phase 0: curve 8 transferred at edge 5 after the fall of rst_core_n, inside the core reset (108.625 ns)
+
+Copies of the testbench were seen to fail each stimulus check: a resumption
+limit of 15 edges failed all 60 phases, and skid traffic with ``frame_ready``
+held high failed the 12 skid phases on the back-pressure check. The same copy
+failed two deep phases on the traffic check, because at depth 3 with free
+consumers the lane left more than 12 edges between transfers. A window of 8 edges
+before the fall failed one lane-bound phase at one lane, which is why the
+window is 12 edges. With ``curve_valid`` held low the run stopped at its time
+limit.
+
+Limits
+~~~~~~
+
+* The port check judges from the simulation's 5th edge, one edge ahead of
+  the specification's table, which allows for the synchronizer. On a copy of
+  the testbench that judged from the 6th edge, the port check passed the RTL
+  before commit 502b78f, which then failed on the reset pipeline check alone.
+  A fall close to an edge in hardware is therefore judged by the table, not
+  by this run.
+* Without delays the sub-cycle offset of the fall does not change which edge
+  the synchronizer takes it at. Metastability and a fall next to the edge are
+  not simulated.
+* Only ``curve_ready`` is judged. ``rec_valid`` and ``frame_valid`` in reset
+  are judged by ``xprop``. The fate of curves accepted at edges 1 to 4, which
+  the core drops, is not checked, and neither are the ``CURVES`` and
+  ``RECORDS`` counters.
+* The target runs one seed, one core period and one phase of ``clk_cfg``. The
+  configuration reset is asserted only at the start, together with the core
+  reset, and ``scan_en`` is held low.
+* The traffic checks are tuned to the present lane timing. A slower lane can
+  leave more than 12 edges between transfers and fail a lane-bound phase on
+  correct RTL.
+* The check is not part of the sign-off command, and ``make signoff`` does not
+  run it.
+
 Vt mix
 ------
 
@@ -374,7 +537,8 @@ CI and the whole sign-off
 CI runs the steps that ``make check-steps`` prints, each as a make target of
 its own (``.ci/run``), and fails if any step fails. The steps are, in order:
 
-#. ``model-check``, ``unit``, ``unit-faults``, ``2l-unit``, ``2l-unit-faults``, ``gate-check``
+#. ``model-check``, ``unit``, ``unit-faults``, ``core-reset-check``, ``core-reset-faults``,
+   ``2l-unit``, ``2l-unit-faults``, ``gate-check``
    (one lane), ``gate-check-2l``, ``bench-lanes-faults``, ``gate-proof``, ``gate-proof-2l``,
    ``gate-table-check``, ``gate-table-faults`` and ``mem-gate-proof``
 #. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
