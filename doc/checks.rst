@@ -805,6 +805,105 @@ The check failed on the first outline, which was not fixed, on a derivative
 four rows taller (start utilization 55.60%), and with the channel rule read
 over the one-lane layout (run place-2l-1).
 
+Interface latency and timing models against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 must drop into release 2.0's place, so ``make 2l-interface-latency``
+holds it to 2.0's interface timing. It first compares the mean clock arrival
+at each interface's port registers with that of release 2.0's rebuilt layout,
+as ``port-latency`` does against release 1.2, and each mean must stay within
+5 ps at SS and FF. A mean can hold while single port registers move by tens of
+picoseconds, and each such move changes the setup and hold requirement or the
+clock-to-output of its port in the hand-off model. The target therefore also
+compares release 2.1's SS and FF models (``build/2l/views``) with release
+2.0's (``build/ref-2l/build/2l/views``) at every port bit, and writes both
+parts into ``latency.rpt`` below ``build/2l/views/work/latency``. Any failure
+fails the closing line ``interface-latency: FAIL (n)``.
+
+Every timing group of every port bit is read, keyed by related clock, timing
+type and table (rise and fall separately). A delay arc comes as two groups,
+the late times and the early times, and the early group is the one that
+carries an ``sdf_cond``. Each table is reduced to two figures: its worst value
+over the whole table, and its value at 40 ps on every transition axis and
+46.08 fF on the load axis. 40 ps is a breakpoint of every transition axis and
+46.08 fF of every clock-to-output table in release 2.0's models, so the fixed
+point is read without interpolation there. The specified 5 fF output load lies
+below the first load of some tables (5.3155 fF for ``scan_out[19]``) and cannot
+be used. The worst value is the largest, except for early clock-to-output,
+where it is the smallest.
+
+============================================================  ==========  ======
+figure                                                        worse when  limit
+============================================================  ==========  ======
+hold of each curve input                                      larger      0.5 ps
+largest hold over the curve inputs, whole table and at 40 ps  larger      0.5 ps
+setup and hold of every other input                           larger      5 ps
+minimum pulse width and period of a clock                     larger      5 ps
+late clock-to-output                                          larger      5 ps
+early clock-to-output                                         smaller     5 ps
+clock tree path, minimum and maximum                          either way  5 ps
+============================================================  ==========  ======
+
+The second row is design review GR4's condition at the curve port, computed
+as ``port-latency`` computes it. The first holds each curve input to it
+alone, so that one raised input fails even where another input sets the
+largest value. The 0.5 ps allows for the models' two-decimal values, and 5 ps
+is GR4's window for the arrivals. A port bit or an arc present on one side
+only, a second table for the same arc, a model that cannot be parsed and a
+table that cannot be read at the fixed point all fail. The report gives, for
+each interface and corner, the port bits compared, those without any arc
+(the four unread radius sign bits and the 27 tied frame bits), the arcs, the
+worst difference with its port and arc, and the result. Ports are assigned
+by prefix (``curve_``, ``rec_``, ``frame_``, ``cfg_``, ``scan_``, and
+``clk_`` and ``rst_`` for the clocks and resets). The failing arcs follow,
+the worst 20 of each interface and corner with a count of the rest.
+
+``make model-compare-faults`` needs release 2.0's views alone. It compares
+2.0's models with themselves and then with a copy whose SS model has the hold
+of ``curve_id[3]`` raised by 2 ps and the late clock-to-output of
+``frame_valid`` raised by 10 ps (``tests/models/alter_model.py``, written
+below ``build/checks/model_faults``). It fails unless the first comparison
+passes with no figure changed and the second fails on these two port bits
+and no other. Both passed as required on the views of commit ``8f4f2db``:
+
+=============================  ====================================================
+comparison                     result
+=============================  ====================================================
+2.0 against itself             ``model-compare: PASS``, 8,424 figures a corner,
+                               none changed
+2.0 against the altered copy   ``model-compare: FAIL (2)``, four failing figures
+                               each on ``curve_id[3]`` (2.00 ps over 0.5 ps) and
+                               ``frame_valid`` (10.00 ps over 5 ps) at SS, the
+                               curve hold rows unchanged
+=============================  ====================================================
+
+Probes on copies of 2.0's SS model also failed with a truncated model, with
+the pin ``cfg_req`` removed, with the setup group of ``cfg_write`` removed, and
+with one load axis moved above 46.08 fF. Release 2.1's models had not been
+built when the comparison was written, so it has not yet been run on them.
+
+Weaknesses, which stay listed:
+
+* The models are extracted from the block alone, and no parent was timed
+  with them. The check holds release 2.1 to 2.0's figures, not to any
+  parent's budget, and a change that shows only against a parent's own
+  clock tree is not seen.
+* Two figures stand for each table. A change confined to other points, such
+  as small loads or slow transitions that set neither the worst value nor the
+  fixed point, passes.
+* The fixed load of 46.08 fF is about nine times the specified load.
+* Output transition tables are not compared, and the pin attributes that the
+  model writer adds (``same_signal``, ``behind_joint_inputs``) are compared
+  as notes only.
+* Early and late groups are told apart by the ``sdf_cond`` alone. A model
+  without it gives two late groups for each arc, which fails as a second
+  table rather than being judged.
+* The comparison with itself shows that a model is read the same way twice.
+  How much two builds of the same layout differ was not measured.
+* ``flow/port_latency_report.py --against`` given no view folders compares
+  the arrivals only and says so in a note. The make target always passes
+  both folders.
+
 Clock gates of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -109,8 +109,9 @@ views-check: $(VIEWS)
 # session a corner, from the routed database and its SPEF views: the
 # insertion delay that a parent balances against. The derivative's figures
 # are compared with those of release 2.0's rebuilt layout and views, and none
-# may move by more than 5 ps. The one-lane block's are printed alone, and its
-# port-latency compares them with release 1.2's.
+# may move by more than 5 ps. Its timing models are then compared with 2.0's
+# port bit by port bit. The one-lane block's arrivals are printed alone, and
+# its port-latency compares them with release 1.2's.
 INTERFACE_LATENCY := $(VIEWS_WORK)/latency
 # release compared with, none for the one-lane block
 INTERFACE_REFERENCE ?= $(if $(filter 2,$(LANES)),2.0)
@@ -126,7 +127,7 @@ endef
 
 .PHONY: interface-latency
 interface-latency: $(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).spef) \
-		$(if $(INTERFACE_REFERENCE),reference-2l-views)
+		$(if $(INTERFACE_REFERENCE),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/csx_$(corner).lib) reference-2l-views)
 	rm -rf $(INTERFACE_LATENCY)
 	mkdir -p $(INTERFACE_LATENCY)
 	status=0; \
@@ -135,8 +136,46 @@ interface-latency: $(FINAL_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cs
 			$(call interface_session,$(INTERFACE_LATENCY)/$(INTERFACE_REFERENCE),$(REF_2L_ODB),$(REF_2L_VIEWS),$(corner)); \
 			$(call interface_session,$(INTERFACE_LATENCY)/new,$(FINAL_ODB),$(VIEWS_DIR),$(corner));) \
 		python3 flow/port_latency_report.py --against $(INTERFACE_REFERENCE) $(INTERFACE_LATENCY)/latency.rpt \
-			$(INTERFACE_LATENCY) || status=1;,\
+			$(INTERFACE_LATENCY) $(REF_2L_VIEWS) $(VIEWS_DIR) || status=1;,\
 		$(foreach corner,$(VIEW_CORNERS),\
 			$(call interface_session,$(INTERFACE_LATENCY),$(FINAL_ODB),$(VIEWS_DIR),$(corner)); \
 			grep '^interface ' $(INTERFACE_LATENCY)/$(corner).txt | sed 's/^/$(corner) /' || status=1;)) \
+	exit $$status
+
+# Release 2.0's models against themselves must pass with no figure changed.
+# A copy with one curve input's hold raised by 2 ps and one output's late
+# clock-to-output by 10 ps in the SS model must fail on these two port bits
+# and no other.
+MODEL_FAULT_DIR = $(CHECKS_DIR)/model_faults
+MODEL_FAULT_HOLD := curve_id[3]
+MODEL_FAULT_OUTPUT := frame_valid
+
+# failing port bits of a model report, as CORNER PORT lines
+model_failing_ports = sed -n '/^failing arcs$$/,/^$$/p' $1 | awk 'NR > 2 && NF { print $$1, $$3 }' | sort -u
+
+.PHONY: model-compare-faults
+model-compare-faults: reference-2l-views
+	rm -rf $(MODEL_FAULT_DIR)
+	mkdir -p $(MODEL_FAULT_DIR)/views
+	status=0; \
+	python3 flow/port_latency_report.py --models 2.0 $(MODEL_FAULT_DIR)/self.rpt $(REF_2L_VIEWS) $(REF_2L_VIEWS) \
+		> /dev/null || status=1; \
+	grep -E '^(FAIL|note models|model-compare)' $(MODEL_FAULT_DIR)/self.rpt || status=1; \
+	[ "$$(grep -cE '^note models (ss|ff): [1-9][0-9]* figures compared, 0 differ$$' $(MODEL_FAULT_DIR)/self.rpt)" = 2 ] \
+		|| { echo "FAIL release 2.0's models differ from themselves"; status=1; }; \
+	python3 tests/models/alter_model.py $(REF_2L_VIEWS)/csx_ss.lib $(MODEL_FAULT_DIR)/views/csx_ss.lib \
+		--hold '$(MODEL_FAULT_HOLD)' 2 --output '$(MODEL_FAULT_OUTPUT)' 10 || exit 1; \
+	cp $(REF_2L_VIEWS)/csx_ff.lib $(MODEL_FAULT_DIR)/views/csx_ff.lib; \
+	if python3 flow/port_latency_report.py --models 2.0 $(MODEL_FAULT_DIR)/fault.rpt $(REF_2L_VIEWS) \
+			$(MODEL_FAULT_DIR)/views > /dev/null; then \
+		echo "MISSED the altered model passed ($(MODEL_FAULT_DIR)/fault.rpt)"; status=1; \
+	fi; \
+	grep -E '^(FAIL|model-compare)' $(MODEL_FAULT_DIR)/fault.rpt; \
+	found=$$($(call model_failing_ports,$(MODEL_FAULT_DIR)/fault.rpt)); \
+	expected=$$(printf 'ss %s\nss %s\n' '$(MODEL_FAULT_HOLD)' '$(MODEL_FAULT_OUTPUT)' | sort -u); \
+	if [ "$$found" = "$$expected" ]; then \
+		echo "caught exactly $(MODEL_FAULT_HOLD) and $(MODEL_FAULT_OUTPUT) at ss"; \
+	else \
+		echo "MISSED failing port bits are:" $$found; status=1; \
+	fi; \
 	exit $$status
