@@ -149,17 +149,18 @@ Resets
 ------
 
 Both resets are asynchronous, active low, and enter their own two-flop
-synchronizers. No port accepts a transfer while the logic behind it is in
-reset, and ``curve_ready``, ``rec_valid``, ``frame_valid`` and ``cfg_ack`` stay
-low during their reset.
+synchronizers. Each port is low from the edge given below until its reset has
+ended. A transfer can still take place at that edge, and none after it, so no
+port accepts a transfer while the logic behind it is in reset.
 
 ================  ======================================  ========================================
-reset             minimum assertion                       ports quiet from
+reset             minimum assertion                       ports low from, counted after the fall
 ================  ======================================  ========================================
-``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       the 6th rising ``clk_core`` edge
-                  cycles, both clocks running             after the fall
-``rst_cfg_n``     8 ``clk_cfg`` cycles                    the 5th rising ``clk_cfg`` edge
-                                                          after the fall
+``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       ``curve_ready`` the 5th rising
+                  cycles, both clocks running             ``clk_core`` edge, ``rec_valid`` and
+                                                          ``frame_valid`` the 6th
+``rst_cfg_n``     8 ``clk_cfg`` cycles                    ``cfg_ack`` the 5th rising ``clk_cfg``
+                                                          edge
 ================  ======================================  ========================================
 
 A core reset alone clears the core's state and counters. The registers keep

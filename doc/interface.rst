@@ -48,7 +48,8 @@ All three streams transfer at a rising ``clk_core`` edge where valid and ready
 are both high.
 
 * ``curve_ready`` does not depend on ``curve_valid``. The curve's fields are
-  sampled at the transfer.
+  sampled at the transfer, and before it the source may lower ``curve_valid``
+  or change the curve.
 * Once ``rec_valid[0]`` or ``frame_valid`` is high, it stays high and its data
   stays unchanged until the transfer. ``rec_valid`` is 2'b01 or 2'b11, never
   2'b10, and one ``rec_ready`` takes both records. While a record transfer
@@ -59,14 +60,17 @@ are both high.
   parametric order inside a curve. Each curve gives ``2^depth`` records in a row.
   Frame words leave in the order of acceptance, one per curve.
 * There is no ordering between the record and frame ports. Each can be held off
-  alone. A held-off frame port stops the acceptance of curves once the frame
-  buffer and the words in flight fill four entries. A held-off record port stops
-  it once the 256 reorder-buffer slots are taken. The other port keeps
-  delivering what it already has.
+  alone. A held-off frame port stops the acceptance of curves at the latest
+  when 12 accepted curves have frame words still to transfer, four in the frame
+  buffer and eight in the pipeline ahead of it. A held-off record port stops it
+  once the 256 reorder-buffer slots are taken. The other port keeps delivering
+  what it already has.
 * With ``rec_ready`` and ``frame_ready`` held high, the record of an unsplit
-  curve accepted by an idle block transfers at most 20 cycles after the curve.
-  With one lane, the block sustains a curve every five cycles when every curve
-  has depth 2.
+  curve transfers at most 20 cycles after the curve when only unsplit curves
+  have been accepted since the block last held no curve (after a reset, for
+  example). Unsplit curves that queue in a lane behind a split curve pass
+  through the segment store and can take far longer. With one lane, the block
+  sustains a curve every five cycles when every curve has depth 2.
 
 Register port
 -------------
@@ -79,6 +83,10 @@ block lowers ``cfg_ack`` in the cycle after it sees the request low. A write
 takes effect in the register file when ``cfg_ack`` rises. ``cfg_ack`` never
 waits on the core clock. ``cfg_rdata`` is zero while ``cfg_ack`` is low.
 
+A request raised during a configuration reset or before the third rising
+``clk_cfg`` edge after it is acknowledged at the fourth or fifth rising edge
+after the reset ends.
+
 Registers
 ---------
 
@@ -88,7 +96,7 @@ address    name         access  reset           content
 0x00       ``ID``       RO      see below       ``"CSX"`` in bits 31:8 and the lane count in bits 7:0
 0x01       ``CTRL``     RW      0x00000003      bits 1:0 ``max_depth``, bit 2 ``box_only``; other bits read as zero
 0x02       ``TOL``      RW      0x00000000      tolerance, FP32 (0.0 splits every curved segment three times)
-0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``
+0x03       ``STATUS``   RO      see below       bit 0 ``core_alive``, bit 1 ``pending``; other bits read as zero
 0x04       ``CURVES``   RO      0               curves accepted since the last core reset, modulo 2^32
 0x05       ``RECORDS``  RO      0               records transferred since the last core reset, modulo 2^32
 other      none         RO      0               reads return zero, writes are ignored
@@ -103,18 +111,22 @@ are ignored. ``box_only`` exists from release 1.2. In 1.1, bit 2 reads as zero.
 
 ``ID`` reads 0x43535801 in the one-lane block and 0x43535802 in ``csx-2l``.
 
-Writes to read-only registers are ignored. ``STATUS.core_alive`` is the core's
-running state, synchronized into ``clk_cfg``: it is 0 while the core is in reset
-and until about three ``clk_cfg`` cycles after the core's reset ends.
-``STATUS.pending`` is 1 from the cycle of a write to ``CTRL`` or ``TOL`` (before
-its ``cfg_ack``), and while ``core_alive`` is 0, until the core has
-acknowledged a copy of the registers taken after that write. It reads 1 after a
+Writes to read-only registers are ignored. ``STATUS.core_alive`` is 1 while
+the core is out of reset, seen through a synchronizer in ``clk_cfg`` (its delay
+after a core reset is given under Resets). ``STATUS.pending`` is 1 from the
+cycle of a write to ``CTRL`` or ``TOL`` (before its ``cfg_ack``), and while
+``core_alive`` is 0, until the core has acknowledged a copy of the registers
+taken after that write. It reads 1 after a
 configuration reset until the reset values have landed.
 
-``CURVES`` and ``RECORDS`` are copies of core counters. A read returns a value
-that the core counter held at some time in the last 64 ``clk_cfg`` cycles, and
-never a mix of two values. Once the streams are idle for 64 ``clk_cfg`` cycles,
-both are exact.
+``CURVES`` and ``RECORDS`` are copies of core counters, and a read never
+returns a mix of two values. It returns a value that the core counter held at
+some time in the last 64 ``clk_cfg`` cycles, so both are exact once the streams
+have been idle for 64 ``clk_cfg`` cycles. A configuration reset is the
+exception. Both then read 0 until the core's next copy lands, at the fourth or
+fifth rising ``clk_cfg`` edge after the reset ends while ``clk_core`` runs.
+That copy holds the counts from about the start of the reset, and the copy
+after it, about six cycles later, is recent again.
 
 When control values take effect
 -------------------------------
@@ -151,41 +163,60 @@ first curve, or once every frame word and record has left. Software then
 writes the previous ``CTRL`` value again and waits for ``pending = 0`` before it
 sends curves.
 
+Stopped clocks
+--------------
+
+Either clock can be stopped and restarted. The streams keep running while
+``clk_cfg`` is stopped, and the register port keeps answering while
+``clk_core`` is stopped. A control write made while ``clk_core`` is stopped
+stays pending (``STATUS.pending`` reads 1) until the clock runs again. The
+minimum reset lengths count cycles of running clocks.
+
 Resets
 ------
 
-The minimum lengths and the windows in which ports go quiet are given in the
-specification. Either reset can be asserted at any time, alone or together
-with the other.
+The minimum lengths and the edges from which the ports are low are given in
+the specification. Either reset can be asserted at any time, alone or
+together with the other.
 
 Core reset alone (``rst_core_n``):
 
-* Every curve in the core is dropped. The slot counter, the strand index, the
-  lanes, the reorder buffer, the frame buffer and the core counters are
-  cleared. Records and frame words still offered at the fall may leave in the
-  window before the ports go quiet, and are then correct.
-* ``curve_ready``, ``rec_valid`` and ``frame_valid`` stay low during the reset.
-  After it, ``curve_ready`` rises once the configuration side has sent the
-  register values again (``TOL`` and ``CTRL`` as last written), which takes about 20 ``clk_cfg`` cycles.
-* On the configuration side, ``STATUS.core_alive`` reads 0 and
-  ``STATUS.pending`` reads 1 until the values have landed. A register access in
-  flight completes normally. ``CURVES`` and ``RECORDS`` keep their last copies
-  until the core sends new ones, which start from zero.
+* Every curve in the core is dropped, including a curve taken in the window
+  before ``curve_ready`` goes low, which enters logic not yet in reset. The
+  curve port accepts no transfer while the logic behind it is in reset. The
+  slot counter, the strand index, the lanes, the reorder buffer, the frame
+  buffer and the core counters are cleared. Records and frame words, including
+  ones first offered after the fall, may leave in the window before their
+  ports go low, and are then correct.
+* ``curve_ready``, ``rec_valid`` and ``frame_valid`` are low from those edges
+  until the reset has ended. After it, ``curve_ready`` rises once the
+  configuration side has sent the register values again (``TOL`` and ``CTRL``
+  as last written), within eight ``clk_cfg`` cycles of the end of the reset.
+* On the configuration side, ``STATUS.core_alive`` reads 0 until about three
+  ``clk_cfg`` cycles after the reset ends, and ``STATUS.pending`` reads 1 until
+  the values have landed. A register access in flight completes normally.
+  ``CURVES`` and ``RECORDS`` keep their last copies until the core sends new
+  ones, which start from zero.
 
 Configuration reset alone (``rst_cfg_n``):
 
-* ``cfg_ack`` stays low, and the register file, the counter copies and the
-  crossing's configuration side return to their reset values. A request raised
-  before or during the reset is answered after it, if ``cfg_req`` is still
-  high, as a new access.
+* ``cfg_ack`` is low from the edge given in the specification until the reset
+  has ended, and the register file, the counter copies and the crossing's
+  configuration side return to their reset values. A request raised before or
+  during the reset is answered after it (see Register port), if ``cfg_req`` is
+  still high, as a new access.
 * The core keeps its control values and keeps running. When the reset ends,
   the configuration side sends the reset values (``TOL`` = 0.0,
   ``max_depth`` = 3, ``box_only`` = 0), which the core then uses. Curves
   accepted before they land may use either set, or the old ``TOL`` with the
   reset ``CTRL`` values.
 
-Both resets together: every state above is cleared, and ``curve_ready`` rises
-after both resets have ended and the reset values have landed.
+Both resets together: the resets count as together when ``rst_cfg_n`` has been
+low for at least two ``clk_cfg`` cycles when ``rst_core_n`` rises. Every state
+above is then cleared, and ``curve_ready`` rises after both resets have ended
+and the reset values have landed. With a shorter overlap each reset can act as
+it does alone, so that curves are taken with the last written values before
+the reset values land.
 
 Shared resources
 ----------------

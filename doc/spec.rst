@@ -160,13 +160,17 @@ each radius is rounded up and then increased by one step::
 The centres are signed and fit in 14 bits. The radii are unsigned and stay
 below 47,107, because ``r' < 11.5 * 2^29``.
 
-Axis-aligned box. The box bounds every control sphere, which bounds the swept
-curve because the Bernstein weights are non-negative and sum to one::
+Axis-aligned box. The box bounds every control sphere of the leaf, and
+therefore the leaf's own swept curve, because the Bernstein weights are
+non-negative and sum to one::
 
     lo.c = min over j of (Pj.c - Pj.r)        min.c = lo.c >>> 17               (round down)
     hi.c = max over j of (Pj.c + Pj.r)        max.c = (hi.c + 2^17 - 1) >>> 17  (round up)
 
 for c in x, y, z. Both fit in 15 signed bits, and ``min.c <= max.c`` always.
+The exact subsegment of the converted curve can lie up to ``d`` units of ``X``
+outside the box at depth ``d``, because every split rounds each coordinate and
+the radius by at most half a unit.
 
 Record formats
 ~~~~~~~~~~~~~~
@@ -263,7 +267,12 @@ to the RTL and to the testbench. It holds eight macros, four
 ``fakeram7_64x256`` and four ``fakeregfile_128x64``, and ``ID`` reads
 0x43535802. Lane 1 is built as lane 0 with two store macros of its own, and
 lane 1 and emitter 1 each have their own clock gate. The throughput goal then
-allows four cycles per hair curve.
+allows four cycles per hair curve. Because dispatch alternates between the
+lanes, the derivative's steady state is 1, 1, 2.5 and 6 cycles per curve at
+depths 0 to 3. At depths 2 and 3 this is half the one-lane figure (section Lane
+schedule). At depth 1 each lane receives a curve every second cycle and
+finishes it in its least two cycles, so its queue stays empty, and at depth 0
+the input stage's one curve per cycle is the limit.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -489,12 +498,13 @@ Reset lengths and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================  ======================================  ========================================
-reset             minimum assertion                       ports quiet from
+reset             minimum assertion                       ports low from, counted after the fall
 ================  ======================================  ========================================
-``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       the 6th rising ``clk_core`` edge
-                  cycles, both                            after the fall
-``rst_cfg_n``     8 ``clk_cfg`` cycles                    the 5th rising ``clk_cfg`` edge
-                                                          after the fall
+``rst_core_n``    40 ``clk_core`` and 8 ``clk_cfg``       ``curve_ready`` the 5th rising
+                  cycles, both                            ``clk_core`` edge, ``rec_valid`` and
+                                                          ``frame_valid`` the 6th
+``rst_cfg_n``     8 ``clk_cfg`` cycles                    ``cfg_ack`` the 5th rising ``clk_cfg``
+                                                          edge
 ================  ======================================  ========================================
 
 The core minimum covers the synchronizer and its two pipeline stages (up to six
@@ -508,12 +518,19 @@ and stale values would be copied. The configuration reset needs no core cycles,
 because the configuration side waits for the acknowledge to fall before it
 starts a transfer.
 
-Quiet ports are ``curve_ready``, ``rec_valid`` and ``frame_valid`` for the core
-and ``cfg_ack`` for the configuration side. Between the reset's fall and that
-edge, transfers may still complete. Records and frame words that leave there
-are correct results. Curves accepted there are lost with the rest of the core's
-state. The effect of each reset on the other domain is given in the interface
-description.
+Each port is low from its edge until the reset has ended. A transfer can
+still take place at that edge, and none after it. On the register port the
+last access is acknowledged one edge earlier, and the requester can still see
+``cfg_ack`` high at the edge given. The table allows the synchronizer one edge
+more than it takes in simulation, for a fall close to an edge. In simulation
+the core's synchronizer takes the low input at edges 1 and 2,
+``rst_core_stage`` rises at edge 3 and ``rst_core`` at edge 4, and the core's
+logic takes its reset from edge 5. ``curve_ready`` is also cleared from
+``rst_core_stage``, so it is low after edge 4 and the last curve is taken by
+logic not yet in reset. That curve is lost with the rest of the core's state.
+``rec_valid`` and ``frame_valid`` are cleared at edge 5, and records and frame
+words that leave up to then are correct results. The effect of each reset on
+the other domain is given in the interface description.
 
 Memories
 --------
