@@ -241,8 +241,8 @@ the table gives the sign-off's.
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The open items of release 1.3.1 below hold for both products, except the CI
-time, whose target is now 60 minutes. The derivative adds these:
+The open items of release 1.3.1 below hold for both products. The derivative
+adds these:
 
 * The fill part at two lanes holds lane 0 at its room limit for 34 of its
   833 cycles. Its refusal count rests on lane 1 staying below its limit in
@@ -517,13 +517,12 @@ Open items of release 1.3.1
   at 0.833 ns and 3 of 60 at 0.909 ns (run race-2). The draw gives no curve
   between the two issue stages as a control copy lands. The sign-off's seed
   reaches it at both periods.
-* CI takes longer than its 30-minute target. In a fresh clone with an empty
-  HOME on this machine with nothing else running, it took 35.4 minutes at
-  ``4964017`` and 30.9 minutes at ``3f88052``, which runs the bench's
-  simulations eight side by side, with 12 passed and 0 failed in both. Most
-  of it is the bench, coverage and mutants of ``csx`` (``make verify``, 26
-  and 22 minutes). The earlier machine took 18.6 minutes at ``2c490da``. It
-  is not cut further yet.
+* CI misses its 20-minute aim. In a fresh clone with an empty HOME on this
+  machine with nothing else running, it took 35.4 minutes at ``4964017`` and
+  30.9 minutes at ``3f88052``, which runs the bench's simulations eight side
+  by side, with 12 passed and 0 failed in both. Most of it is the bench,
+  coverage and mutants of ``csx`` (``make verify``, 26 and 22 minutes). The
+  earlier machine took 18.6 minutes at ``2c490da``.
 * A curve that is between the two issue stages when a control copy lands uses
   the old ``TOL`` with the new ``CTRL`` values (review ER8). The specification
   states it and the bench checks it. The stricter check of one control state
