@@ -171,7 +171,8 @@ check-steps:
 # the whole sign-off from a clean build: the reference layout of release 1.1
 # for the drop-in comparison, the layout, both grades' sign-offs and then the
 # project's own checks, then the two-lane derivative's sign-off, checks,
-# views, macro clocks against release 2.0 and power by unit and at idle
+# views, arrivals and models against release 2.0 with the models' fault
+# check, macro clocks against release 2.0 and power by unit and at idle
 signoff: reference-check $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -183,7 +184,7 @@ signoff: reference-check $(FINAL_GDS)
 	$(MAKE) 2l-signoff || status=1; \
 	$(MAKE) -k gate-proof-2l 2l-floor-check 2l-xprop 2l-scan-shift SCAN_DB=$(DERIVATIVE_DIR)/pnr/eco.odb \
 		2l-vt-mix VT_INPUT=$(DERIVATIVE_DIR)/pnr/eco.def || status=1; \
-	$(MAKE) -k 2l-views 2l-views-check 2l-interface-latency || status=1; \
+	$(MAKE) -k 2l-views 2l-views-check 2l-interface-latency model-compare-faults || status=1; \
 	$(MAKE) -k 2l-macro-clocks MACRO_CLOCKS_REFERENCE=$(REF_2L_BUILD) 2l-power-units 2l-idle-power || status=1; \
 	exit $$status
 
