@@ -389,7 +389,7 @@ def compare_models(release, reference_views, new_views):
                         entry["worst"] = (worse, port, f"{arc_label(arc)}, {label}")
                     if worse > limit + 1e-9:
                         fail(f"{arc_label(arc)}, {label}",
-                             f"{before:.2f} ps against {after:.2f} ps, worse by {worse:.2f} ps", worse, f"{limit:g}")
+                             f"new {after:.2f} ps against {release} {before:.2f} ps, worse by {worse:.2f} ps", worse, f"{limit:g}")
 
         for interface in [name for name, prefix in MODEL_INTERFACES] + ["other"]:
             if interface not in summary:
