@@ -1,22 +1,34 @@
 Gelnor-CSX integration notes
 ============================
 
-Release 2.0 holds two products, each one flat hard macro on ASAP7: the
+Gelnor-CSX has two products, each one flat hard macro on ASAP7: the
 one-lane block ``csx`` and the two-lane derivative ``csx-2l``. These notes
 give what a parent needs to place, supply, clock, constrain and test a copy
 of each. ``csx`` has two clocks, two asynchronous resets, one supply pair and
-32 scan chains; twelve copies are placed on the chip, one per builder slice.
-Its layout is that of release 1.3.1, the 1.2 GHz grade of release 1.2: the
-same function, outline, pins, pin order, supply straps and clock arrival at
-the port registers as 1.2, so a copy drops into 1.2's place, and it is
-signed off at 1.2 GHz and at 1.1 GHz. Its figures below are those of run
-signoff-12 from a clean build of commit ``dd64951``, which run signoff-14
-(commit ``8f4f2db``, release 2.0) repeated on the same routed DEF with every
-recorded figure unchanged (Gelnor-CSX releases, sections Release 2.0 and
-Release 1.3.1). The views are built from the routed layout (``make views``,
-below ``build/views``). The ports and their protocols are specified in the
-interface description (Gelnor-CSX interface). ``csx-2l`` is described at
-the end, with its own views below ``build/2l/views``.
+32 scan chains. Twelve copies are placed on the chip, one per builder slice,
+and the block is signed off at 1.2 GHz and at 1.1 GHz (configurations
+``csx-1g2`` and ``csx``).
+
+The layout of ``csx`` is rebuilt from the RTL of commit ``502b78f``, which
+holds the curve port's reset fix (section Resets), in release 1.2's outline,
+pins, pin order and supply straps. The sign-off's frozen table holds these
+against release 1.2's layout (7 of 7 items). It drops into 1.2's place by
+the conditions of the design review (Design review, section Review
+of the speed grade (release 1.3), finding GR4). The mean clock arrival at
+each interface's port registers is within 2.51 ps of 1.2's at SS and FF,
+where 5 ps is allowed, and the largest hold requirement at the curve inputs
+is below 1.2's at both corners (sections Clocks and Port budgets). Its timing
+models differ from release 1.2's at single ports by up to about 134 ps at the
+functional ports and 139 ps at a scan output, in a comparison at every port
+bit made with the derivative's model comparison outside ``make signoff``, so
+a parent re-times its paths to the block with the new models.
+
+The figures of ``csx`` below are those of run signoff-15 on the layout of
+commit ``502b78f`` (routed DEF ``5fc28698...``). The views are built from
+the routed layout (``make views``, below ``build/views``). The ports and
+their protocols are specified in the interface description (Gelnor-CSX
+interface). ``csx-2l`` is described at the end, with its own views below
+``build/2l/views``.
 
 Outline and pins
 ----------------
@@ -63,19 +75,20 @@ Supply
 
 The specification allows a static drop of 2% of the supply on each rail at
 SS (12.6 mV of 0.63 V). Fed ideally at its M9 pin shapes (14 for each net),
-the block's own drop is 1.24% on ``VDD`` (7.80 mV) and 1.25% on ``VSS``
-(7.85 mV), both worst beside a memory's clock buffer between the store
-macros, at 1.2 GHz (1.14% and 1.15% at 1.1 GHz), at the hair
-workload. The drop of the parent's grid and bumps adds to these, so the
-parent has 0.76 points of the 2% left on ``VDD`` and 0.75 on ``VSS`` for the
-same limit on the whole path at 1.2 GHz. The memories' power, and so part of
-the drop, rests on their
-typical-only views and is an estimate.
+the block's own drop at the hair workload and 1.2 GHz is 1.22% on ``VDD``
+(7.69 mV), worst at the north edge between the store macros, and 1.32% on
+``VSS`` (8.32 mV), worst beside a clock buffer west of a reorder-buffer
+register file. At 1.1 GHz it is 1.12% and 1.21% (run signoff-15). The drop
+of the parent's grid and bumps adds to these, so the parent has 0.78 points
+of the 2% left on ``VDD`` and 0.68 on ``VSS`` for the same limit on the
+whole path at 1.2 GHz. The memories' power, and so part of the drop, rests
+on their typical-only views and is an estimate.
 
-Power at the hair workload (``+test=workload``) at SS is 78.4 mW at 1.2 GHz,
+Power at the hair workload (``+test=workload``) at SS is 79.2 mW at 1.2 GHz,
 of which 44.1 mW is in the six memory macros (an estimate from their typical
-views and the specification's figures per macro), 5.5 mW in the clock network
-and 1.7 mW leakage; at 1.1 GHz it is 73.0 mW (41.4 mW in the memories).
+views and the specification's figures per macro), 5.6 mW in the clock network
+and 1.8 mW leakage. At 1.1 GHz it is 73.7 mW, 41.4 mW of it in the memories
+(run signoff-15).
 
 Clocks
 ------
@@ -91,30 +104,31 @@ clock          period      pin                        relation
 The port budgets count from the mean clock arrival at the registers that
 serve the ports, so a parent that balances its clock to that arrival sees the
 budgets below unchanged. The insertion delay from the clock pin to the port
-registers, and their spread, are:
+registers, and their spread, are (run signoff-15):
 
 =============  ==========  ==========  ==========  ===================================
 clock          SS          TT          FF          port register skew at SS
 =============  ==========  ==========  ==========  ===================================
-``clk_core``   217.3 ps    163.3 ps    133.1 ps    16.9 ps over 1,869 port registers
-``clk_cfg``    82.8 ps     61.2 ps     49.0 ps     1.4 ps over 73 port registers
+``clk_core``   212.6 ps    160.6 ps    131.4 ps    17.9 ps over 1,868 port registers
+``clk_cfg``    84.2 ps     62.2 ps     49.8 ps     1.5 ps over 72 port registers
 =============  ==========  ==========  ==========  ===================================
 
 These are the sign-off's means over all port registers together. The
 parent's view of each interface, against release 1.2 on the same views and
-timer (``make port-latency``, run signoff-12), in ps:
+timer (``make port-latency``, run signoff-15), in ps:
 
-==============  ===============  ===============  ===============
-interface       SS, 1.2 / 1.3.1  FF, 1.2 / 1.3.1  registers
-==============  ===============  ===============  ===============
-curve           227.8 / 227.1    136.9 / 138.0    1,088
-records         227.4 / 229.8    138.3 / 139.2    518
-frame words     222.8 / 224.5    135.5 / 135.6    209
-register port   90.3 / 90.3      53.2 / 53.2      71
-==============  ===============  ===============  ===============
+==============  ==========  ==========  ==========  ==========  ==========
+interface       SS, 1.2     SS          FF, 1.2     FF          registers
+==============  ==========  ==========  ==========  ==========  ==========
+curve           227.84      226.53      136.88      139.39      1,088
+records         227.36      227.81      138.29      137.05      518
+frame words     222.75      224.79      135.51      136.04      209
+register port   90.31       91.81       53.21       54.08       71
+==============  ==========  ==========  ==========  ==========  ==========
 
 A parent timed against release 1.2 therefore sees every interface's clock
-within 2.5 ps of where it was.
+within 2.51 ps of 1.2's arrival (the curve port registers at FF), inside the
+5 ps that GR4 allows.
 
 Port budgets
 ------------
@@ -137,13 +151,21 @@ these streams
 ========================================  ============  ==================  ===================
 
 At 1.1 GHz the shares are of 0.909 ns (409.1 ps and 363.6 ps in and out).
-Hold is met with no delay outside the block, with 11.2 ps to spare at FF on
-the worst endpoint, and the timing model's hold requirement at the curve
-inputs is 175.7 ps at SS and 112.7 ps at FF at its largest, below release
-1.2's 199.3 ps and 123.0 ps. Every timed path from an input
-ends at a register inside the block, and every timed path to an output starts
-at one. The timing models below give each port's setup, hold and clock to
-output at SS and FF.
+Hold is met with no delay outside the block, with 11.4 ps to spare at FF on
+the worst endpoint (run signoff-15). The timing models' hold requirement at
+the curve inputs is below release 1.2's at both corners
+(``make port-latency``, run signoff-15):
+
+=====================  ==========  ==========  ==========  ==========
+curve hold             SS, 1.2     SS          FF, 1.2     FF
+=====================  ==========  ==========  ==========  ==========
+largest table value    199.34 ps   162.41 ps   123.04 ps   103.21 ps
+at 40 ps transitions   152.70 ps   127.88 ps   97.88 ps    86.12 ps
+=====================  ==========  ==========  ==========  ==========
+
+Every timed path from an input ends at a register inside the block, and
+every timed path to an output starts at one. The timing models below give
+each port's setup, hold and clock to output at SS and FF.
 
 Resets
 ------
@@ -198,8 +220,8 @@ chains     clock          flops    length
 
 ``scan_en`` high selects shift and opens every clock gate through its test
 enable. Shift mode runs both clocks at 100 MHz (10 ns), where setup has
-470 ps of slack at SS with the crossings bounded to 0.833 ns (546 ps with
-0.909 ns). Both resets must be released during shift. The
+399 ps of slack at SS with the crossings bounded to 0.833 ns (475 ps with
+0.909 ns, run signoff-15). Both resets must be released during shift. The
 project's scan-shift check flushes a pattern through every chain of the
 routed netlist (``make scan-shift``). Capture through the functional paths is
 not checked, and no test patterns are supplied.
@@ -231,7 +253,7 @@ view                   content
 ``displacement.rpt``   the final database
 =====================  =================================================================
 
-Each model was written in a session of its own with one corner loaded, from
+Each model is written in a session of its own with one corner loaded, from
 constraints without the driving cell. Setup and hold arcs carry the block's
 derates, and the clock-to-output arcs do not, so a parent's own derate on the
 instance covers them. No arc passes through a memory macro, because every port
@@ -239,12 +261,12 @@ is registered, so no arc rests on the memories' typical-only views. The area
 in the models is the outline's.
 
 The models agree with the routed netlist and its SPEF in the same timer
-within 0.96 ps at SS and 0.56 ps at FF, for setup and hold at every input and
+within 0.70 ps at SS and 0.55 ps at FF, for setup and hold at every input and
 the latest and earliest clock to output at every output, against a tolerance
 of 2 ps: 4,196 values at each point, at 40 ps of input transition and 5 fF
 and at each pair of the transitions that every table holds (0 to 160 ps) and
-the loads that half of them hold (2.88 to 92.16 fF), 25 points at SS and 31
-at FF (run signoff-12).
+the loads that half of them hold (2.88 to 92.16 fF), 25 points at SS and 37
+at FF (run signoff-15).
 
 The models give ``scan_en`` setup and hold checks against ``clk_cfg`` as well
 as against ``clk_core``, because it drives the scan enable of the 181
@@ -258,13 +280,12 @@ only between shift and capture.
 Open items
 ----------
 
-Both grades are signed off (runs signoff-12 and signoff-14, Gelnor-CSX
-releases, sections Release 1.3.1 and Release 2.0). The following are
-estimates or not measured, for both products:
+Both grades are signed off on the layout of commit ``502b78f`` (run
+signoff-15). The following are estimates or not measured, for both products:
 
 * The memories have typical-only timing and power views. Paths into and out of
-  them carry a 10% derate, and their power (44.1 of 78.4 mW at 1.2 GHz) and its share of
-  the static drop are estimates.
+  them carry a 10% derate, and their power (44.1 of 79.2 mW at 1.2 GHz) and
+  its share of the static drop are estimates.
 * The drop is the block's alone, from ideal supplies at its M9 pins.
 * The SPEF files are not compared with the sign-off's own extraction. The
   timing models are compared with the block's flat timing at the
@@ -272,6 +293,9 @@ estimates or not measured, for both products:
   transition from 0 to 160 ps and every output load from 2.88 to 92.16 fF
   (``make views-check``), not between those points beyond the model's own
   interpolation and not in a parent.
+* The timing models are compared with release 1.2's at every port bit only
+  outside ``make signoff``. ``make port-latency`` compares the mean arrivals
+  and the curve hold alone.
 * The LEF has no antenna data, because the kit has no antenna rules.
 * Scan capture, test patterns and fault coverage are not provided.
 
@@ -280,20 +304,23 @@ Two-lane derivative
 
 ``csx-2l`` is the block with two lanes (``LANES`` = 2, from the define
 ``CSX_LANES`` in ``design_2l.json``), for the hair-heavy parts of the chip.
-Release 2.1 of it, in progress, adds clock gates behind the define
-``CSX_FINE_GATING`` (section Release 2.1 below) and keeps everything else
-that this section gives.
+This section describes its release 2.1, which adds clock gates behind the
+define ``CSX_FINE_GATING``. Section Release 2.1 below gives what differs
+from release 2.0.
 It has the ports, streams, registers, resets, scan ports and budgets of
 ``csx``, and ``ID`` reads 0x43535802 (0x43535801 in ``csx``; Gelnor-CSX
 interface). It runs at 1.1 GHz only. It does not fit release 1.2's place:
 the parent places, supplies and times it as a new block. Its figures are
-those of run signoff-14 (a clean build of commit ``8f4f2db``), whose routed DEF
-has sha256 ``4c18f55f...``. Its views are built by ``make 2l-views`` below
-``build/2l/views`` and read back by ``make 2l-views-check``, beside the
-one-lane views below ``build/views``, which are unchanged.
+those of run signoff-15 on the layout of commit ``502b78f`` (routed DEF
+``7403811027a1...``). Its sign-off passes 29 checks, with a
+setup slack of +26.7 ps at SS and a hold slack of +8.8 ps at FF. Its views
+are built by ``make 2l-views`` below ``build/2l/views`` and read back by
+``make 2l-views-check``, beside the one-lane views below ``build/views``.
 
 What differs from ``csx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of both columns are those of run signoff-15.
 
 ==============================  ===============================  ===============================
 item                            ``csx`` (and ``csx-1g2``)        ``csx-2l``
@@ -309,10 +336,10 @@ supply straps per net, M8/M9    13 or 14 / 14                    17 / 17
 curve pins on the west edge     88.5 um span                     78.1 um span, between the two
                                                                  lanes' west store macros
 register port pins              south edge, west end             south edge, x 120.8 to 160.6 um
-mean ``clk_core`` arrival at    227.1 ps SS, 138.0 ps FF         278.6 ps SS, 169.6 ps FF
+mean ``clk_core`` arrival at    226.5 ps SS, 139.4 ps FF         283.4 ps SS, 170.1 ps FF
 the curve port registers
 hair cycles per curve           5.0                              2.5 (with two lanes; the goal is at most 8 for cycles times lanes)
-power, hair workload, SS        73.0 mW at 1.1 GHz               102.9 mW at 1.1 GHz
+power, hair workload, SS        73.7 mW at 1.1 GHz               87.4 mW at 1.1 GHz
 scan                            32 chains, 11,455 flops          32 chains, 16,110 flops
 ==============================  ===============================  ===============================
 
@@ -361,10 +388,12 @@ description (Gelnor-CSX floorplan, power grid and clocking, section Two-lane
 derivative).
 
 The specification's static drop limit is 2% of the supply on each rail at
-SS. Fed ideally at its M9 pin shapes, the block's own drop is 0.98% on
-``VDD`` (6.19 mV) and 1.07% on ``VSS`` (6.75 mV) at the
-hair workload. The reorder-buffer macros stand between two core M7 strap
-pairs, so the grid gives them M7 straps of their own, joined to M8.
+SS. Fed ideally at its M9 pin shapes, the block's own drop is 0.93% on
+``VDD`` (5.85 mV) and 1.01% on ``VSS`` (6.36 mV) at the hair workload, both
+worst between lane 1's store macros, beside a leaf buffer of the west store
+macro's gated clock (run signoff-15). The reorder-buffer macros stand
+between two core M7 strap pairs, so the grid gives them M7 straps of their
+own, joined to M8.
 
 Memory macros
 ~~~~~~~~~~~~~
@@ -394,39 +423,48 @@ The constraints are those of ``csx`` at that period, so the port budgets are
 the same shares: 45% (409.1 ps) of the period outside the block for
 ``curve_*``, ``rec_ready`` and ``frame_ready`` inputs and 40% (363.6 ps) for
 the stream outputs, 50% of 4 ns on ``cfg_*``, each counted from the mean
-clock arrival at the interface's port registers below. The tree stage of
-the derivative has no arrival target, because no earlier release's arrival
-applies to a new block. The mean arrival at each interface's port registers
+clock arrival at the interface's port registers below. The tree stage steps
+the buffers above the curve, records and frame word port registers toward
+targets taken from release 2.0's mean arrivals at SS, by its own estimate,
+because a parent that holds release 2.0 has timed its ports against them.
+The mean arrival at each interface's port registers
 (``make 2l-interface-latency``, on the routed database and the SPEF views,
-one session a corner), in ps:
+one session a corner, run signoff-15), in ps:
 
 ==============  ==========  ==========  =========  =============================
 interface       SS          FF          registers  ``csx``, SS / FF
 ==============  ==========  ==========  =========  =============================
-curve           278.6       169.6       1,088      227.1 / 138.0
-records         279.6       169.2       518        229.8 / 139.2
-frame words     279.9       169.0       209        224.5 / 135.6
-register port   87.4        51.8        71         90.3 / 53.2
+curve           283.35      170.10      1,088      226.53 / 139.39
+records         286.26      173.24      518        227.81 / 137.05
+frame words     274.55      171.59      209        224.79 / 136.04
+register port   85.49       50.19       71         91.81 / 54.08
 ==============  ==========  ==========  =========  =============================
 
-The ``clk_core`` tree is about 51 ps longer at SS than the one-lane block's,
-because it reaches twice the lane and emitter registers over a larger die.
-A parent that holds both products balances each to its own arrival.
+The ``clk_core`` tree reaches the stream interfaces' port registers 50 to
+58 ps later at SS than in the one-lane block, because it reaches twice the
+lane and emitter registers over a larger die. A parent that holds both
+products balances each to its own arrival.
 
-Over all registers, the flow's final report of the routed layout
-(``build/2l/pnr/final.rpt``, written by ``flow/finish.tcl``) gives the
-clock insertion delay and skew below. Its skew holds the early and late
-derates' difference as well, so it is larger than the spread of arrivals.
-The sign-off's skew at the port registers is 9.6 ps on ``clk_core`` over
-1,877 port registers, around a mean of 264.7 ps at SS (199.1 ps at TT, 162.2
-ps at FF), and 1.1 ps on ``clk_cfg`` over 72, around 78.5 ps (58.4 and 47.0
-ps); the worst clock slew is 35.7 ps at TT.
+The sign-off's skew at the port registers is 44.7 ps on ``clk_core`` over
+1,871 port registers, against its limit of 45.5 ps (5% of the period),
+around a mean of 258.9 ps at SS (193.6 ps at TT, 156.9 ps at FF). The
+latest of them are the curve input's skid registers
+(``u_curve_in.spare_points``, up to 303.6 ps at SS). On ``clk_cfg`` the skew
+is 1.2 ps over 72 port registers, around 77.3 ps (57.2 and 45.8 ps). The
+worst clock slew is 30.6 ps at TT (run signoff-15).
+
+Over all clock pins, the flow's final report of the routed layout
+(``build/2l/pnr/final.rpt``, written by ``flow/finish.tcl``) gives the clock
+insertion delay and skew below (run signoff-15). Its skew holds the early
+and late derates' difference as well, so it is larger than the spread of
+arrivals. The earliest ``clk_core`` pins are the register files' clock pins
+behind their gates, and the latest at SS is a curve skid register.
 
 =============  ====================  ====================  ==============================
 clock          SS, min to max        FF, min to max        skew, SS / FF
 =============  ====================  ====================  ==============================
-``clk_core``   232.3 to 294.6 ps     141.7 to 178.1 ps     62.2 / 36.3 ps
-``clk_cfg``    71.2 to 88.1 ps       42.2 to 52.5 ps       16.9 / 10.3 ps
+``clk_core``   161.0 to 325.6 ps     98.2 to 196.4 ps      164.6 / 98.1 ps
+``clk_cfg``    70.5 to 86.6 ps       41.4 to 51.0 ps       16.1 / 9.6 ps
 =============  ====================  ====================  ==============================
 
 Function, throughput and power
@@ -435,19 +473,19 @@ Function, throughput and power
 Dispatch gives each curve to a lane with room, in turn, and the reorder
 buffer returns records and frame words in curve order, so the streams carry
 the same words in the same order as in ``csx``. On the locked bench at two
-lanes (run signoff-14): 2.5 ``clk_core`` cycles per hair curve at the hair
-workload (5.0 in ``csx``), so about 440 million hair curves a second at 1.1
-GHz, and the record of an unsplit curve accepted by an idle block transfers
-17 cycles after the curve (at most 20 allowed), as in ``csx``. In the fill
-part, 800 curves were taken in 833 cycles with one lane at its room limit,
-and no offer was refused while slots were free.
+lanes (run signoff-15), the hair workload takes 2.5 ``clk_core`` cycles per
+hair curve (5.0 in ``csx``), so about 440 million hair curves a second at
+1.1 GHz. The record of an unsplit curve accepted by an idle block transfers
+17 cycles after the curve (at most 20 allowed), as in ``csx``. The fill part
+takes 800 curves in 833 cycles and refuses none of 661 offers made while
+slots are free.
 
 Power at the hair workload (``+test=workload``) at SS and 1.1 GHz is
-102.9 mW, of which 52.1 mW is in the eight memory macros (an estimate from
-their typical views and the specification's figures per macro), 6.5 mW in
-the clock network and 2.5 mW leakage (run signoff-14). The bench's workload
-run takes 6.45 us and 663 nJ, against 12.40 us and 905 nJ in ``csx`` at 1.1
-GHz.
+87.4 mW, of which 41.3 mW is in the eight memory macros (an estimate from
+their typical views and the specification's figures per macro), 5.7 mW in
+the clock network and 2.8 mW leakage. The bench's workload run takes
+6.45 us and 564 nJ, against 12.40 us and 914 nJ in ``csx`` at 1.1 GHz (run
+signoff-15).
 
 Views
 ~~~~~
@@ -456,54 +494,73 @@ The views are those of ``csx`` (section Views), written the same way: one
 session a corner for each timing model, from constraints without the driving
 cell. There is one grade, so the SDC views are ``csx_func.sdc`` and
 ``csx_shift.sdc`` at 0.909 ns, and no ``csx_1g1_*`` files. The models agree
-with the routed netlist and its SPEF in the same timer within 2.0 ps for
-every value: 104,900 at SS and 130,076 at FF, over the same points as for
-``csx`` (run signoff-14). The lane and
-emitter register sites are in ``columns.tcl`` and ``displacement.rpt``:
-all 7,740 registers are on their scripted sites (0.000 um worst, run
-signoff-14).
+with the routed netlist and its SPEF in the same timer within 0.76 ps at SS
+and 0.66 ps at FF, against the tolerance of 2.0 ps: 104,900 values at SS
+(25 points) and 130,076 at FF (31 points), at the points chosen as for
+``csx`` (run signoff-15). The lane and emitter register sites are in
+``columns.tcl`` and ``displacement.rpt``: all 7,740 registers are on their
+scripted sites (0.000 um worst, run signoff-15).
 
 Scan has 32 chains: chain 0 holds the 181 ``clk_cfg`` flops, and chains 1
 to 31 hold 15,929 ``clk_core`` flops, 509 to 514 each. ``make 2l-scan-shift``
 flushes a pattern through every chain of the routed netlist.
 
-Open items of the derivative are those of ``csx`` above, and synthesis at
-two lanes misses 0.909 ns by its own estimate (65 ps, run synth-2l) while
-the routed layout meets it.
+Open items of the derivative are those of ``csx`` above, and two more.
+Release 2.1 does not drop into release 2.0's place by the timing conditions
+(section Release 2.1). Synthesis at two lanes misses 0.909 ns by its own
+estimate of the layout (199 ps for the netlist of run signoff-15), while the
+routed layout meets it.
 
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 of ``csx-2l`` drops into release 2.0's place. The outline, port
-list, pin shapes and order and the M8 and M9 straps are release 2.0's, held
-by the sign-off's frozen table against release 2.0's layout rebuilt from
-commit ``8f4f2db`` (7 of 7 items, run signoff-2l-22, routed DEF
-``fceba3f7...``). The mean clock
-arrival at each interface's port registers stays within 5 ps of release
-2.0's at SS and FF (``make 2l-interface-latency``, in ps):
+Release 2.1 of ``csx-2l`` keeps release 2.0's outline, port list, pin shapes,
+pin order and M8 and M9 straps. In run signoff-15 the sign-off's frozen
+table passes 7 of 7 items for the routed DEF ``7403811027a1...`` against
+release 2.0's layout, rebuilt from commit ``8f4f2db`` to release 2.0's
+routed DEF ``4c18f55f...``.
+
+Release 2.1 does not drop into release 2.0's place by the timing
+conditions, which are those of GR4 applied against release 2.0. A parent
+that holds release 2.0 must re-time its paths to the block with release
+2.1's timing models. ``make 2l-interface-latency`` fails
+with 19 findings (run signoff-15):
+
+* The mean clock arrival at the records port registers is 6.65 ps later than
+  release 2.0's at SS, and at the frame word port registers 5.33 ps earlier,
+  where 5 ps is allowed. The other interfaces, and every interface at FF,
+  are within 5 ps.
+* The curve inputs' largest hold requirement is larger than release 2.0's
+  at SS by 13.3 ps over the whole table and by 25.2 ps at 40 ps transitions,
+  and at FF by 1.5 ps at 40 ps transitions, where no increase beyond 0.5 ps
+  is allowed.
+* Setup, hold and clock to output differ from release 2.0's by more than
+  5 ps at ports of every interface at SS and FF, at most by 141 ps (the late
+  clock to output of ``frame_data[79]`` at SS).
+
+The mean arrivals on the same views and timer, in ps:
 
 ==============  ============  ============  ============  ============
 interface       SS, 2.0       SS, 2.1       FF, 2.0       FF, 2.1
 ==============  ============  ============  ============  ============
-curve           278.56        282.95        169.60        168.53
-records         279.61        283.68        169.22        169.54
-frame words     279.88        277.86        168.96        168.59
-register port   87.40         87.24         51.82         51.20
+curve           278.56        283.35        169.60        170.10
+records         279.61        286.26        169.22        173.24
+frame words     279.88        274.55        168.96        171.59
+register port   87.40         85.49         51.82         50.19
 ==============  ============  ============  ============  ============
 
 The block gates the clocks of its eight memory macros, each clock pin on
 its port's enable (register files' write clocks on ``wen``, read clocks on
 ``ren``, store RAMs on ``ce``), and of 5,855 registers in the converter,
 issue, allocator, frame buffer queue, dispatch and reorder buffer, each
-group on its stage's valid qualifier. The port, skid, frame word, register
-port and crossing registers stay on the free-running clock. ``scan_en``
-high opens every gate. Power on the hair workload at SS and 1.1 GHz fell
-from 102.9 mW to 87.9 mW (run signoff-2l-22), 41.3 mW of it in the
-memories, 5.7 mW in the clock network and 2.8 mW leakage, and at idle after
-reset from 56.2 mW to 23.8 mW (runs power-2l-0 and signoff-2l-22, with the
-assumed memory power). Setup slack is +28.0 ps at SS, hold +11.1 ps at FF,
-the static drop 1.10% and the sign-off's port skew 35.0 ps on ``clk_core``.
-The views below ``build/2l/views`` are rebuilt from this layout and agree
-with its flat timing within 2.0 ps (``make 2l-views-check``). The
-function, throughput, latency, ``ID`` and port budgets are release 2.0's.
+group on its stage's valid qualifier. With the lane and emitter gates,
+13,595 of the 16,110 registers are behind a clock gate (run signoff-15).
+The port, skid, frame word, register port and crossing registers stay on
+the free-running clock. ``scan_en`` high opens every gate.
 
+At the hair workload at SS and 1.1 GHz the block takes 87.4 mW, 15% below
+release 2.0's 102.9 mW (run signoff-14). At idle after reset it takes
+23.8 mW against release 2.0's 56.2 mW (run power-2l-0), both with the
+memories' assumed power. Of the 23.8 mW, 16.0 mW is that assumed power and
+7.8 mW comes from the views (run signoff-15). The function, throughput,
+latency, ``ID`` and port budgets are release 2.0's.

@@ -166,8 +166,10 @@ release 2.0's place by the design review's GR4 conditions, and a parent must
 time it with its own models. The same comparison of the one-lane models
 against release 1.2's, run by hand (``port_latency_report.py --models``),
 also finds every interface moved by more than 5 ps at single ports, the worst
-by 134 ps (``curve_points[337]``'s setup at SS), while its means and curve
-hold pass. Release 1.2's models come from that release's own view scripts.
+by 139 ps (``scan_out[28]``'s early clock-to-output at SS) and at a
+functional port by 134 ps (``curve_points[337]``'s setup at SS), while its
+means and curve hold pass. Release 1.2's models come from that release's
+own view scripts.
 
 Macro clocks of the derivative at SS against release 2.0 (``make
 2l-macro-clocks``): the store RAMs +1.1 to +13.2 ps, the register files'
