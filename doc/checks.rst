@@ -808,8 +808,8 @@ over the one-lane layout (run place-2l-1).
 Interface latency and timing models against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 must drop into release 2.0's place, so ``make 2l-interface-latency``
-holds it to 2.0's interface timing. It first compares the mean clock arrival
+A block that drops into release 2.0's place must keep 2.0's interface
+timing, and ``make 2l-interface-latency`` holds release 2.1 to it. It first compares the mean clock arrival
 at each interface's port registers with that of release 2.0's rebuilt layout,
 as ``port-latency`` does against release 1.2, and each mean must stay within
 5 ps at SS and FF. A mean can hold while single port registers move by tens of
@@ -879,8 +879,11 @@ comparison                     result
 
 Probes on copies of 2.0's SS model also failed with a truncated model, with
 the pin ``cfg_req`` removed, with the setup group of ``cfg_write`` removed, and
-with one load axis moved above 46.08 fF. Release 2.1's models had not been
-built when the comparison was written, so it has not yet been run on them.
+with one load axis moved above 46.08 fF. On release 2.1's layout of run
+signoff-15 the check fails with 19 findings (arrivals, curve hold and models
+of every interface), which stay a listed miss. Run by hand on the one-lane
+block against release 1.2 (``--models``), the model comparison also fails at
+every interface, up to 139 ps, where ``port-latency`` passes.
 
 Weaknesses, which stay listed:
 
