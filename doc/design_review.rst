@@ -704,7 +704,8 @@ all of them.
        derivative's arrival targets, and the tree stage counts registers
        only, as the interface arrivals do.
      - ``make 2l-interface-latency`` against release 2.0's rebuilt layout,
-       within 5 ps at SS and FF (run power-2l-1)
+       within 5 ps at SS and FF (run power-2l-1); missed on the layout of
+       run signoff-15, where it also compares the models at every port
    * - PR4
      - The one-lane products would be signed off against the wrong RTL.
      - With the gates in main's RTL at one lane, the one-lane netlist of
