@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench verify check check-steps signoff 2l-signoff clean FORCE
+.PHONY: all synth place equiv-place early early-synth sim model-check equiv bench verify check check-steps check-chains signoff 2l-signoff clean FORCE
 
 LANES ?= 1
 SYNTH_DIR ?= build/synth
@@ -156,17 +156,30 @@ VERIFY_OUT ?= build/signoff-verify
 verify:
 	signoff run $(VERIFY_CONFIG) -j $(VERIFY_JOBS) --only lock,design,bench,coverage,mutants --out $(VERIFY_OUT)
 
-# the set that CI runs: the one-lane block's bench and flow through
-# placement, then the derivative's coverage, mutants and flow through
-# placement
-CHECK_STEPS := model-check unit unit-faults core-reset-check core-reset-faults 2l-unit 2l-unit-faults gate-check gate-check-2l bench-lanes-faults gate-proof gate-proof-2l \
-	gate-table-check gate-table-faults mem-gate-proof reg-gate-proof bench synth equiv place equiv-place early \
-	floor-check scan-shift 2l-verify 2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
+# the set that CI runs: the quick checks first, one at a time, since they
+# make the cell models and other inputs that later steps share; then three
+# chains side by side: the proofs and the one-lane bench, both products'
+# flows through placement (one at a time, for memory), and the derivative's
+# coverage and mutants
+CHECK_FIRST := model-check unit unit-faults core-reset-check core-reset-faults 2l-unit 2l-unit-faults gate-check gate-check-2l \
+	bench-lanes-faults gate-proof gate-proof-2l gate-table-check gate-table-faults
+CHECK_PROOFS := mem-gate-proof reg-gate-proof bench
+CHECK_FLOWS := synth equiv place equiv-place early floor-check scan-shift \
+	2l-synth 2l-equiv 2l-place 2l-equiv-place 2l-early 2l-floor-check 2l-scan-shift
+CHECK_VERIFY := 2l-verify
+CHECK_STEPS := $(CHECK_FIRST) $(CHECK_PROOFS) $(CHECK_FLOWS) $(CHECK_VERIFY)
 
 check: $(CHECK_STEPS)
 
 check-steps:
 	@echo $(CHECK_STEPS)
+
+# one line of steps for each part of CI, the first run alone and the others side by side
+check-chains:
+	@echo $(CHECK_FIRST)
+	@echo $(CHECK_VERIFY)
+	@echo $(CHECK_PROOFS)
+	@echo $(CHECK_FLOWS)
 
 # the whole sign-off from a clean build: the reference layout of release 1.1
 # for the drop-in comparison, the layout, both grades' sign-offs and then the
