@@ -534,21 +534,24 @@ reach. ``ports_CORNER.csv`` in the compare folder holds every value.
 CI and the whole sign-off
 -------------------------
 
-CI runs the steps that ``make check-steps`` prints, each as a make target of
-its own (``.ci/run``), and fails if any step fails. The steps are, in order:
+CI (``.ci/run``) runs every step that ``make check-steps`` prints, each as a
+make target of its own, and fails if any step fails or if a step of ``make
+check`` has no verdict line. ``make check-chains`` gives the order. Its first
+line runs alone, and the others run side by side, each a chain of steps one
+after another:
 
-#. ``model-check``, ``unit``, ``unit-faults``, ``core-reset-check``, ``core-reset-faults``,
-   ``2l-unit``, ``2l-unit-faults``, ``gate-check``
-   (one lane), ``gate-check-2l``, ``bench-lanes-faults``, ``gate-proof``, ``gate-proof-2l``,
-   ``gate-table-check``, ``gate-table-faults`` and ``mem-gate-proof``
-#. ``bench`` (the sign-off's lock, design and bench checks of the 1.2 GHz
-   configuration)
-#. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
-   ``floor-check`` and ``scan-shift`` for ``csx``
+#. alone: ``model-check``, ``unit``, ``unit-faults``, ``core-reset-check``,
+   ``core-reset-faults``, ``2l-unit``, ``2l-unit-faults``, ``gate-check``
+   (one lane), ``gate-check-2l``, ``bench-lanes-faults``, ``gate-proof``,
+   ``gate-proof-2l``, ``gate-table-check`` and ``gate-table-faults``, which
+   also make the cell models that later steps share
 #. ``2l-verify`` (lock, design, bench, coverage and mutants of ``csx-2l``
    on the locked bench)
-#. ``2l-synth``, ``2l-equiv``, ``2l-place``, ``2l-equiv-place``,
-   ``2l-early``, ``2l-floor-check`` and ``2l-scan-shift``
+#. ``mem-gate-proof``, ``reg-gate-proof`` and ``bench`` (the sign-off's
+   lock, design and bench checks of the 1.2 GHz configuration)
+#. ``synth``, ``equiv``, ``place``, ``equiv-place``, ``early``,
+   ``floor-check`` and ``scan-shift`` for ``csx``, then the same seven
+   ``2l-`` steps for ``csx-2l``, one flow at a time to bound the memory
 
 Coverage and mutants run in CI at two lanes only. Those of the one-lane
 configurations run in ``make signoff``, and neither block is routed in CI.

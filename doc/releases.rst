@@ -72,11 +72,11 @@ Release 2.1 of the derivative
 Release 2.1 is ``csx-2l`` with at least 10% less power on the locked
 workload, a drop-in for release 2.0: the same function, clocks, modes,
 ports, outline, pins, pin order, supply straps, ``ID`` and targets, built
-again from RTL in the frozen outline. Every change sits behind the define
-``CSX_FINE_GATING``, which only ``design_2l.json`` and the derivative's make
-variables give, so the one-lane products keep release 2.0's netlist
-(``c0a2e0f5...``) and routed DEF (``b5a0f995...``), both rebuilt from the new
-RTL and flow and found unchanged (design review PR4).
+again from RTL in the frozen outline. Every power change sits behind the
+define ``CSX_FINE_GATING``, which only ``design_2l.json`` and the
+derivative's make variables give, so the gates left the one-lane netlist
+(``c0a2e0f5...``) and routed DEF (``b5a0f995...``) unchanged (design review
+PR4) until the curve port's reset fix below changed every configuration.
 
 The power was measured by unit first (run power-2l-0): of release 2.0's
 102.9 mW, the memories took 52.1 mW, 23.7 mW of it in the register files'
@@ -103,18 +103,44 @@ passed, the frozen table among them, at 87.9 mW, 14.6% below release 2.0.
 Setup slack is +28.0 ps at SS, hold +11.1 ps at FF, the drop 1.10%, and
 every interface's arrival within 4.4 ps of release 2.0's.
 
+In every configuration the curve port takes no transfer while the logic
+behind it is in reset: ``curve_ready`` is cleared from the reset pipeline's
+stage before ``rst_core`` as well (commit ``502b78f``, checked by ``make
+core-reset-check``). The one-lane netlist is ``e178eb41...`` and its routed
+DEF ``5fc28698...``. Run signoff-15 signed off all three configurations on
+this RTL: ``csx`` at +73.8 ps, ``csx-1g2`` at +31.4 ps with its frozen table
+against release 1.2, and ``csx-2l`` at +26.7 ps, hold +8.8 ps and 87.4 mW
+with its frozen table against release 2.0 (routed DEF ``74038110...``). The
+derivative's interface check, which also compares the two releases' timing
+models at every port bit, fails on that layout. At SS the records and frame
+interfaces' mean arrivals are 6.65 ps later and 5.33 ps earlier than
+release 2.0's, the curve port's hold requirement is up to 25.2 ps larger,
+and some port of every interface differs by more than 5 ps, up to 141 ps.
+Release 2.1 keeps release 2.0's outline, pins, pin order and straps, and a
+parent must time it with its own models.
+
+CI runs its quick steps first and then three chains side by side. On a
+fresh clone of ``0457062`` with an empty ``HOME`` and the machine otherwise
+idle, ``.ci/run`` passed 32 steps in 14.7 minutes, within the 20-minute aim
+(run ci-23). The same steps one after another took 32.1 minutes at
+``6cdbc8b`` (run ci-22).
+
 Open items of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The clean ``make signoff`` of all three configurations from one commit,
-  their release runs with the record compared and the tag ``v2.1`` are
-  still to come. CI (``.ci/run``, empty ``HOME``, fresh clone of
-  ``b5b90d0``, idle machine) passed 30 steps in 43.6 minutes, and its
-  derivative netlist and placed DEF equal those of run signoff-2l-22.
+* Release 2.1 is no timing drop-in for release 2.0 (run signoff-15, above).
+  ``make 2l-interface-latency`` fails, so ``make signoff`` ends with status 2.
+  The same comparison of the one-lane block's models with release 1.2's
+  (``port_latency_report.py --models``, by hand) finds single ports moved
+  by up to 139 ps while the means and the curve hold pass, so GR4's two
+  conditions do not bound a port's own timing. Release 1.2's models come
+  from that release's view scripts.
+* Release 2.1 is not made: the release runs with the record compared and the
+  tag ``v2.1`` are still to come.
 * Macro clock arrival is not held to release 2.0's: on the layout of run
-  signoff-2l-22 three register files' write clocks came 45 to 49 ps early
-  and lane 0's store RAMs 40 to 42 ps early at SS, with every macro's setup
-  and hold met (worst hold at FF 15.8 ps, 17.5 ps in 2.0).
+  signoff-15 the register files' high-half clocks came 86 to 105 ps early
+  and bank 0's low-half write clock 34 ps early at SS, with every macro's
+  setup and hold met (worst hold at FF 12.2 ps, 17.5 ps in 2.0).
 * Survivor 12 of run signoff-2l-21's mutants sits on the register-file
   model's arm for a read that meets a write of the same word, which the
   reorder buffer never takes; no check shows that no run takes it. The

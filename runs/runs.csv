@@ -54,3 +54,5 @@ signoff-2l-21,2026-12-25,signoff,23.5,0,11.1,0,0,13514.4,74982,"commit 3b22bae, 
 signoff-2l-22,2026-12-25,signoff,28.0,0,11.1,0,0,13851.7,71959,"commit 63c42b9, make 2l-signoff --record, 59 min: SIGNOFF PASS csx-2l (29, frozen 7/7 against release 2.0); DEF fceba3f7; 87.89 mW on the workload (102.88 in 2.0, target 92.6); setup +28.0 ps, hold +11.1 ps, drop 1.10%, port skew 35.0 ps; coverage 99.4/98.9; mutants 96.7/90 (survivors 4, 91, 101 as in 2.0); own checks pass (interface arrivals within 4.4 ps of 2.0, 7,740 registers on site, scan 32/32 after 50cc805, SLVT 23.0%, views); idle 23.8 mW"
 ci-21,2026-12-25,ci,,,,,,,,".ci/run with an empty HOME on a fresh clone of b5b90d0, idle machine: 30 passed, 0 failed in 43.6 min (gate table, memory and register gate proofs, two-lane unit benches with the define among them); derivative netlist e435dd6f and placed DEF equal to signoff-2l-22's"
 signoff-15,2026-12-26,signoff,31.4,0,11.4,0,0,9651.9,53605,"layouts of commit 502b78f (curve_ready cleared from the reset stage before rst_core), fresh build, make signoff THREADS=12 --record, 86 min: SIGNOFF PASS csx (+73.8 ps), csx-1g2 (+31.4 ps, frozen 7/7 vs 1.2), csx-2l (+26.7 ps, hold +8.8 ps, 87.43 mW, frozen 7/7 vs 2.0, port skew 44.7 ps); one-lane DEF 5fc28698, netlist e178eb41; derivative DEF 74038110; port-latency PASS; box-only mutants FAIL on the list (fixed in 1f02a8a, then 24 mutants, 22 caught, 2 proved); 2l-interface-latency FAIL (records +6.65 ps and frame -5.33 ps at SS, curve hold +13 to +25 ps at SS, models differ by up to 141 ps)"
+ci-22,2026-12-26,ci,,,,,,,,".ci/run with an empty HOME on a fresh clone of 6cdbc8b, idle machine, steps one after another: 32 passed, 0 failed in 1,923 s (32.1 min) against the 20-minute aim; 2l-verify 13.3 min, reg-gate-proof 4.4 min, bench 3.3 min"
+ci-23,2026-12-26,ci,,,,,,,,".ci/run with an empty HOME on a fresh clone of 0457062, idle machine, quick steps first then three chains side by side: 32 passed, 0 failed in 879 s (14.7 min), peak memory about 15 GB; both netlists and placed DEFs equal run signoff-15's"
