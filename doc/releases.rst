@@ -69,8 +69,8 @@ An earlier release is built from its own commit, for example release 1.2 with
 Release 2.1 of the derivative
 -----------------------------
 
-Release 2.1 is ``csx-2l`` with at least 10% less power on the locked
-workload, a drop-in for release 2.0: the same function, clocks, modes,
+Release 2.1 is to be ``csx-2l`` with at least 10% less power on the locked
+workload and a drop-in for release 2.0: the same function, clocks, modes,
 ports, outline, pins, pin order, supply straps, ``ID`` and targets, built
 again from RTL in the frozen outline. Every power change sits behind the
 define ``CSX_FINE_GATING``, which only ``design_2l.json`` and the
